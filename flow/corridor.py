@@ -56,6 +56,20 @@ doors = {
     "shared": (lower.yMax() + upper.yMin()) // 2,
     "south": lower.yMin() - halo - 6 * units,
 }
+# The shared band's door lies at the edge that faces the other band, so that a net between the north band and the
+# shared band leaves the corridor's upright tracks through the shared band to the nets that pass it from band to band
+# (run L30: the corridor overflowed there, and the global router spilled its upright wires onto the banks).
+shared_doors = {
+    "north": upper.yMin() - halo - 6 * units,
+    "south": lower.yMax() + halo + 2 * units,
+}
+
+
+def door(band, other):
+    if band == "shared":
+        return shared_doors.get(other, doors["shared"])
+    return doors[band]
+
 
 crossings = []
 for net in list(block.getNets()):
@@ -90,14 +104,14 @@ for index, (net, source, target, pins) in enumerate(crossings):
     for pin in pins:
         pin.disconnect()
     driven = net
-    for band in (source, target):
+    for band, other in ((source, target), (target, source)):
         if band not in doors:
             continue
         buffer = odb.dbInst_create(block, buffer_master, f"corridor_{count}")
         output = odb.dbNet_create(block, f"corridor_{count}_net")
         buffer.findITerm("A").connect(driven)
         buffer.findITerm("X").connect(output)
-        buffer.setLocation(x, doors[band])
+        buffer.setLocation(x, door(band, other))
         buffer.setPlacementStatus("PLACED")
         driven = output
         count += 1

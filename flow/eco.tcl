@@ -1,5 +1,6 @@
 source $::env(FLOW_DIR)/common.tcl
 source $::env(FLOW_DIR)/corners.tcl
+source $::env(FLOW_DIR)/doors.tcl
 
 read_db $result_dir/6_2_detail_route.odb
 read_corners
@@ -35,6 +36,11 @@ repair_design
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -skip_buffering -skip_pin_swap -skip_gate_cloning \
   -skip_buffer_removal -verbose
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -verbose
+
+# In the lane, nets that the repair left across a bank get repeaters in the corridor.
+if {[info exists ::env(BANK_MASTER)]} {
+  split_bank_crossings door_eco
+}
 
 # The fill goes out, the changed cells are legalized and the fill comes back after the reroute.
 remove_fillers
@@ -78,10 +84,14 @@ close $handle
 # routes of the nets that did not change, and leaves them alone for its first three iterations, so it needs more
 # than three to reach the violations that the detailed route stage left.
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
-set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.5
-set_global_routing_layer_adjustment Metal4-$::env(TOP_SIGNAL_LAYER) 0.15
-close_sram_metal4
+if {[info exists ::env(BANK_MASTER)]} {
+  lane_routing_adjustments
+} else {
+  set_global_routing_layer_adjustment Metal2 0.65
+  set_global_routing_layer_adjustment Metal3 0.5
+  set_global_routing_layer_adjustment Metal4-$::env(TOP_SIGNAL_LAYER) 0.15
+  close_sram_metal4
+}
 global_route -congestion_iterations 150 -allow_congestion
 detailed_route \
   -output_drc $report_dir/6_3_eco_drc.rpt \

@@ -1,5 +1,6 @@
 source $::env(FLOW_DIR)/common.tcl
 source $::env(FLOW_DIR)/corners.tcl
+source $::env(FLOW_DIR)/doors.tcl
 
 read_db $result_dir/5_cts.odb
 read_corners
@@ -11,10 +12,7 @@ pad_masters
 
 # global route, with the adjustments that eased detailed routing on this kit
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
-set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.5
-set_global_routing_layer_adjustment Metal4-$::env(TOP_SIGNAL_LAYER) 0.15
-close_sram_metal4
+lane_routing_adjustments
 
 # A first full pass goes on with overflow, which the run record then lists. The default 50 rounds left over 100
 # nets across the banks on layers that the SRAMs block, 150 rounds about half as many (run L25).
@@ -23,7 +21,7 @@ global_route -congestion_iterations 150 -congestion_report_file $report_dir/6_1_
 
 # repair on the routes, each round legalized and rerouted where it moved cells
 estimate_parasitics -global_routing
-repair_design
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -allow_congestion
@@ -33,6 +31,11 @@ repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -verbose
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/6_1_congestion.rpt
+
+# The repair's buffers and moves leave nets with pins on both sides of a bank; they get repeaters in the corridor.
+split_bank_crossings door_gr
+detailed_placement
+check_placement -verbose
 
 # The incremental routes after repair take back much of what the rounds above gained over the banks (run L26), so
 # the guides come from one more full route.

@@ -53,7 +53,11 @@ LANE_PLACE_SETTINGS := \
   SCAN_STRIP_UM=30 \
   SCAN_CHAIN_MAX=600 \
   $(LANE_MACROS) \
-  CORRIDOR_BUFFER=sg13g2_buf_4
+  CORRIDOR_BUFFER=sg13g2_buf_4 \
+  CORRIDOR_METAL2_ADJUSTMENT=0.45 \
+  TOP_SIGNAL_LAYER=Metal5 \
+  SLEW_MARGIN=20 \
+  CAP_MARGIN=20
 
 # clock tree
 LANE_CTS_SETTINGS := \
@@ -71,12 +75,16 @@ LANE_CTS_SETTINGS := \
   CTS_CLUSTER_DIAMETER=60 \
   CTS_BUFFER_DISTANCE=100 \
   SETUP_MARGIN=0.05 \
-  HOLD_MARGIN=0.05
+  HOLD_MARGIN=0.05 \
+  SLEW_MARGIN=20 \
+  CAP_MARGIN=20
 
 # routing
 LANE_ROUTE_SETTINGS := \
   $(LANE_CTS_SETTINGS) \
   TOP_SIGNAL_LAYER=Metal5 \
+  CORRIDOR_BUFFER=sg13g2_buf_4 \
+  CORRIDOR_METAL2_ADJUSTMENT=0.45 \
   ROUTE_ITERATIONS=8 \
   ECO_ROUTE_ITERATIONS=8 \
   FILL_CELLS="sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1"
@@ -86,12 +94,12 @@ LANE_ENV := RESULT_DIR=$(CURDIR)/$(LANE_DIR) REPORT_DIR=$(CURDIR)/$(LANE_DIR) SC
 LANE_SYNTH_STAMP := $(call stamp,$(LANE_DIR)/1_synth.stamp,flow/synth.tcl flow/abc.script $(LANE_RTL),$(LANE_SYNTH_SETTINGS))
 LANE_FLOORPLAN_STAMP := $(call stamp,$(LANE_DIR)/2_floorplan.stamp,flow/common.tcl flow/floorplan.tcl flow/tracks.tcl flow/macros.py flow/pins.py flow/scan.py flow/pins/lane.pins,$(LANE_FLOORPLAN_SETTINGS))
 LANE_PDN_STAMP := $(call stamp,$(LANE_DIR)/3_pdn.stamp,flow/common.tcl flow/pdn.tcl flow/pdn_clip.py flow/pdn_check.tcl,$(LANE_PDN_SETTINGS))
-LANE_PLACE_STAMP := $(call stamp,$(LANE_DIR)/4_place.stamp,flow/common.tcl flow/place_global.tcl flow/stitch.py flow/corridor.py flow/place_repair.tcl flow/place_detail.tcl flow/route_estimate.tcl flow/image.tcl $(wildcard flow/constraints/lane*.sdc),$(LANE_PLACE_SETTINGS))
+LANE_PLACE_STAMP := $(call stamp,$(LANE_DIR)/4_place.stamp,flow/common.tcl flow/place_global.tcl flow/stitch.py flow/corridor.py flow/place_repair.tcl flow/doors.tcl flow/place_detail.tcl flow/route_estimate.tcl flow/image.tcl $(wildcard flow/constraints/lane*.sdc),$(LANE_PLACE_SETTINGS))
 
 LANE_CTS_STAMP := $(call stamp,$(LANE_DIR)/5_cts.stamp,flow/common.tcl flow/corners.tcl flow/cts.tcl $(wildcard flow/constraints/lane*.sdc),$(LANE_CTS_SETTINGS))
-LANE_GLOBAL_ROUTE_STAMP := $(call stamp,$(LANE_DIR)/6_1_global_route.stamp,flow/common.tcl flow/corners.tcl flow/global_route.tcl,$(LANE_ROUTE_SETTINGS))
+LANE_GLOBAL_ROUTE_STAMP := $(call stamp,$(LANE_DIR)/6_1_global_route.stamp,flow/common.tcl flow/corners.tcl flow/doors.tcl flow/global_route.tcl,$(LANE_ROUTE_SETTINGS))
 LANE_DETAIL_ROUTE_STAMP := $(call stamp,$(LANE_DIR)/6_2_detail_route.stamp,flow/common.tcl flow/detail_route.tcl,$(LANE_ROUTE_SETTINGS))
-LANE_ECO_STAMP := $(call stamp,$(LANE_DIR)/6_3_eco.stamp,flow/common.tcl flow/corners.tcl flow/eco_extract.tcl flow/eco.tcl,$(LANE_ROUTE_SETTINGS))
+LANE_ECO_STAMP := $(call stamp,$(LANE_DIR)/6_3_eco.stamp,flow/common.tcl flow/corners.tcl flow/doors.tcl flow/eco_extract.tcl flow/eco.tcl,$(LANE_ROUTE_SETTINGS))
 LANE_FINAL_STAMP := $(call stamp,$(LANE_DIR)/6_final.stamp,flow/common.tcl flow/corners.tcl flow/final.tcl flow/stream.py,$(LANE_ROUTE_SETTINGS))
 
 .PHONY: lane lane-synth lane-floorplan lane-pdn lane-place lane-cts lane-route lane-eco lane-final lane-clean
@@ -130,7 +138,7 @@ $(LANE_DIR)/4_place.odb: $(LANE_DIR)/4_place.stamp $(LANE_DIR)/3_pdn.odb
 	$(call run,env $(LANE_ENV) $(LANE_PLACE_SETTINGS) $(OPENROAD) flow/place_repair.tcl,$(LANE_DIR)/4_4_repair.log)
 	$(call run,env $(LANE_ENV) $(LANE_PLACE_SETTINGS) $(OPENROAD) flow/place_detail.tcl,$(LANE_DIR)/4_5_detail_place.log)
 	$(call run,env $(LANE_ENV) QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/image.tcl,$(LANE_DIR)/4_6_image.log)
-	$(call run,env $(LANE_ENV) $(OPENROAD) flow/route_estimate.tcl,$(LANE_DIR)/4_7_route_estimate.log)
+	$(call run,env $(LANE_ENV) $(LANE_PLACE_SETTINGS) $(OPENROAD) flow/route_estimate.tcl,$(LANE_DIR)/4_7_route_estimate.log)
 	cat $(LANE_DIR)/4_place.rpt
 	grep -A10 "Final congestion report" $(LANE_DIR)/4_place_route.rpt
 

@@ -1,4 +1,5 @@
 source $::env(FLOW_DIR)/common.tcl
+source $::env(FLOW_DIR)/doors.tcl
 
 read_db $result_dir/4_4_repair.odb
 read_slow_corner
@@ -8,8 +9,9 @@ pad_masters
 
 # repair again on the repaired placement, then legal sites
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 repair_timing -setup
+split_bank_crossings door_pl
 detailed_placement
 optimize_mirroring
 check_placement -verbose

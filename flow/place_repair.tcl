@@ -6,10 +6,12 @@ read_constraints
 set_dont_use $::env(PLACE_DONT_USE)
 pad_masters
 
-# port buffers, electrical repair and setup repair on placement parasitics
+# port buffers, electrical repair and setup repair on placement parasitics. The routed wires came out up to twice
+# as long as the placement's estimate, and pins met 3.5 ns of slew against the limit of 2.51 ns (run L28), so the
+# electrical repair keeps a margin.
 buffer_ports
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 repair_timing -setup -verbose
 
 write_db $result_dir/4_4_repair.odb
