@@ -87,7 +87,9 @@ NODE_PLACE_SETTINGS := \
   SCAN_CHAIN_LENGTH=550 \
   SCAN_CHAIN_MAX=600 \
   SCAN_STRIP_UM=30 \
-  CONGESTION_ROUNDS=20
+  CONGESTION_ROUNDS=20 \
+  LANE_MASTER=$(LANE_MASTER) \
+  LANE_OUTPUT_BUFFER=sg13g2_buf_4
 
 # clock tree
 NODE_CTS_SETTINGS := \
@@ -133,7 +135,7 @@ NODE_PDN_STAMP := $(call stamp,$(NODE_DIR)/3_pdn.stamp,flow/common.tcl flow/node
 NODE_PLACE_STAMP := $(call stamp,$(NODE_DIR)/4_place.stamp,flow/common.tcl flow/node_place_global.tcl flow/node_chains.py flow/node_stitch.py flow/node_place_detail.tcl flow/node_route_estimate.tcl flow/node_image.tcl $(NODE_SDC_FILES),$(NODE_PLACE_SETTINGS))
 NODE_CTS_STAMP := $(call stamp,$(NODE_DIR)/5_cts.stamp,flow/common.tcl flow/corners.tcl flow/node_cts.tcl flow/node_antennas.tcl $(NODE_SDC_FILES) $(wildcard $(LANE_VIEWS) $(ABSTRACT_DIR)/lane_slow_clock.rpt),$(NODE_CTS_SETTINGS))
 NODE_ROUTE_STAMP := $(call stamp,$(NODE_DIR)/6_route.stamp,flow/common.tcl flow/corners.tcl flow/node_route.tcl flow/node_detail_route.tcl,$(NODE_ROUTE_SETTINGS))
-NODE_ECO_STAMP := $(call stamp,$(NODE_DIR)/6_3_eco.stamp,flow/common.tcl flow/corners.tcl flow/eco_extract.tcl flow/eco.tcl,$(NODE_ROUTE_SETTINGS))
+NODE_ECO_STAMP := $(call stamp,$(NODE_DIR)/6_3_eco.stamp,flow/common.tcl flow/corners.tcl flow/doors.tcl flow/eco_extract.tcl flow/eco.tcl,$(NODE_ROUTE_SETTINGS))
 NODE_FINAL_STAMP := $(call stamp,$(NODE_DIR)/6_final.stamp,flow/common.tcl flow/corners.tcl flow/final.tcl flow/node_stream.py,$(NODE_ROUTE_SETTINGS))
 
 .PHONY: lane-abstract node node-synth node-floorplan node-pdn node-place node-cts node-route node-eco node-final node-clean
