@@ -70,6 +70,31 @@ foreach net [$block getNets] {
   }
 }
 
+# A signal net that the detailed route stage left in a violation is routed again too, from fresh guides (run L31: two
+# nets shorted against the supply stripes at the north edge of bank 0).
+set drc_report $report_dir/6_2_route_drc.rpt
+if {![file exists $drc_report]} {
+  error "no violation report of the detailed route stage: $drc_report"
+}
+set handle [open $drc_report]
+set violating [dict create]
+foreach line [split [read $handle] "\n"] {
+  if {![regexp {^\s*srcs:(.*)$} $line -> sources]} continue
+  # the report escapes brackets, as the database's names do
+  foreach source [regexp -all -inline {\S+} $sources] {
+    if {![string match net:* $source]} continue
+    set net [$block findNet [string range $source 4 end]]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set violating [$net getName] $net
+      dict set changed_nets [$net getName] $net
+    }
+  }
+}
+close $handle
+set handle [open $report a]
+puts $handle "violating_nets_rerouted [dict size $violating]"
+close $handle
+
 dict for {name net} $changed_nets {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
