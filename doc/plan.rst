@@ -648,6 +648,13 @@ The first synthesis put about 250 nets beside bank 0, against 150 for which the 
 corridor is therefore sized for 250 nets: at 70% of the free tracks, with one Metal4 track in five reserved, that is
 250 / (0.7 x 0.8 / 0.48) = 214 um, plus the 10 um halo, 225.6 um on the 2.4 um step.
 
+Every net whose driver and load lie on opposite sides of a bank gets a repeater at the "door" of each band that it
+joins, in the corridor: the north band's just above bank 0, the south band's just below bank 1, and the shared band's
+at the edge that faces the other band, so that the corridor's upright tracks beside the shared band carry only the
+nets that pass from the north band to the south band. The placement stage splits the crossings of the netlist, and
+the same split runs again after each repair that adds or moves cells (runs L29 to L31). The global router keeps more
+Metal2 tracks in the corridor (a reduction of 0.45 there against 0.65 elsewhere).
+
 Top band
 ~~~~~~~~
 
@@ -907,7 +914,9 @@ collectors, read heads, schedule and carrier state). The planned size of the nod
    * - padding density
      - +6 points
      - padding rule
-     - not measured apart; utilization 51.7% at the floorplan and 55.1% after repair (run L17)
+     - not measured apart; utilization 51.7% at the floorplan and 55.1% after repair (run L17), 58.0% after
+       placement with the door repeaters and a 20% electrical margin (run L31); the floorplan check allows 49% to
+       60% after placement (it allowed up to 58% before run L31)
    * - corridor nets beside bank 0 and bank 1
      - 154 and 193
      - see Partition

@@ -7,9 +7,10 @@ from openroad import Design, Tech
 
 # floorplan and scan targets of the lane partition
 # starting utilization of 52%, less 3 points where whole rows and 2.4 um steps round the outline up, and more 6 points
-# for the port buffers and electrical repair that placement adds
+# for the port buffers and electrical repair that placement adds and 2 for the repeaters at the corridor's doors and
+# the repair's electrical margin (the plan, Plan estimates: 58.0% after placement in run L31)
 UTILIZATION = 0.52
-UTILIZATION_RANGE = (0.49, 0.58)
+UTILIZATION_RANGE = (0.49, 0.60)
 HALO_UM = 10.0
 ORIENTATIONS = ("R0", "MX")
 CHAIN_TARGET = 550
