@@ -326,10 +326,105 @@ on 21 signal nets.
      - -0.847, -14.8
      - 8
 
-L28 has had no whole sign-off run, so the pending list still gives L27's figures. The worst slew of L28 is 4.24 ns
-at ``u_lane_regs.cell_521/Y``.
+The worst slew of L28 is 4.24 ns at ``u_lane_regs.cell_521/Y``, on a net whose two pins lie 146 um apart and whose
+route is 1,081 um long; ``cell_29/Y`` (``sg13g2_nand3_1``) drives a corridor repeater 480 um away through 1,253 um of
+wire.
 
-The lane after the repair stage of L27, with the vertical wires across the two banks that short against their
-supply stripes:
+L29 to L31: every crossing through the corridor
+-----------------------------------------------
+
+Of the 21 nets that L28 left shorting over the banks, most had been made after the placement stage split the
+crossings at the band doors: fanout and long-wire buffers of the resizer (``wire10412`` at (659, 140) driving
+``wire10411`` at (964, 416) straight across bank 1), the reset and scan-enable fanout trees, a port buffer in the south
+band fed from a ring output register in the north band, and cells that the resizer placed on the far side of a bank
+from their loads. A pass in Tcl (``flow/doors.tcl``) now gives every net whose box from driver to load overlaps a bank
+a repeater at the door of each band in the corridor. It runs at the end of placement, after the repair of the global
+route stage (before its last full route), and in the repair stage after its changes. Electrical repair at placement
+and global routing keeps a margin of 20% on slew and capacitance.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - change
+     - estimate after placement (overflow, tiles)
+     - global route stage: first full route, end of stage (tiles)
+     - nets with upright overflow over the banks at the end of the stage
+   * - L28
+     - (before)
+     - 690
+     - 1,135, 1,156
+     - 12 with Metal4 guides inside the banks
+   * - L29
+     - the pass, and Metal2 given a region adjustment of 0.45 in the corridor
+     - 3,101
+     - 7,803 after the first full route, stopped
+     - n/a
+   * - L30
+     - Metal2 at 0.45 in the corridor and 0.65 elsewhere
+     - 534
+     - 1,146, 1,375
+     - 31
+   * - L31
+     - the shared band's door at the edge that faces the other band
+     - 64
+     - 125, 189
+     - 3
+
+L29's region adjustment took Metal2 capacity away in the corridor instead of giving it (48,687 to 38,599 in all),
+because a region's reduction applies to what the layer's reduction has left. L30 sets the layer's reduction to the
+corridor's value and a region east of the corridor back to 0.65. With every crossing now in the corridor, L30's route
+overflowed the corridor at the shared band: the north-to-shared nets ran down the corridor to a door in the middle of
+the shared band, beside the nets that pass from band to band, and the global router spilled upright wires onto the
+banks (for example ``corridor_488_net``, whose two pins both lie in the corridor). In L31 a net between the shared
+band and the north band enters the shared band at its north edge, and one to the south band at its south edge, so
+that the corridor's upright tracks beside the shared band carry only the nets from band to band.
+
+L31 ran to GDS:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - L28
+     - L31
+   * - placement: WNS, TNS (ns), cell area (um2)
+     - -0.131, -0.28, not recorded
+     - -0.117, -0.13, 310,277
+   * - after the tree: setup, hold (ns)
+     - not recorded
+     - +0.091, +0.046
+   * - global route: overflow at the end of the stage, WNS, TNS (ns)
+     - 1,156, -0.296, -0.69
+     - 189, -0.387, -0.85
+   * - detailed route, violations after eight iterations
+     - 953, on 21 nets over the banks
+     - 9, on two nets at the north edge of bank 0
+   * - extracted after detailed routing: WNS, TNS (ns)
+     - not recorded
+     - -1.654, -42.4
+   * - repair stage
+     - 1,088 violations after the reroute
+     - 2 buffers, 100 cells resized, 20 hold buffers, 69 diodes; 1,249 nets routed again, 2 of them for their
+       violations; no violation left
+   * - final: WNS, TNS, hold (ns)
+     - -0.847, -14.8, +0.052
+     - -0.411, -1.70, +0.048
+   * - pins over the slew limit (flow's report), worst
+     - 48, 4.24 ns
+     - 6, 2.96 ns at ``u_lane_regs.cell_521/Y``
+   * - nets over the antenna ratio (flow's report)
+     - 8
+     - 5
+
+The two nets that the detailed route left over bank 0 had kept their routes through L31's first repair stage,
+which routed again only the nets that the repair changed. The stage now also routes again every signal net that the
+detailed route's report names, from fresh guides; the rerun of L31's repair stage did so for both and ended with no
+violation. The legalization in the repair stage still moved one cell by 119.5 um (4,301 um in all).
+
+The lane after the repair stage of L31. No signal wire crosses the banks; the corridor west of them is full:
 
 .. image:: images/lane_route.png
+
+The picture of L27 after its repair stage, with the vertical wires across the two banks that shorted against
+their supply stripes, was replaced by L31's below.

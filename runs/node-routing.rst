@@ -78,3 +78,45 @@ a net needs a buffer of the top's own beside the lane pin. Three nets of the rep
 The top of N7 after the repair stage:
 
 .. image:: images/node_route.png
+
+N8: a top buffer behind every lane output, on the L28 lane
+----------------------------------------------------------
+
+N8 rebuilt the top from synthesis on the views of lane L28 (abstract and one timing view per corner, each written in
+a session of its own). Global placement now puts one ``sg13g2_buf_4`` of the top behind every lane output that feeds
+top logic (644 of them; outputs that only feed a port's buffer keep their nets), so that the resizer can size and
+buffer the top's wire behind it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - N8
+   * - after the tree: setup, hold (ns)
+     - +0.429, +0.046
+   * - global route: overflow, setup, hold (ns)
+     - 0, +0.495, -0.080
+   * - detailed route, violations after four iterations
+     - 23
+   * - extracted, before the repair stage: setup, hold (ns)
+     - -0.876 (TNS -22.1), -0.239 (TNS -7.7)
+   * - repair stage
+     - 42 buffers in 79 nets, 38 cells resized, 210 hold buffers, 69 diodes, 1,575 nets routed again, no violation
+       left after six iterations
+   * - final: setup, hold (ns)
+     - +0.010, +0.048
+
+The sign-off command's run on N8, with every check but drc and record and with its configuration's paths pointed at
+N8 and the L28 lane, gave 24 checks passed. The clock checks now pass (N7 had 209.6 ps of clock slew on two pins at
+the typical corner), and the slew behind lane outputs is gone: one pin is over the slew limit (0.607 ns against
+0.595 at an alignment SRAM's data input), 14 over capacitance (worst 387 fF, boundary registers that drive lane
+inputs). Setup misses by 0.010 ns on two endpoints in the configuration registers; hold is met at both corners.
+Antenna: 13 nets, worst ratio 325.85. LVS matched the top and stops, as before, at the lane macro, which has not
+passed its own run.
+
+.. code-block:: text
+
+   SIGNOFF FAIL node_N8 (not signed off): 24 passed; failed: antenna, lvs, slack, electrical, levels, faults;
+   not applicable: frozen, rebuilt; not run: drc, record
+
+The faults check errs in this run only because its fault commands name the committed paths, where N8 was not.

@@ -301,6 +301,36 @@ macros.
      - 953 after detailed routing, 1,088 after the repair stage
      - 650,417 design area
      - `Lane routing <lane-routing.rst>`_
+   * - L29
+     - lane
+     - global route (stopped after its first full route)
+     - -0.124 placed
+     - -0.44 placed
+     - -0.657 placed
+     - 3,101; 7,803 after the first full route
+     - n/a
+     - not kept
+     - `Lane routing <lane-routing.rst>`_
+   * - L30
+     - lane
+     - global route (stopped at detailed routing)
+     - -0.664 on the routes
+     - -3.36 on the routes
+     - +0.047 on the routes
+     - 534; 1,375 at the end of the stage
+     - n/a
+     - not kept
+     - `Lane routing <lane-routing.rst>`_
+   * - L31
+     - lane
+     - repair after detailed routing, final views and GDS
+     - -0.411 extracted
+     - -1.70 extracted
+     - +0.048 extracted
+     - 64; 189 at the end of the global route stage
+     - 9 after detailed routing, 0 after the repair stage
+     - 653,559 design area
+     - `Lane routing <lane-routing.rst>`_
    * - N1
      - node
      - placement
@@ -370,4 +400,14 @@ macros.
      - 0
      - 37 after detailed routing, 0 after the repair stage
      - 4,485,115 design area
+     - `Node routing <node-routing.rst>`_
+   * - N8
+     - node
+     - from synthesis on the L28 lane views, with top buffers behind lane outputs: final views and GDS
+     - +0.010 extracted, -0.010 in the sign-off run
+     - 0.0 extracted
+     - +0.048 extracted, +0.027 in the sign-off run
+     - 0
+     - 23 after detailed routing, 0 after the repair stage
+     - 4,478,990 design area
      - `Node routing <node-routing.rst>`_
