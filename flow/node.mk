@@ -125,12 +125,15 @@ NODE_ENV := RESULT_DIR=$(CURDIR)/$(NODE_DIR) REPORT_DIR=$(CURDIR)/$(NODE_DIR) SC
   LANE_CLOCK_REPORT=$(CURDIR)/$(ABSTRACT_DIR)/lane_slow_clock.rpt
 
 ABSTRACT_STAMP := $(call stamp,$(ABSTRACT_DIR)/abstract.stamp,flow/common.tcl flow/abstract.tcl $(LANE_SDC_FILES) $(wildcard $(LANE_DIR)/$(LANE_SOURCE).odb) $(if $(LANE_ROUTED),$(LANE_SPEFS)),$(LANE_SOURCE) $(STDCELL_LIB_typ) $(STDCELL_LIB_fast) $(MACRO_LIBS_typ) $(MACRO_LIBS_fast))
-# The lane views change with every lane stage. The top's netlist and floorplan follow only the lane's outline and
-# pins, and its clock tree and everything after it follow the timing views.
-# The antenna figures of the lane's pins follow its netlist, so they are left out.
+# The lane views change with every lane stage. The top's netlist follows only the lane's outline and pins (the
+# antenna figures of the pins follow the lane's netlist, so they are left out there). The floorplan reads the whole
+# LEF into the database, obstructions and antenna figures included, and every later stage works on that copy, so
+# the floorplan follows the whole LEF: N9, built from N8's floorplan on the L31 views, kept L28's Metal4
+# obstructions. The clock tree and everything after it follow the timing views too.
+LANE_LEF_HASH := $(shell sha256sum <$(LANE_DIR)/lane.lef 2>/dev/null | cut -c1-16)
 LANE_FOOTPRINT := $(shell awk '/^  SIZE/ || /^  PIN/,/^  END/' $(LANE_DIR)/lane.lef 2>/dev/null | grep -v ANTENNA | sha256sum | cut -c1-16)
 NODE_SYNTH_STAMP := $(call stamp,$(NODE_DIR)/1_synth.stamp,flow/synth.tcl flow/abc.script flow/node_chains.py $(NODE_RTL),$(NODE_SYNTH_SETTINGS) $(LANE_FOOTPRINT))
-NODE_FLOORPLAN_STAMP := $(call stamp,$(NODE_DIR)/2_floorplan.stamp,flow/common.tcl flow/node_floorplan.tcl flow/tracks.tcl flow/node_macros.py flow/node_pins.py flow/scan.py flow/pins/node.pins,$(NODE_FLOORPLAN_SETTINGS) $(LANE_FOOTPRINT))
+NODE_FLOORPLAN_STAMP := $(call stamp,$(NODE_DIR)/2_floorplan.stamp,flow/common.tcl flow/node_floorplan.tcl flow/tracks.tcl flow/node_macros.py flow/node_pins.py flow/scan.py flow/pins/node.pins,$(NODE_FLOORPLAN_SETTINGS) $(LANE_LEF_HASH))
 NODE_PDN_STAMP := $(call stamp,$(NODE_DIR)/3_pdn.stamp,flow/common.tcl flow/node_pdn.tcl flow/node_pdn_lanes.py flow/pdn_clip.py flow/node_tm2_spacing.py flow/pdn_check.tcl,$(NODE_PDN_SETTINGS))
 NODE_PLACE_STAMP := $(call stamp,$(NODE_DIR)/4_place.stamp,flow/common.tcl flow/node_place_global.tcl flow/node_chains.py flow/node_stitch.py flow/node_place_detail.tcl flow/node_route_estimate.tcl flow/node_image.tcl $(NODE_SDC_FILES),$(NODE_PLACE_SETTINGS))
 NODE_CTS_STAMP := $(call stamp,$(NODE_DIR)/5_cts.stamp,flow/common.tcl flow/corners.tcl flow/node_cts.tcl flow/node_antennas.tcl $(NODE_SDC_FILES) $(wildcard $(LANE_VIEWS) $(ABSTRACT_DIR)/lane_slow_clock.rpt),$(NODE_CTS_SETTINGS))
