@@ -75,9 +75,7 @@ Seven pins remain over the slew limit, against 113 in N6. The worst are again to
 output nets: the resizer buffers nets that the top's own cells drive, but not those that a lane pin drives, so such
 a net needs a buffer of the top's own beside the lane pin. Three nets of the repair are over the fanout limit of 8.
 
-The top of N7 after the repair stage:
-
-.. image:: images/node_route.png
+The picture of N7 after its repair stage was replaced by N9's, at the end of this record.
 
 N8: a top buffer behind every lane output, on the L28 lane
 ----------------------------------------------------------
@@ -120,3 +118,48 @@ passed its own run.
    not applicable: frozen, rebuilt; not run: drc, record
 
 The faults check errs in this run only because its fault commands name the committed paths, where N8 was not.
+
+N9: the top on the L31 lane
+---------------------------
+
+N9 repeated N8 from the clock tree on the views of lane L31; the top's netlist, floorplan and placement follow only the
+lane's outline and pins, which L31 did not change.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - N8 (L28 views)
+     - N9 (L31 views)
+   * - after the tree: setup, hold (ns)
+     - +0.429, +0.046
+     - +0.429, +0.046
+   * - global route: overflow, setup, hold (ns)
+     - 0, +0.495, -0.080
+     - 0, +0.290, +0.046
+   * - detailed route, violations after four iterations
+     - 23
+     - 9
+   * - extracted, before the repair stage: setup, hold (ns)
+     - -0.876, -0.239
+     - -0.652 (TNS -13.2), -0.275 (TNS -10.4)
+   * - repair stage
+     - 42 buffers, 38 cells resized, 210 hold buffers, 69 diodes, 1,575 nets routed again
+     - 36 buffers in 80 nets, 53 cells resized, 243 hold buffers, 79 diodes, 1,666 nets routed again (6 for their
+       violations); no violation left
+   * - final: setup, hold (ns)
+     - +0.010, +0.048
+     - -0.026 (one endpoint), +0.046
+   * - pins over the slew limit (flow's report)
+     - 1
+     - 5, worst 2.67 ns
+   * - nets over the antenna ratio (flow's report)
+     - 13
+     - 15
+
+The worst slew of N9, 2.67 ns at ``u_drop_crossbar.sample_q[0]``, is at the end of a net from an ``sg13g2_buf_8`` at
+(1,464, 548) to a register at (2,744, 514): 1,314 um between the pins and 4,614 um of route.
+
+The top of N9 after the repair stage:
+
+.. image:: images/node_route.png

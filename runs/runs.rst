@@ -411,3 +411,14 @@ macros.
      - 23 after detailed routing, 0 after the repair stage
      - 4,478,990 design area
      - `Node routing <node-routing.rst>`_
+   * - N9
+     - node
+     - from the clock tree on the L31 lane views (its floorplan still held L28's lane obstructions): final views
+       and GDS
+     - -0.026 extracted, -0.033 in the sign-off run
+     - -0.026 extracted
+     - +0.046 extracted, +0.031 in the sign-off run
+     - 0
+     - 9 after detailed routing, 0 after the repair stage
+     - 4,476,232 design area
+     - `Node routing <node-routing.rst>`_

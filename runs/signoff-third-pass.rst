@@ -1,11 +1,12 @@
 Third sign-off pass
 ===================
 
-Three runs of ``signoff run``: the lane of run L28 whole, with the committed configuration and recorded (28.4
+Four runs of ``signoff run``: the lane of run L28 whole, with the committed configuration and recorded (28.4
 minutes on four cores); the top of run N8 on the L28 lane views, with every check but drc and record and with its
-configuration's paths pointed at N8 and the L28 lane (16 minutes on six cores); and the lane of run L31 whole, with the
-committed configuration and recorded (20.2 minutes on six cores). runs/signoff.csv holds L31's figures; L28's, written
-first, were replaced.
+configuration's paths pointed at N8 and the L28 lane (16 minutes on six cores); the lane of run L31 whole, with the
+committed configuration and recorded (20.2 minutes on six cores); and the top of run N9 on the L31 lane views, with
+the committed configuration, every check but drc, and recorded (20.3 minutes on eight cores). runs/signoff.csv holds
+L31's and N9's figures; L28's, written first, were replaced. The node's figures in it come from a run without drc.
 
 Lane, runs L28 and L31
 ----------------------
@@ -115,3 +116,26 @@ The lane L31 alone: scan shift passes (4 chains, 1,975 flops), clock insertion p
 no TopMetal2 as its layer plan gives, and the manufacturability report fails on 78 clock trunk segments below
 Metal4 (132 um on Metal2, 417 um on Metal3 outside pin stubs, the longest 139 um of ``clk_north_tap_net`` on Metal3
 along the north edge of bank 0); no shape lies on a reserved Metal4 track.
+
+Top, run N9 on the L31 lane
+---------------------------
+
+.. code-block:: text
+
+   SIGNOFF FAIL node (not signed off): 23 passed; failed: macros, record; open: antenna, lvs, slack, electrical,
+   levels, faults; not applicable: frozen, rebuilt; not run: drc
+
+Record failed only on its pending row, now removed. Macros failed because the database's lane master kept the Metal4
+obstructions of the L28 LEF: N9 was built from N8's floorplan, and the node's floorplan stage followed only the lane's
+outline and pins. LVS matched the top against the GDS with L31 merged in, so the stale obstructions led to no short
+that LVS sees. The node's floorplan stage now follows the lane's whole LEF. Setup misses by 0.033 ns on one endpoint
+in the configuration registers; hold is met (+0.031 ns). Four pins are over the slew limit (worst 2.60 ns) and nine
+over capacitance (worst 369 fF). Antenna: 15 nets, worst ratio 565. Faults: 3 of 4 show; ``unannotated_net`` cannot,
+since flat timing fails on the clean node.
+
+The project's own checks on N9 with the L31 lanes: scan shift passes through all 28 chains, the four-state reset
+simulation passes, clock insertion passes (latest sink 4.749 ns with derate, 4.523 ns without; port registers 3.18 to
+4.22 ns without derate, below the plan's window of 4.4 to 4.85 ns), TopMetal2 spacing passes, the manufacturability
+report finds no shape on a reserved track and 343 clock trunk segments below Metal4 at the top, and flat timing fails
+at the slow corner: -0.411 ns (func) on the lanes' own worst paths and -2.353 ns (shift) from ``rst_core_n`` into the
+lanes' reset fanout; hold is met at both corners in both modes.

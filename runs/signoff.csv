@@ -15,3 +15,19 @@ lane,setup_slack_ns,-0.427677
 lane,synth_cells,17545
 lane,timed_endpoints,12679
 lane,wire_length_um,1.40962e+06
+node,bench_cycles,79072
+node,bench_lane_min_mbps,7520
+node,bench_ring_mbps,30082
+node,cell_area_um2,773564
+node,core_area_um2,6.29941e+06
+node,die_area_um2,6.34627e+06
+node,excepted_endpoints,12168
+node,exceptions,11
+node,hold_slack_ns,0.031037
+node,max_delays_ns,8.51
+node,period_ns,8.51
+node,power_mw,188.4
+node,setup_slack_ns,-0.033483
+node,synth_cells,37266
+node,timed_endpoints,37934
+node,wire_length_um,4.40388e+06

@@ -13,9 +13,10 @@ configuration registers. It uses 14 SRAMs: per lane one 256x16 slot map and two 
 The design is not signed off. The RTL is frozen, and so is the outline. Both levels have been taken to GDS with no
 router violation. The lane of run L31 routes every crossing through the corridor beside the SRAM banks, and its
 whole sign-off run passes routing, DRC and LVS; it gives SIGNOFF FAIL with 22 checks passed, on setup (-0.428 ns), six
-slew pins, five antenna nets and two fault entries (runs/signoff-third-pass.rst). The top of run N8, built on the
-views of the earlier lane L28, passed 24 checks in a run that left DRC out; the node's last whole run (N6) left its DRC
-unjudged. signoff/pending lists every known miss with its figure.
+slew pins, five antenna nets and two fault entries (runs/signoff-third-pass.rst). The top of run N9, on L31's views,
+passed 23 checks in a recorded run that left DRC out; it still held the earlier lane's Metal4 obstructions, which the
+flow now refreshes. The node's last whole run (N6) left its DRC unjudged. signoff/pending lists every known miss with
+its figure.
 
 ## Targets and results
 
@@ -26,22 +27,22 @@ estimated parasitics unless they say extracted; at the top they rest on the lane
 | target | required | measured | run |
 |---|---|---|---|
 | core clock, lane | 8.51 ns | WNS -0.117 ns placed, +0.091 ns after the tree, -0.387 ns on the global routes, -1.654 ns extracted after detailed routing, -0.411 ns (TNS -1.70 ns) after the repair stage; in the sign-off run setup -0.428 ns (13 endpoints) and hold +0.0002 ns | L31 |
-| core clock, top | as above, lanes timed through their Liberty view | WNS +0.530 ns placed, +0.495 ns on the global routes, +0.010 ns extracted after the repair stage (hold +0.048 ns); in the sign-off run setup -0.010 ns (2 endpoints) and hold +0.027 ns | N8 |
+| core clock, top | as above, lanes timed through their Liberty view | WNS +0.530 ns placed, +0.290 ns on the global routes, -0.026 ns extracted after the repair stage (hold +0.046 ns); in the sign-off run setup -0.033 ns (1 endpoint) and hold +0.031 ns | N8, N9 |
 | ring throughput | 30,000 Mb/s in all, 7,520 Mb/s on the slowest lane | 30,082 and 7,520 Mb/s | bench run workload |
 | lane-in to lane-out latency at D = 0 | 10 cycles or fewer | 8 cycles | bench run delay |
 | cells per lane at synthesis | about 17,000, GAIN_WIDTH 8 to 16 | 17,548 with GAIN_WIDTH 12 | L17 |
 | top's own cells at synthesis | about 14,000 | 37,272 (about 28,700 without buffers and ties) | N2 |
-| SRAM macros | 14 | 14 | L31, N8 |
+| SRAM macros | 14 | 14 | L31, N9 |
 | partition starting utilization | 52% | 51.7% at the floorplan | L22 |
 | outline | 3:1 rectangle, partitions in a row along the north edge | 4,360.8 x 1,455.3 um (2.997:1 on the row grid), lanes 1,020.0 x 861.84 um | N6 |
 | plain channels between partitions | 40 um at most | 38.4 um | N6 |
 | scan chains | 600 flops at most | lane 4 chains of 493 to 494; top 12 chains of up to 523, and the lanes' 16 | L22, N6 |
 | setup and hold uncertainty | 250 ps and 50 ps, hold also at the fast corner | in the SDC of both levels; hold repaired at both corners after the tree | L22, N6 |
-| global routing | no overflow before detailed routing | lane 189 tiles at the end of the stage, 3 nets with upright overflow over the banks; top none | L31, N8 |
-| detailed routing | no violation | lane 9 after 8 iterations and none after the repair stage; top 23 after 4 iterations and none after the repair stage | L31, N8 |
-| clock insertion delay | 5.1 ns at most | 4.848 ns with derate (4.617 ns without) at the latest sink, flat through the L28 lanes; port registers 3.34 to 4.40 ns without derate against the plan's 4.4 to 4.85 ns | N8 |
+| global routing | no overflow before detailed routing | lane 189 tiles at the end of the stage, 3 nets with upright overflow over the banks; top none | L31, N9 |
+| detailed routing | no violation | lane 9 after 8 iterations and none after the repair stage; top 9 after 4 iterations and none after the repair stage | L31, N9 |
+| clock insertion delay | 5.1 ns at most | 4.749 ns with derate (4.523 ns without) at the latest sink, flat through the L31 lanes; port registers 3.18 to 4.22 ns without derate against the plan's 4.4 to 4.85 ns | N9 |
 | static IR drop | 3% per rail (2.0% lane, 1.0% top) | lane 0.11% (1.33 mV) at 39.5 mW of workload power | L31 |
-| manufacturability report | trunks on Metal4 and above, no shape on reserved Metal4 tracks | lane: no shape on reserved tracks, 78 clock trunk segments below Metal4 (550 um); node with its lanes: no shape on reserved tracks, 372 trunk segments below Metal4 at the top | L31, N8 |
+| manufacturability report | trunks on Metal4 and above, no shape on reserved Metal4 tracks | lane: no shape on reserved tracks, 78 clock trunk segments below Metal4 (550 um); node with its lanes: no shape on reserved tracks, 343 trunk segments below Metal4 at the top | L31, N9 |
 
 The top came out at about twice its planned size, so the node is about 107,500 cells at synthesis rather than the
 planned 82,000 (the plan, Plan estimates).
