@@ -665,6 +665,11 @@ lanes sit in the band above and beside them, which the top's cells fill to about
 equalizer between them and the crossbars. The carrier pins lie on the south edge clear of the SRAMs, carriers 0 to 3
 west and 4 to 7 east of them.
 
+A lane output pin is driven by the lane's own port buffer, which the top's resizer neither sizes nor buffers behind.
+Every lane output that feeds top logic therefore drives one buffer of the top, placed at the pin, and the top's
+repair works on the net behind it (runs N8 and N9: 644 buffers; the worst slew behind a lane output fell from 4.96 ns
+in N7 to within the limit).
+
 Macros use R0 and MX only, on the placement grid, with a halo of at least 10 um. SRAM BIST inputs are tied inactive
 and ``A_DLY`` is tied to 1 in the SRAM wrappers.
 
