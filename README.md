@@ -56,7 +56,7 @@ at both levels, the flow of both levels through clock tree, global and detailed 
 detailed routing (timing on extracted parasitics, antennas, fill), extraction and GDS, and the project's own sign-off
 scripts, each seen to fail on a planted bad input. Open: the lane's setup after extraction (-0.43 ns)
 and its last slew and antenna misses, clock trunk wires below Metal4 at both levels, the plan's port-register clock
-window, flat shift-mode timing on the reset path into the lanes, a top built on the clean lane L31, and the node's
+window, flat shift-mode timing on the reset path into the lanes, a top rebuilt from its floorplan on the L31 lane, and the node's
 whole sign-off run with its DRC on a lane that passes its own. The list of
 open items is signoff/pending; the installed command reads one list, so bench misses go there too.
 
