@@ -52,13 +52,13 @@ planned 82,000 (the plan, Plan estimates).
 Done: the specification (doc/), the reference model, the RTL of both levels (frozen), the testbench (eleven runs pass
 on the RTL; mutants 29 of 30 over all modules and 15 of 20 in control logic at the node, 27 and 17 at the lane;
 coverage 98.9% of lines and 98.7% of branches at the node, 99.0% and 98.7% at the lane), the constraints of both modes
-at both levels, the flow of both levels through clock tree, global and detailed routing, a repair stage after
-detailed routing (timing on extracted parasitics, antennas, fill), extraction and GDS, and the project's own sign-off
-scripts, each seen to fail on a planted bad input. Open: the lane's setup after extraction (-0.43 ns)
-and its last slew and antenna misses, clock trunk wires below Metal4 at both levels, the plan's port-register clock
-window, flat shift-mode timing on the reset path into the lanes, a top rebuilt from its floorplan on the L31 lane, and the node's
-whole sign-off run with its DRC on a lane that passes its own. The list of
-open items is signoff/pending; the installed command reads one list, so bench misses go there too.
+at both levels, the flow of both levels through clock tree, global and detailed routing, a repair stage after detailed
+routing (timing on extracted parasitics, antennas, fill), extraction and GDS, and the project's own sign-off scripts,
+each seen to fail on a planted bad input. Open: the lane's setup after extraction (-0.43 ns) and its last slew and
+antenna misses, clock trunk wires below Metal4 at both levels, the plan's port-register clock window, flat shift-mode
+timing on the reset path into the lanes, a top rebuilt from its floorplan on the L31 lane, and the node's whole
+sign-off run with its DRC on a lane that passes its own. The list of open items is signoff/pending; the installed
+command reads one list, so bench misses go there too.
 
 ## Tools
 
