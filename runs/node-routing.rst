@@ -160,6 +160,42 @@ lane's outline and pins, which L31 did not change.
 The worst slew of N9, 2.67 ns at ``u_drop_crossbar.sample_q[0]``, is at the end of a net from an ``sg13g2_buf_8`` at
 (1,464, 548) to a register at (2,744, 514): 1,314 um between the pins and 4,614 um of route.
 
+N10: the top rebuilt from its floorplan on the L31 lane
+-------------------------------------------------------
+
+N9's database still held the L28 lane's Metal4 obstructions, because the node's floorplan stage, which reads the lane
+LEF into the database, followed only the lane's outline and pins. The floorplan stage now follows the whole LEF, and
+N10 ran from the floorplan on L31's views.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - N10
+   * - placement: setup (ns)
+     - +0.883
+   * - after the tree: setup, hold (ns)
+     - +0.710, +0.040
+   * - global route: overflow, setup, hold (ns)
+     - 0, +0.576, -0.006
+   * - detailed route, violations after four iterations
+     - 5
+   * - extracted, before the repair stage: setup, hold (ns)
+     - -0.717 (TNS -12.3), -0.167 (TNS -4.3)
+   * - repair stage
+     - 39 buffers in 78 nets, 46 cells resized, 294 hold buffers, 114 diodes, 1,786 nets routed again (2 for their
+       violations); no violation left
+   * - final: setup, hold (ns)
+     - +0.030, +0.041
+   * - pins over the slew limit, over capacitance (flow's report)
+     - 29, worst 3.37 ns at ``u_drop_crossbar.sample_q[79]``; 5
+   * - nets over the antenna ratio (flow's report)
+     - 14
+
+N10's slew is worse than N9's (29 pins against 5), again at the far end of long crossbar nets. N10 has had no
+sign-off run but its macro check, which passes (``signoff run --only macros``; the lane's LEF, Liberty and layout
+agree with the database); the pending list gives N9's figures for the rest, and its macros row was removed.
+
 The top of N9 after the repair stage:
 
 .. image:: images/node_route.png

@@ -422,3 +422,13 @@ macros.
      - 9 after detailed routing, 0 after the repair stage
      - 4,476,232 design area
      - `Node routing <node-routing.rst>`_
+   * - N10
+     - node
+     - from the floorplan on the L31 lane views: final views and GDS
+     - +0.030 extracted
+     - 0.0 extracted
+     - +0.041 extracted
+     - 0
+     - 5 after detailed routing, 0 after the repair stage
+     - 4,478,604 design area
+     - `Node routing <node-routing.rst>`_

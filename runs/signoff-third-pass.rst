@@ -139,3 +139,6 @@ simulation passes, clock insertion passes (latest sink 4.749 ns with derate, 4.5
 report finds no shape on a reserved track and 343 clock trunk segments below Metal4 at the top, and flat timing fails
 at the slow corner: -0.411 ns (func) on the lanes' own worst paths and -2.353 ns (shift) from ``rst_core_n`` into the
 lanes' reset fanout; hold is met at both corners in both modes.
+
+N10, the top rebuilt from its floorplan on the L31 lane, passed the macro check alone (``--only macros``) and has had
+no other sign-off run.
