@@ -15,7 +15,7 @@ router violation. The lane of run L31 routes every crossing through the corridor
 whole sign-off run passes routing, DRC and LVS; it gives SIGNOFF FAIL with 22 checks passed, on setup (-0.428 ns), six
 slew pins, five antenna nets and two fault entries (runs/signoff-third-pass.rst). The top of run N9, on L31's views,
 passed 23 checks in a recorded run that left DRC out; it still held the earlier lane's Metal4 obstructions, which the
-flow now refreshes. The node's last whole run (N6) left its DRC unjudged. signoff/pending lists every known miss with
+flow now refreshes (N10, rebuilt from its floorplan, passes the macro check and has had no other sign-off run). The node's last whole run (N6) left its DRC unjudged. signoff/pending lists every known miss with
 its figure.
 
 ## Targets and results
