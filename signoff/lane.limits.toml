@@ -21,3 +21,8 @@ name = "clk_core"
 modes = ["shift"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 0.25]
+
+# outline fixed at RTL freeze: 1,020.0 x 861.84 um, from 52% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 879100

@@ -78,3 +78,8 @@ min = 30000
 [[goal]]
 figure = "bench_lane_min_mbps"   # slowest lane at one word per cycle
 min = 7520
+
+# outline fixed at RTL freeze: 4,360.8 x 1,455.3 um, 3:1 with the four lanes in a row along the north edge
+[[goal]]
+figure = "die_area_um2"
+max = 6346300
