@@ -44,6 +44,7 @@ include flow/sim.mk
 include flow/checks.mk
 include flow/verify.mk
 include flow/signoff.mk
+include flow/handoff.mk
 
 .PHONY: help
 help:
