@@ -6,7 +6,8 @@ SIGNOFF := signoff run
 # mutants joined once the bench passed, and coverage at RTL freeze
 NODE_FUNCTION_CHECKS := lock,design,bench,mutants
 
-CI_STEPS := ci-model ci-node-function ci-lane-function ci-coverage ci-lane-place ci-lane-early ci-node-early ci-floorplan
+CI_STEPS := ci-model ci-node-function ci-lane-function ci-coverage ci-lane-place ci-lane-early ci-node-early ci-floorplan \
+  ci-pin-tables
 
 .PHONY: ci $(CI_STEPS)
 ci:
@@ -39,6 +40,8 @@ ci-node-early: lane-abstract node-synth
 
 ci-floorplan: lane-place
 	openroad -python -no_splash -exit scripts/check_floorplan.py
+
+ci-pin-tables: pin-tables-check
 
 # small layout pictures for the run records and the README
 .PHONY: pictures
