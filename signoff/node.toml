@@ -1,6 +1,11 @@
 include = "signoff/node.limits.toml"
 design = "design.json"
 
+# the kit's extra rules are left out, as at a release of over 10,000 cells: on this top their first deck
+# ran over five hours and was killed for want of memory (run N6, in the record of the second sign-off pass)
+[decks]
+extra_rules = false
+
 [files]
 synth = "build/node/1_synth.v"
 odb = "build/node/6_final.odb"
