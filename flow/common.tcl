@@ -24,7 +24,7 @@ proc read_constraints {} {
   foreach port {scan_en test_mode} {
     unset_case_analysis [get_ports $port]
   }
-  source $::platform_dir/setRC.tcl
+  source $::env(FLOW_DIR)/rc.tcl
   set_timing_derate -early [expr {1.0 - $::env(DERATE)}]
   set_timing_derate -late [expr {1.0 + $::env(DERATE)}]
 }
