@@ -4,15 +4,17 @@ source $::env(FLOW_DIR)/doors.tcl
 
 read_db $result_dir/6_2_detail_route.odb
 read_corners
+
+# Extracted parasitics go in ahead of the constraints, because the port budgets count from the mean clock arrival
+# that the SDC measures as it is read. Read first on the bare tree, that mean left the flow's hold at the ports 48 ps
+# better than sign-off's (run L31).
+read_spef -corner slow $result_dir/6_3_eco_slow.spef
+read_spef -corner fast $result_dir/6_3_eco_fast.spef
 set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
 set_dont_use $::env(PLACE_DONT_USE)
 pad_masters
-
-# extracted parasitics of the routed wires, as the final stage takes them
-read_spef -corner slow $result_dir/6_3_eco_slow.spef
-read_spef -corner fast $result_dir/6_3_eco_fast.spef
 set report $report_dir/6_3_eco.rpt
 file delete -force $report
 tee -file $report -quiet {puts "before"}
@@ -31,8 +33,9 @@ foreach net [$block getNets] {
 }
 
 # Repair on the extracted wires. The resizer has no parasitics for a net that it creates, so setup is repaired by
-# sizing alone. Slew, capacitance and hold need new buffers.
-repair_design
+# sizing alone. Slew, capacitance and hold need new buffers. The electrical repair keeps the margin of the earlier
+# stages, because a repaired net is routed again and six pins in the lane came back over the slew limit (run L31).
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -skip_buffering -skip_pin_swap -skip_gate_cloning \
   -skip_buffer_removal -verbose
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -verbose
@@ -42,9 +45,27 @@ if {[info exists ::env(BANK_MASTER)]} {
   split_bank_crossings door_eco
 }
 
-# The fill goes out, the changed cells are legalized and the fill comes back after the reroute.
+# The fill goes out, the changed cells are legalized and the fill comes back after the reroute. A cell that the
+# legalizer carries far is listed, with where the repair put it.
 remove_fillers
+set placed_at [dict create]
+foreach inst [$block getInsts] {
+  dict set placed_at [$inst getName] [$inst getLocation]
+}
 detailed_placement
+set handle [open $report a]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $placed_at $name]} continue
+  lassign [dict get $placed_at $name] x y
+  lassign [$inst getLocation] new_x new_y
+  set moved [microns [expr {abs($new_x - $x) + abs($new_y - $y)}]]
+  if {$moved > 10.0} {
+    puts $handle [format "legalized_far %s %s %.1f um from %.1f %.1f to %.1f %.1f" $name [[$inst getMaster] getName] \
+      $moved [microns $x] [microns $y] [microns $new_x] [microns $new_y]]
+  }
+}
+close $handle
 check_placement -verbose
 
 # antenna diodes on the routes of the detailed router
@@ -122,6 +143,22 @@ detailed_route \
   -output_drc $report_dir/6_3_eco_drc.rpt \
   -droute_end_iter $::env(ECO_ROUTE_ITERATIONS) \
   -verbose 1
+
+# Antennas on the final routes. The diodes that went in before the reroute left five nets over the ratio in the
+# lane (run L31), since the reroute changed their wires; each round here puts a diode beside the gate and the router
+# mends the nets around it.
+set antenna_rounds 0
+while {[check_antennas] > 0 && $antenna_rounds < 3} {
+  repair_antennas sg13g2_antennanp -ratio_margin 10
+  detailed_route \
+    -output_drc $report_dir/6_3_eco_drc.rpt \
+    -droute_end_iter $::env(ECO_ROUTE_ITERATIONS) \
+    -verbose 1
+  incr antenna_rounds
+}
+set handle [open $report a]
+puts $handle "antenna_rounds $antenna_rounds"
+close $handle
 
 filler_placement $::env(FILL_CELLS)
 global_connect

@@ -5,7 +5,8 @@ source $::env(FLOW_DIR)/common.tcl
 read_db $result_dir/6_2_detail_route.odb
 define_process_corner -ext_model_index 0 nominal
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-adjust_rc -res_factor 1.11 -cc_factor 1.11 -gndc_factor 1.11
-write_spef $result_dir/6_3_eco_slow.spef
-adjust_rc -res_factor [expr {0.89 / 1.11}] -cc_factor [expr {0.89 / 1.11}] -gndc_factor [expr {0.89 / 1.11}]
-write_spef $result_dir/6_3_eco_fast.spef
+
+# every corner on the same wires, as sign-off times them
+foreach corner {slow fast} {
+  write_spef $result_dir/6_3_eco_$corner.spef
+}

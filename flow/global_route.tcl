@@ -21,6 +21,11 @@ global_route -congestion_iterations 150 -congestion_report_file $report_dir/6_1_
 
 # repair on the routes, each round legalized and rerouted where it moved cells
 estimate_parasitics -global_routing
+
+# the port budgets measured again on the routed tree
+read_constraints
+set_propagated_clock [all_clocks]
+estimate_parasitics -global_routing
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 global_route -start_incremental
 detailed_placement

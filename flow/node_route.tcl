@@ -19,7 +19,10 @@ set_global_routing_layer_adjustment Metal4-$::env(TOP_SIGNAL_LAYER) 0.15
 global_route -congestion_iterations 100 -congestion_report_file $report_dir/6_1_congestion.rpt -verbose
 
 # Repair on the routes, legalized and rerouted where cells moved. A lane output wire detoured to 3.7 mm in run N6,
-# and only the routes show such a net.
+# and only the routes show such a net. The port budgets are measured again on the routed tree first.
+estimate_parasitics -global_routing
+read_constraints
+set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
 repair_design
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -skip_gate_cloning -verbose
