@@ -558,6 +558,18 @@ the slower clock.
      - ``reg_req`` is ignored, ``reg_ack`` low, the core keeps running
      - a request raised in the first cycle after release is served normally
 
+Resets in test mode
+~~~~~~~~~~~~~~~~~~~
+
+With ``test_mode`` high, each reset pin bypasses its synchronizers and drives the asynchronous reset of every register
+in its domain directly, so that a tester controls the reset as it controls the scan chains. A change of ``rst_core_n``
+or ``rst_reg_n`` must then reach every register of its domain, past the recovery time, within 8.51 ns of the pin. This
+is the bound that applies to every asynchronous input of the node, and it lets the tester release the reset on one
+shift clock edge and capture on the next at the core clock period as well as at the 25 MHz shift clock. A reset pin
+is not held or toggled while the chains shift. For ``rst_core_n``, 4.0 ns of the bound is allotted to the top, from
+the pin to each lane's ``lane_rst_n`` and to the top's own registers, and 4.5 ns to each lane, from ``lane_rst_n`` to
+its registers.
+
 Lane partition ports
 --------------------
 

@@ -6,6 +6,10 @@ read_constraints
 set_dont_use $::env(PLACE_DONT_USE)
 pad_masters
 
+# reset distribution, before the resizer can chain it
+source $::env(FLOW_DIR)/reset_tree.tcl
+build_reset_tree $::env(RESET_NET) 8 sg13g2_buf_4 sg13g2_buf_8
+
 # Electrical and setup repair on placement parasitics, then legal sites. A cloned clock gate leaves its clock pin
 # unconnected, so gates are not cloned.
 estimate_parasitics -placement

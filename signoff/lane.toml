@@ -25,7 +25,7 @@ name = "shift"
 sdc = ["flow/constraints/lane_shift.sdc"]
 
 [timing]
-max_delay_ns = 8.51              # lane_rst_n, as the node's resets
+max_delay_ns = 4.5               # lane_rst_n, the lane's share of the node's 8.51 ns reset bound
 
 # the node's 3.0 ns and 0.3 ns for its port buffer and the wire to the die edge
 [[timing.port]]

@@ -42,8 +42,8 @@ set_output_delay {*}$core_clock -max $scan_budget [get_ports scan_out*]
 set_output_delay {*}$core_clock -min 0.0 [get_ports scan_out*]
 
 # reset
-# lane_rst_n is asserted asynchronously and resynchronized in the lane, so its recovery paths are bounded to one
-# core period
-set_max_delay 8.51 -ignore_clock_latency -from [get_ports lane_rst_n]
+# lane_rst_n is asynchronous. In shift mode it reaches every flop past the synchronizer, and the node's reset pin
+# must reach every flop within one core period, of which the lane takes 4.5 ns from its pin.
+set_max_delay 4.5 -ignore_clock_latency -from [get_ports lane_rst_n]
 # the release of an asynchronous reset has no hold relation to the clock edge
 set_false_path -hold -from [get_ports lane_rst_n]
