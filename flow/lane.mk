@@ -38,7 +38,7 @@ LANE_PDN_SETTINGS := \
   MACRO_STRAP_WIDTH=2.2 \
   MACRO_STRAP_PITCH=30.0 \
   MACRO_STRAP_OFFSET=5.0 \
-  CORE_STRAP_WIDTH=1.64 \
+  CORE_STRAP_WIDTH=2.0 \
   CORE_STRAP_PITCH=48.0
 
 # placement
@@ -57,7 +57,8 @@ LANE_PLACE_SETTINGS := \
   CORRIDOR_METAL2_ADJUSTMENT=0.45 \
   TOP_SIGNAL_LAYER=Metal5 \
   SLEW_MARGIN=20 \
-  CAP_MARGIN=20
+  CAP_MARGIN=20 \
+  RESET_NET=rst_n
 
 # clock tree
 LANE_CTS_SETTINGS := \
@@ -74,6 +75,9 @@ LANE_CTS_SETTINGS := \
   CTS_CLUSTER_SIZE=8 \
   CTS_CLUSTER_DIAMETER=60 \
   CTS_BUFFER_DISTANCE=100 \
+  PORT_INPUTS="ring_in_*" \
+  PORT_OUTPUTS="ring_out_*" \
+  PORT_CLOCK_TARGET=2.6 \
   SETUP_MARGIN=0.05 \
   HOLD_MARGIN=0.05 \
   SLEW_MARGIN=20 \
@@ -87,20 +91,23 @@ LANE_ROUTE_SETTINGS := \
   CORRIDOR_METAL2_ADJUSTMENT=0.45 \
   ROUTE_ITERATIONS=8 \
   ECO_ROUTE_ITERATIONS=8 \
+  CLOCK_PIN=clk_core \
+  PARTITION_MASTER=none \
   FILL_CELLS="sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1"
 
 LANE_ENV := RESULT_DIR=$(CURDIR)/$(LANE_DIR) REPORT_DIR=$(CURDIR)/$(LANE_DIR) SCRATCH_DIR=$(CURDIR)/build/flow
 
 LANE_SYNTH_STAMP := $(call stamp,$(LANE_DIR)/1_synth.stamp,flow/synth.tcl flow/abc.script $(LANE_RTL),$(LANE_SYNTH_SETTINGS))
-LANE_FLOORPLAN_STAMP := $(call stamp,$(LANE_DIR)/2_floorplan.stamp,flow/common.tcl flow/floorplan.tcl flow/tracks.tcl flow/macros.py flow/pins.py flow/scan.py flow/pins/lane.pins,$(LANE_FLOORPLAN_SETTINGS))
-LANE_PDN_STAMP := $(call stamp,$(LANE_DIR)/3_pdn.stamp,flow/common.tcl flow/pdn.tcl flow/pdn_clip.py flow/pdn_check.tcl,$(LANE_PDN_SETTINGS))
-LANE_PLACE_STAMP := $(call stamp,$(LANE_DIR)/4_place.stamp,flow/common.tcl flow/place_global.tcl flow/stitch.py flow/corridor.py flow/place_repair.tcl flow/doors.tcl flow/place_detail.tcl flow/route_estimate.tcl flow/image.tcl $(wildcard flow/constraints/lane*.sdc),$(LANE_PLACE_SETTINGS))
+LANE_FLOORPLAN_STAMP := $(call stamp,$(LANE_DIR)/2_floorplan.stamp,flow/common.tcl flow/rc.tcl flow/floorplan.tcl flow/tracks.tcl flow/macros.py flow/pins.py flow/scan.py flow/pins/lane.pins,$(LANE_FLOORPLAN_SETTINGS))
+LANE_PDN_STAMP := $(call stamp,$(LANE_DIR)/3_pdn.stamp,flow/common.tcl flow/rc.tcl flow/pdn.tcl flow/pdn_clip.py flow/pdn_check.tcl,$(LANE_PDN_SETTINGS))
+LANE_PLACE_STAMP := $(call stamp,$(LANE_DIR)/4_place.stamp,flow/common.tcl flow/rc.tcl flow/place_global.tcl flow/stitch.py flow/corridor.py flow/place_repair.tcl flow/reset_tree.tcl flow/doors.tcl flow/place_detail.tcl flow/route_estimate.tcl flow/image.tcl $(wildcard flow/constraints/lane*.sdc),$(LANE_PLACE_SETTINGS))
 
-LANE_CTS_STAMP := $(call stamp,$(LANE_DIR)/5_cts.stamp,flow/common.tcl flow/corners.tcl flow/cts.tcl $(wildcard flow/constraints/lane*.sdc),$(LANE_CTS_SETTINGS))
-LANE_GLOBAL_ROUTE_STAMP := $(call stamp,$(LANE_DIR)/6_1_global_route.stamp,flow/common.tcl flow/corners.tcl flow/doors.tcl flow/global_route.tcl,$(LANE_ROUTE_SETTINGS))
-LANE_DETAIL_ROUTE_STAMP := $(call stamp,$(LANE_DIR)/6_2_detail_route.stamp,flow/common.tcl flow/detail_route.tcl,$(LANE_ROUTE_SETTINGS))
-LANE_ECO_STAMP := $(call stamp,$(LANE_DIR)/6_3_eco.stamp,flow/common.tcl flow/corners.tcl flow/doors.tcl flow/eco_extract.tcl flow/eco.tcl,$(LANE_ROUTE_SETTINGS))
-LANE_FINAL_STAMP := $(call stamp,$(LANE_DIR)/6_final.stamp,flow/common.tcl flow/corners.tcl flow/final.tcl flow/stream.py,$(LANE_ROUTE_SETTINGS))
+LANE_CTS_STAMP := $(call stamp,$(LANE_DIR)/5_cts.stamp,flow/common.tcl flow/rc.tcl flow/corners.tcl flow/cts.tcl flow/port_clock.tcl $(wildcard flow/constraints/lane*.sdc),$(LANE_CTS_SETTINGS))
+LANE_GLOBAL_ROUTE_STAMP := $(call stamp,$(LANE_DIR)/6_1_global_route.stamp,flow/common.tcl flow/rc.tcl flow/corners.tcl flow/doors.tcl flow/global_route.tcl,$(LANE_ROUTE_SETTINGS))
+LANE_DETAIL_ROUTE_STAMP := $(call stamp,$(LANE_DIR)/6_2_detail_route.stamp,flow/common.tcl flow/rc.tcl flow/detail_route.tcl,$(LANE_ROUTE_SETTINGS))
+LANE_ECO_STAMP := $(call stamp,$(LANE_DIR)/6_3_eco.stamp,flow/common.tcl flow/rc.tcl flow/corners.tcl flow/doors.tcl flow/eco_extract.tcl flow/eco.tcl,$(LANE_ROUTE_SETTINGS))
+LANE_TRUNKS_STAMP := $(call stamp,$(LANE_DIR)/6_4_trunks.stamp,flow/common.tcl flow/rc.tcl flow/trunks.tcl,$(LANE_ROUTE_SETTINGS))
+LANE_FINAL_STAMP := $(call stamp,$(LANE_DIR)/6_final.stamp,flow/common.tcl flow/rc.tcl flow/corners.tcl flow/final.tcl flow/stream.py,$(LANE_ROUTE_SETTINGS))
 
 .PHONY: lane lane-synth lane-floorplan lane-pdn lane-place lane-cts lane-route lane-eco lane-final lane-clean
 lane: lane-final
@@ -159,9 +166,13 @@ $(LANE_DIR)/6_3_eco.odb: $(LANE_DIR)/6_3_eco.stamp $(LANE_DIR)/6_2_detail_route.
 	$(call run,env $(LANE_ENV) $(LANE_ROUTE_SETTINGS) $(OPENROAD_ROUTE) flow/eco.tcl,$(LANE_DIR)/6_3_eco.log)
 	cat $(LANE_DIR)/6_3_eco.rpt
 
-$(LANE_DIR)/6_final.gds: $(LANE_DIR)/6_final.stamp $(LANE_DIR)/6_3_eco.odb
-	$(call run,env $(LANE_ENV) $(LANE_ROUTE_SETTINGS) ROUTED_STAGE=6_3_eco $(OPENROAD) flow/final.tcl,$(LANE_DIR)/6_3_final.log)
-	$(call run,env $(LANE_ENV) DESIGN_TOP=lane $(PYTHON_KLAYOUT) flow/stream.py,$(LANE_DIR)/6_4_stream.log)
+$(LANE_DIR)/6_4_trunks.odb: $(LANE_DIR)/6_4_trunks.stamp $(LANE_DIR)/6_3_eco.odb
+	$(call run,env $(LANE_ENV) $(LANE_ROUTE_SETTINGS) $(OPENROAD_ROUTE) flow/trunks.tcl,$(LANE_DIR)/6_4_trunks.log)
+	cat $(LANE_DIR)/6_4_trunks.rpt
+
+$(LANE_DIR)/6_final.gds: $(LANE_DIR)/6_final.stamp $(LANE_DIR)/6_4_trunks.odb
+	$(call run,env $(LANE_ENV) $(LANE_ROUTE_SETTINGS) ROUTED_STAGE=6_4_trunks $(OPENROAD) flow/final.tcl,$(LANE_DIR)/6_5_final.log)
+	$(call run,env $(LANE_ENV) DESIGN_TOP=lane $(PYTHON_KLAYOUT) flow/stream.py,$(LANE_DIR)/6_6_stream.log)
 	cat $(LANE_DIR)/6_final.rpt
 
 lane-clean:

@@ -2,7 +2,8 @@ NODE_DIR := build/node
 ABSTRACT_DIR := build/lane_abstract
 NODE_SDC := flow/constraints/node_func.sdc
 NODE_SDC_FILES := $(NODE_SDC) $(wildcard flow/constraints/node.sdc)
-LANE_SDC_FILES := $(LANE_SDC) $(wildcard flow/constraints/lane.sdc)
+LANE_VIEW_SDC := flow/constraints/lane_views.sdc
+LANE_SDC_FILES := $(LANE_VIEW_SDC) $(wildcard flow/constraints/lane.sdc)
 
 # lane abstract, one timing view per corner
 LANE_VIEWS := $(LANE_DIR)/lane.lef $(LANE_DIR)/lane_slow.lib $(LANE_DIR)/lane_typ.lib $(LANE_DIR)/lane_fast.lib
@@ -22,7 +23,7 @@ LANE_SPEF_slow := $(if $(LANE_ROUTED),$(CURDIR)/$(LANE_DIR)/6_final_slow.spef)
 LANE_SPEF_typ := $(if $(LANE_ROUTED),$(CURDIR)/$(LANE_DIR)/6_final_typ.spef)
 LANE_SPEF_fast := $(if $(LANE_ROUTED),$(CURDIR)/$(LANE_DIR)/6_final_fast.spef)
 ABSTRACT_ENV := RESULT_DIR=$(CURDIR)/$(LANE_DIR) REPORT_DIR=$(CURDIR)/$(ABSTRACT_DIR) \
-  LANE_DB=$(CURDIR)/$(LANE_DIR)/$(LANE_SOURCE).odb LANE_SDC=$(CURDIR)/$(LANE_SDC) \
+  LANE_DB=$(CURDIR)/$(LANE_DIR)/$(LANE_SOURCE).odb LANE_SDC=$(CURDIR)/$(LANE_VIEW_SDC) \
   LANE_CLOCK_TREE=$(if $(filter 4_place,$(LANE_SOURCE)),0,1)
 
 # top macros and views
@@ -89,7 +90,8 @@ NODE_PLACE_SETTINGS := \
   SCAN_STRIP_UM=30 \
   CONGESTION_ROUNDS=20 \
   LANE_MASTER=$(LANE_MASTER) \
-  LANE_OUTPUT_BUFFER=sg13g2_buf_4
+  LANE_OUTPUT_BUFFER=sg13g2_buf_4 \
+  RESET_NET=core_rst_n
 
 # clock tree
 NODE_CTS_SETTINGS := \
@@ -109,6 +111,9 @@ NODE_CTS_SETTINGS := \
   CTS_BUFFER_DISTANCE=150 \
   DELAY_BUFFER=sg13g2_buf_4 \
   SRAM_CLOCK_LEAD=0.7 \
+  PORT_INPUTS="carrier*_ul_*" \
+  PORT_OUTPUTS="carrier*_dl_*" \
+  LANE_PORT_CLOCK=2.6 \
   SETUP_MARGIN=0.05 \
   HOLD_MARGIN=0.05
 
@@ -116,15 +121,19 @@ NODE_CTS_SETTINGS := \
 NODE_ROUTE_SETTINGS := \
   $(NODE_CTS_SETTINGS) \
   TOP_SIGNAL_LAYER=TopMetal1 \
+  SLEW_MARGIN=20 \
+  CAP_MARGIN=20 \
   ROUTE_ITERATIONS=4 \
   ECO_ROUTE_ITERATIONS=6 \
+  CLOCK_PIN=clk_core \
+  PARTITION_MASTER=$(LANE_MASTER) \
   FILL_CELLS="sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1"
 
 NODE_ENV := RESULT_DIR=$(CURDIR)/$(NODE_DIR) REPORT_DIR=$(CURDIR)/$(NODE_DIR) SCRATCH_DIR=$(CURDIR)/build/nodeflow \
   MACRO_LEFS="$(NODE_MACRO_LEFS)" MACRO_SLOW_LIBS="$(NODE_MACRO_LIBS)" MACRO_FAST_LIBS="$(NODE_MACRO_FAST_LIBS)" \
   LANE_CLOCK_REPORT=$(CURDIR)/$(ABSTRACT_DIR)/lane_slow_clock.rpt
 
-ABSTRACT_STAMP := $(call stamp,$(ABSTRACT_DIR)/abstract.stamp,flow/common.tcl flow/abstract.tcl $(LANE_SDC_FILES) $(wildcard $(LANE_DIR)/$(LANE_SOURCE).odb) $(if $(LANE_ROUTED),$(LANE_SPEFS)),$(LANE_SOURCE) $(STDCELL_LIB_typ) $(STDCELL_LIB_fast) $(MACRO_LIBS_typ) $(MACRO_LIBS_fast))
+ABSTRACT_STAMP := $(call stamp,$(ABSTRACT_DIR)/abstract.stamp,flow/common.tcl flow/rc.tcl flow/abstract.tcl $(LANE_SDC_FILES) $(wildcard $(LANE_DIR)/$(LANE_SOURCE).odb) $(if $(LANE_ROUTED),$(LANE_SPEFS)),$(LANE_SOURCE) $(STDCELL_LIB_typ) $(STDCELL_LIB_fast) $(MACRO_LIBS_typ) $(MACRO_LIBS_fast))
 # The lane views change with every lane stage. The top's netlist follows only the lane's outline and pins (the
 # antenna figures of the pins follow the lane's netlist, so they are left out there). The floorplan reads the whole
 # LEF into the database, obstructions and antenna figures included, and every later stage works on that copy, so
@@ -133,13 +142,14 @@ ABSTRACT_STAMP := $(call stamp,$(ABSTRACT_DIR)/abstract.stamp,flow/common.tcl fl
 LANE_LEF_HASH := $(shell sha256sum <$(LANE_DIR)/lane.lef 2>/dev/null | cut -c1-16)
 LANE_FOOTPRINT := $(shell awk '/^  SIZE/ || /^  PIN/,/^  END/' $(LANE_DIR)/lane.lef 2>/dev/null | grep -v ANTENNA | sha256sum | cut -c1-16)
 NODE_SYNTH_STAMP := $(call stamp,$(NODE_DIR)/1_synth.stamp,flow/synth.tcl flow/abc.script flow/node_chains.py $(NODE_RTL),$(NODE_SYNTH_SETTINGS) $(LANE_FOOTPRINT))
-NODE_FLOORPLAN_STAMP := $(call stamp,$(NODE_DIR)/2_floorplan.stamp,flow/common.tcl flow/node_floorplan.tcl flow/tracks.tcl flow/node_macros.py flow/node_pins.py flow/scan.py flow/pins/node.pins,$(NODE_FLOORPLAN_SETTINGS) $(LANE_LEF_HASH))
-NODE_PDN_STAMP := $(call stamp,$(NODE_DIR)/3_pdn.stamp,flow/common.tcl flow/node_pdn.tcl flow/node_pdn_lanes.py flow/pdn_clip.py flow/node_tm2_spacing.py flow/pdn_check.tcl,$(NODE_PDN_SETTINGS))
-NODE_PLACE_STAMP := $(call stamp,$(NODE_DIR)/4_place.stamp,flow/common.tcl flow/node_place_global.tcl flow/node_chains.py flow/node_stitch.py flow/node_place_detail.tcl flow/node_route_estimate.tcl flow/node_image.tcl $(NODE_SDC_FILES),$(NODE_PLACE_SETTINGS))
-NODE_CTS_STAMP := $(call stamp,$(NODE_DIR)/5_cts.stamp,flow/common.tcl flow/corners.tcl flow/node_cts.tcl flow/node_antennas.tcl $(NODE_SDC_FILES) $(wildcard $(LANE_VIEWS) $(ABSTRACT_DIR)/lane_slow_clock.rpt),$(NODE_CTS_SETTINGS))
-NODE_ROUTE_STAMP := $(call stamp,$(NODE_DIR)/6_route.stamp,flow/common.tcl flow/corners.tcl flow/node_route.tcl flow/node_detail_route.tcl,$(NODE_ROUTE_SETTINGS))
-NODE_ECO_STAMP := $(call stamp,$(NODE_DIR)/6_3_eco.stamp,flow/common.tcl flow/corners.tcl flow/doors.tcl flow/eco_extract.tcl flow/eco.tcl,$(NODE_ROUTE_SETTINGS))
-NODE_FINAL_STAMP := $(call stamp,$(NODE_DIR)/6_final.stamp,flow/common.tcl flow/corners.tcl flow/final.tcl flow/node_stream.py,$(NODE_ROUTE_SETTINGS))
+NODE_FLOORPLAN_STAMP := $(call stamp,$(NODE_DIR)/2_floorplan.stamp,flow/common.tcl flow/rc.tcl flow/node_floorplan.tcl flow/tracks.tcl flow/node_macros.py flow/node_pins.py flow/scan.py flow/pins/node.pins,$(NODE_FLOORPLAN_SETTINGS) $(LANE_LEF_HASH))
+NODE_PDN_STAMP := $(call stamp,$(NODE_DIR)/3_pdn.stamp,flow/common.tcl flow/rc.tcl flow/node_pdn.tcl flow/node_pdn_lanes.py flow/pdn_clip.py flow/node_tm2_spacing.py flow/pdn_check.tcl,$(NODE_PDN_SETTINGS))
+NODE_PLACE_STAMP := $(call stamp,$(NODE_DIR)/4_place.stamp,flow/common.tcl flow/rc.tcl flow/node_place_global.tcl flow/node_chains.py flow/node_stitch.py flow/node_place_detail.tcl flow/reset_tree.tcl flow/node_route_estimate.tcl flow/node_image.tcl $(NODE_SDC_FILES),$(NODE_PLACE_SETTINGS))
+NODE_CTS_STAMP := $(call stamp,$(NODE_DIR)/5_cts.stamp,flow/common.tcl flow/rc.tcl flow/corners.tcl flow/node_cts.tcl flow/port_clock.tcl flow/node_antennas.tcl $(NODE_SDC_FILES) $(wildcard $(LANE_VIEWS) $(ABSTRACT_DIR)/lane_slow_clock.rpt),$(NODE_CTS_SETTINGS))
+NODE_ROUTE_STAMP := $(call stamp,$(NODE_DIR)/6_route.stamp,flow/common.tcl flow/rc.tcl flow/corners.tcl flow/node_route.tcl flow/node_detail_route.tcl,$(NODE_ROUTE_SETTINGS))
+NODE_ECO_STAMP := $(call stamp,$(NODE_DIR)/6_3_eco.stamp,flow/common.tcl flow/rc.tcl flow/corners.tcl flow/doors.tcl flow/eco_extract.tcl flow/eco.tcl,$(NODE_ROUTE_SETTINGS))
+NODE_TRUNKS_STAMP := $(call stamp,$(NODE_DIR)/6_4_trunks.stamp,flow/common.tcl flow/rc.tcl flow/trunks.tcl,$(NODE_ROUTE_SETTINGS))
+NODE_FINAL_STAMP := $(call stamp,$(NODE_DIR)/6_final.stamp,flow/common.tcl flow/rc.tcl flow/corners.tcl flow/final.tcl flow/node_stream.py,$(NODE_ROUTE_SETTINGS))
 
 .PHONY: lane-abstract node node-synth node-floorplan node-pdn node-place node-cts node-route node-eco node-final node-clean
 lane-abstract: $(LANE_VIEWS)
@@ -209,15 +219,19 @@ $(NODE_DIR)/6_3_eco.odb: $(NODE_DIR)/6_3_eco.stamp $(NODE_DIR)/6_2_detail_route.
 	$(call run,env $(NODE_ENV) $(NODE_ROUTE_SETTINGS) $(OPENROAD_ROUTE) flow/eco.tcl,$(NODE_DIR)/6_3_eco.log)
 	cat $(NODE_DIR)/6_3_eco.rpt
 
-$(NODE_DIR)/6_final.odb: $(NODE_DIR)/6_final.stamp $(NODE_DIR)/6_3_eco.odb
-	$(call run,env $(NODE_ENV) $(NODE_ROUTE_SETTINGS) ROUTED_STAGE=6_3_eco $(OPENROAD) flow/final.tcl,$(NODE_DIR)/6_3_final.log)
+$(NODE_DIR)/6_4_trunks.odb: $(NODE_DIR)/6_4_trunks.stamp $(NODE_DIR)/6_3_eco.odb
+	$(call run,env $(NODE_ENV) $(NODE_ROUTE_SETTINGS) $(OPENROAD_ROUTE) flow/trunks.tcl,$(NODE_DIR)/6_4_trunks.log)
+	cat $(NODE_DIR)/6_4_trunks.rpt
+
+$(NODE_DIR)/6_final.odb: $(NODE_DIR)/6_final.stamp $(NODE_DIR)/6_4_trunks.odb
+	$(call run,env $(NODE_ENV) $(NODE_ROUTE_SETTINGS) ROUTED_STAGE=6_4_trunks $(OPENROAD) flow/final.tcl,$(NODE_DIR)/6_5_final.log)
 	cat $(NODE_DIR)/6_final.rpt
 
 # the node's GDS holds the routed lane under its own cell name
 $(NODE_DIR)/6_final.gds: $(NODE_DIR)/6_final.odb $(LANE_DIR)/6_final.gds
 	$(call run,env $(NODE_ENV) DESIGN_TOP=node LANE_MASTER=$(LANE_MASTER) MACRO_GDS="$(MACRO_GDS)" \
-	  LANE_GDS=$(CURDIR)/$(LANE_DIR)/6_final.gds $(PYTHON_KLAYOUT) flow/node_stream.py,$(NODE_DIR)/6_4_stream.log)
-	tail -n 1 $(NODE_DIR)/6_4_stream.log
+	  LANE_GDS=$(CURDIR)/$(LANE_DIR)/6_final.gds $(PYTHON_KLAYOUT) flow/node_stream.py,$(NODE_DIR)/6_6_stream.log)
+	tail -n 1 $(NODE_DIR)/6_6_stream.log
 
 node-clean:
 	rm -rf $(NODE_DIR) $(ABSTRACT_DIR) $(LANE_VIEWS)

@@ -236,6 +236,13 @@ proc current_arrival {group} {
   }
 }
 
+# The lane pins hang on one tap, and the tree builder left them 1.56 to 2.18 ns apart (run N9), so each is brought up
+# to the latest of them.
+source $::env(FLOW_DIR)/port_clock.tcl
+set delay_stages {{sg13g2_dlygate4sd3_1 0.4} {sg13g2_dlygate4sd1_1 0.2} {sg13g2_buf_2 0.08}}
+set latest_lane_pin [tcl::mathfunc::max {*}[lmap iterm $lane_pins {clock_arrival $iterm}]]
+delay_clock_pins $lane_pins $latest_lane_pin $delay_stages 4 lane_clock
+
 set stage_delay 0.12
 puts [format "before balancing: lane pins %.3f ns, top registers %.3f ns, banks %.3f ns, lane insertion %.3f ns" \
   [current_arrival lanes] [current_arrival top] [current_arrival banks] $lane_insertion]
@@ -249,6 +256,12 @@ if {$lane_flops > $top_flops} {
 }
 set flop_target [expr {max([current_arrival lanes] + $lane_insertion, [current_arrival top])}]
 dict set delays banks [delay_tap banks [expr {$flop_target - $::env(SRAM_CLOCK_LEAD)}]]
+
+# Carrier port registers late, with the lanes' ring port registers, since the DFE beyond the carrier ports is
+# balanced to the 5.1 ns insertion figure. They were clocked at 3.18 ns and later (run N9).
+delay_port_registers $::env(PORT_INPUTS) $::env(PORT_OUTPUTS) CLK \
+  [expr {[tcl::mathfunc::max {*}[lmap iterm $lane_pins {clock_arrival $iterm}]] + $::env(LANE_PORT_CLOCK)}] \
+  $delay_stages 4
 detailed_placement
 estimate_parasitics -placement
 

@@ -11,8 +11,10 @@ add_global_connection -net VSS -pin_pattern {^VSS!$}
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# Core grid. TopMetal1 straps are centred between two reserved Metal4 tracks (x = 2.4 n + 1.2 um) and are no wider
-# than the gap less spacing, so the stacked vias down to the Metal1 rails keep their Metal4 pads off those tracks.
+# Core grid. TopMetal1 straps are centred between two reserved Metal4 tracks (x = 2.4 n + 1.2 um), and the stacked
+# vias down to the Metal1 rails are held to two columns, so their Metal4 pads stay off those tracks. A strap of 2.0 um
+# takes a TopVia2 cut with its enclosure (1.9 um), so the top lands an ordinary via array on each crossing with its
+# TopMetal2 straps. From 2.2 um on, pdngen found no stack to the rails between the reserved-track blockages.
 set core [[ord::get_db_block] getCoreArea]
 set strap_width $::env(CORE_STRAP_WIDTH)
 set strap_pitch $::env(CORE_STRAP_PITCH)
@@ -22,7 +24,7 @@ define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
 add_pdn_stripe -grid core -layer TopMetal1 -width $strap_width -pitch $strap_pitch -offset $strap_offset \
   -spacing $strap_spacing -extend_to_core_ring
-add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+add_pdn_connect -grid core -layers {Metal1 TopMetal1} -max_columns 2
 
 # SRAM grid. Metal5 straps run over the whole macro height, so they cross the VDD! stripes along the pin edge as well
 # as the VDDARRAY! stripes beyond them, and both rise to TopMetal1.
