@@ -13,7 +13,7 @@ buffer_ports
 
 # reset distribution, before the resizer can chain it
 source $::env(FLOW_DIR)/reset_tree.tcl
-build_reset_tree $::env(RESET_NET) 8 sg13g2_buf_4 sg13g2_buf_8
+build_reset_tree 8 sg13g2_buf_4 sg13g2_buf_8
 
 estimate_parasitics -placement
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)

@@ -53,12 +53,44 @@ proc absorb_reset_buffers {net} {
   }
 }
 
-proc build_reset_tree {net_name fanout leaf_master branch_master} {
+# The reset net is found from the registers: each reset pin is followed back through buffers, and the net that
+# reaches the most of them is the one behind the test mux. Its name does not last through synthesis at the top.
+proc find_reset_net {} {
   set block [ord::get_db_block]
-  set net [$block findNet $net_name]
-  if {$net eq "NULL"} {
-    error "no reset net $net_name"
+  set counts [dict create]
+  foreach inst [$block getInsts] {
+    foreach pin_name {RESET_B SET_B} {
+      set iterm [$inst findITerm $pin_name]
+      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+      set net [$iterm getNet]
+      for {set depth 0} {$depth < 32} {incr depth} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} break
+        set input [[$driver getInst] findITerm A]
+        if {[$input getNet] eq "NULL"} break
+        set net [$input getNet]
+      }
+      dict incr counts [$net getName]
+    }
   }
+  set best ""
+  set most 0
+  dict for {name count} $counts {
+    if {$count > $most} {
+      set best $name
+      set most $count
+    }
+  }
+  if {$best eq ""} {
+    error "no register has a reset pin"
+  }
+  return [$block findNet $best]
+}
+
+proc build_reset_tree {fanout leaf_master branch_master} {
+  set block [ord::get_db_block]
+  set net [find_reset_net]
+  set net_name [$net getName]
   set absorbed [absorb_reset_buffers $net]
   set driver ""
   set items {}
