@@ -52,7 +52,23 @@ set placed_at [dict create]
 foreach inst [$block getInsts] {
   dict set placed_at [$inst getName] [$inst getLocation]
 }
+
+# the clock tree's cells stay where they are, so that its routes, the trunk's among them, are kept
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] ne "PLACED"} continue
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+      break
+    }
+  }
+}
 detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
 set handle [open $report a]
 foreach inst [$block getInsts] {
   set name [$inst getName]

@@ -29,6 +29,7 @@ LANE_FLOORPLAN_SETTINGS := \
   BAND_WEIGHTS="shared:1.12" \
   NORTH_BAND_LEAST_UM=110 \
   PIN_ORDER=$(CURDIR)/flow/pins/lane.pins \
+  PIN_TRACK_SCOPE=block \
   SCAN_SWAP="sg13g2_dfrbp_1:sg13g2_sdfrbp_1" \
   SCAN_CHAIN_LENGTH=550
 
@@ -50,6 +51,7 @@ LANE_PLACE_SETTINGS := \
   PLACE_DONT_USE="sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_buf_1" \
   PAD_MIN_INPUTS=4 \
   DERATE=0.05 \
+  SCAN_CLOCKS=clk_core \
   SCAN_STRIP_UM=30 \
   SCAN_CHAIN_MAX=600 \
   $(LANE_MACROS) \
@@ -58,7 +60,9 @@ LANE_PLACE_SETTINGS := \
   TOP_SIGNAL_LAYER=Metal5 \
   SLEW_MARGIN=20 \
   CAP_MARGIN=20 \
-  RESET_NET=rst_n
+  SETUP_MARGIN=0 \
+  GATE_CLONING=1 \
+  DETAIL_RESET_TREE=0
 
 # clock tree
 LANE_CTS_SETTINGS := \
@@ -92,7 +96,6 @@ LANE_ROUTE_SETTINGS := \
   ROUTE_ITERATIONS=8 \
   ECO_ROUTE_ITERATIONS=8 \
   CLOCK_PIN=clk_core \
-  PARTITION_MASTER=none \
   FILL_CELLS="sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1"
 
 LANE_ENV := RESULT_DIR=$(CURDIR)/$(LANE_DIR) REPORT_DIR=$(CURDIR)/$(LANE_DIR) SCRATCH_DIR=$(CURDIR)/build/flow
@@ -100,13 +103,12 @@ LANE_ENV := RESULT_DIR=$(CURDIR)/$(LANE_DIR) REPORT_DIR=$(CURDIR)/$(LANE_DIR) SC
 LANE_SYNTH_STAMP := $(call stamp,$(LANE_DIR)/1_synth.stamp,flow/synth.tcl flow/abc.script $(LANE_RTL),$(LANE_SYNTH_SETTINGS))
 LANE_FLOORPLAN_STAMP := $(call stamp,$(LANE_DIR)/2_floorplan.stamp,flow/common.tcl flow/rc.tcl flow/floorplan.tcl flow/tracks.tcl flow/macros.py flow/pins.py flow/scan.py flow/pins/lane.pins,$(LANE_FLOORPLAN_SETTINGS))
 LANE_PDN_STAMP := $(call stamp,$(LANE_DIR)/3_pdn.stamp,flow/common.tcl flow/rc.tcl flow/pdn.tcl flow/pdn_clip.py flow/pdn_check.tcl,$(LANE_PDN_SETTINGS))
-LANE_PLACE_STAMP := $(call stamp,$(LANE_DIR)/4_place.stamp,flow/common.tcl flow/rc.tcl flow/place_global.tcl flow/stitch.py flow/corridor.py flow/place_repair.tcl flow/reset_tree.tcl flow/doors.tcl flow/place_detail.tcl flow/route_estimate.tcl flow/image.tcl $(wildcard flow/constraints/lane*.sdc),$(LANE_PLACE_SETTINGS))
+LANE_PLACE_STAMP := $(call stamp,$(LANE_DIR)/4_place.stamp,flow/common.tcl flow/rc.tcl flow/place_global.tcl flow/node_chains.py flow/stitch.py flow/corridor.py flow/place_repair.tcl flow/reset_tree.tcl flow/doors.tcl flow/place_detail.tcl flow/route_estimate.tcl flow/image.tcl $(wildcard flow/constraints/lane*.sdc),$(LANE_PLACE_SETTINGS))
 
 LANE_CTS_STAMP := $(call stamp,$(LANE_DIR)/5_cts.stamp,flow/common.tcl flow/rc.tcl flow/corners.tcl flow/cts.tcl flow/port_clock.tcl $(wildcard flow/constraints/lane*.sdc),$(LANE_CTS_SETTINGS))
 LANE_GLOBAL_ROUTE_STAMP := $(call stamp,$(LANE_DIR)/6_1_global_route.stamp,flow/common.tcl flow/rc.tcl flow/corners.tcl flow/doors.tcl flow/global_route.tcl,$(LANE_ROUTE_SETTINGS))
-LANE_DETAIL_ROUTE_STAMP := $(call stamp,$(LANE_DIR)/6_2_detail_route.stamp,flow/common.tcl flow/rc.tcl flow/detail_route.tcl,$(LANE_ROUTE_SETTINGS))
+LANE_DETAIL_ROUTE_STAMP := $(call stamp,$(LANE_DIR)/6_2_detail_route.stamp,flow/common.tcl flow/rc.tcl flow/detail_route.tcl flow/clock_trunks.tcl,$(LANE_ROUTE_SETTINGS))
 LANE_ECO_STAMP := $(call stamp,$(LANE_DIR)/6_3_eco.stamp,flow/common.tcl flow/rc.tcl flow/corners.tcl flow/doors.tcl flow/eco_extract.tcl flow/eco.tcl,$(LANE_ROUTE_SETTINGS))
-LANE_TRUNKS_STAMP := $(call stamp,$(LANE_DIR)/6_4_trunks.stamp,flow/common.tcl flow/rc.tcl flow/trunks.tcl,$(LANE_ROUTE_SETTINGS))
 LANE_FINAL_STAMP := $(call stamp,$(LANE_DIR)/6_final.stamp,flow/common.tcl flow/rc.tcl flow/corners.tcl flow/final.tcl flow/stream.py,$(LANE_ROUTE_SETTINGS))
 
 .PHONY: lane lane-synth lane-floorplan lane-pdn lane-place lane-cts lane-route lane-eco lane-final lane-clean
@@ -143,7 +145,7 @@ $(LANE_DIR)/4_place.odb: $(LANE_DIR)/4_place.stamp $(LANE_DIR)/3_pdn.odb
 	$(call run,env $(LANE_ENV) $(LANE_PLACE_SETTINGS) $(OPENROAD_PYTHON) flow/stitch.py,$(LANE_DIR)/4_2_stitch.log)
 	$(call run,env $(LANE_ENV) $(LANE_PLACE_SETTINGS) $(OPENROAD_PYTHON) flow/corridor.py,$(LANE_DIR)/4_3_corridor.log)
 	$(call run,env $(LANE_ENV) $(LANE_PLACE_SETTINGS) $(OPENROAD) flow/place_repair.tcl,$(LANE_DIR)/4_4_repair.log)
-	$(call run,env $(LANE_ENV) $(LANE_PLACE_SETTINGS) $(OPENROAD) flow/place_detail.tcl,$(LANE_DIR)/4_5_detail_place.log)
+	$(call run,env $(LANE_ENV) $(LANE_PLACE_SETTINGS) PLACED_STAGE=4_4_repair $(OPENROAD) flow/place_detail.tcl,$(LANE_DIR)/4_5_detail_place.log)
 	$(call run,env $(LANE_ENV) QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/image.tcl,$(LANE_DIR)/4_6_image.log)
 	$(call run,env $(LANE_ENV) $(LANE_PLACE_SETTINGS) $(OPENROAD) flow/route_estimate.tcl,$(LANE_DIR)/4_7_route_estimate.log)
 	cat $(LANE_DIR)/4_place.rpt
@@ -166,13 +168,9 @@ $(LANE_DIR)/6_3_eco.odb: $(LANE_DIR)/6_3_eco.stamp $(LANE_DIR)/6_2_detail_route.
 	$(call run,env $(LANE_ENV) $(LANE_ROUTE_SETTINGS) $(OPENROAD_ROUTE) flow/eco.tcl,$(LANE_DIR)/6_3_eco.log)
 	cat $(LANE_DIR)/6_3_eco.rpt
 
-$(LANE_DIR)/6_4_trunks.odb: $(LANE_DIR)/6_4_trunks.stamp $(LANE_DIR)/6_3_eco.odb
-	$(call run,env $(LANE_ENV) $(LANE_ROUTE_SETTINGS) $(OPENROAD_ROUTE) flow/trunks.tcl,$(LANE_DIR)/6_4_trunks.log)
-	cat $(LANE_DIR)/6_4_trunks.rpt
-
-$(LANE_DIR)/6_final.gds: $(LANE_DIR)/6_final.stamp $(LANE_DIR)/6_4_trunks.odb
-	$(call run,env $(LANE_ENV) $(LANE_ROUTE_SETTINGS) ROUTED_STAGE=6_4_trunks $(OPENROAD) flow/final.tcl,$(LANE_DIR)/6_5_final.log)
-	$(call run,env $(LANE_ENV) DESIGN_TOP=lane $(PYTHON_KLAYOUT) flow/stream.py,$(LANE_DIR)/6_6_stream.log)
+$(LANE_DIR)/6_final.gds: $(LANE_DIR)/6_final.stamp $(LANE_DIR)/6_3_eco.odb
+	$(call run,env $(LANE_ENV) $(LANE_ROUTE_SETTINGS) ROUTED_STAGE=6_3_eco $(OPENROAD) flow/final.tcl,$(LANE_DIR)/6_3_final.log)
+	$(call run,env $(LANE_ENV) DESIGN_TOP=lane $(PYTHON_KLAYOUT) flow/stream.py,$(LANE_DIR)/6_4_stream.log)
 	cat $(LANE_DIR)/6_final.rpt
 
 lane-clean:

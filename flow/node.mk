@@ -59,6 +59,7 @@ NODE_FLOORPLAN_SETTINGS := \
   ALIGN_MASTER=$(ALIGN_MASTER) \
   TRUNK_GAP=72 \
   PIN_ORDER=$(CURDIR)/flow/pins/node.pins \
+  PIN_TRACK_SCOPE=edge \
   SCAN_SWAP="sg13g2_dfrbp_1:sg13g2_sdfrbp_1" \
   SCAN_CHAIN_LENGTH=550
 
@@ -83,7 +84,10 @@ NODE_PLACE_SETTINGS := \
   PLACE_DONT_USE="sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_buf_1" \
   PAD_MIN_INPUTS=4 \
   DERATE=0.05 \
+  SLEW_MARGIN=0 \
+  CAP_MARGIN=0 \
   SETUP_MARGIN=0.05 \
+  GATE_CLONING=0 \
   SCAN_CLOCKS="clk_core clk_reg" \
   SCAN_CHAIN_LENGTH=550 \
   SCAN_CHAIN_MAX=600 \
@@ -91,7 +95,7 @@ NODE_PLACE_SETTINGS := \
   CONGESTION_ROUNDS=20 \
   LANE_MASTER=$(LANE_MASTER) \
   LANE_OUTPUT_BUFFER=sg13g2_buf_4 \
-  RESET_NET=core_rst_n
+  DETAIL_RESET_TREE=1
 
 # clock tree
 NODE_CTS_SETTINGS := \
@@ -142,13 +146,12 @@ ABSTRACT_STAMP := $(call stamp,$(ABSTRACT_DIR)/abstract.stamp,flow/common.tcl fl
 LANE_LEF_HASH := $(shell sha256sum <$(LANE_DIR)/lane.lef 2>/dev/null | cut -c1-16)
 LANE_FOOTPRINT := $(shell awk '/^  SIZE/ || /^  PIN/,/^  END/' $(LANE_DIR)/lane.lef 2>/dev/null | grep -v ANTENNA | sha256sum | cut -c1-16)
 NODE_SYNTH_STAMP := $(call stamp,$(NODE_DIR)/1_synth.stamp,flow/synth.tcl flow/abc.script flow/node_chains.py $(NODE_RTL),$(NODE_SYNTH_SETTINGS) $(LANE_FOOTPRINT))
-NODE_FLOORPLAN_STAMP := $(call stamp,$(NODE_DIR)/2_floorplan.stamp,flow/common.tcl flow/rc.tcl flow/node_floorplan.tcl flow/tracks.tcl flow/node_macros.py flow/node_pins.py flow/scan.py flow/pins/node.pins,$(NODE_FLOORPLAN_SETTINGS) $(LANE_LEF_HASH))
+NODE_FLOORPLAN_STAMP := $(call stamp,$(NODE_DIR)/2_floorplan.stamp,flow/common.tcl flow/rc.tcl flow/node_floorplan.tcl flow/tracks.tcl flow/macros.py flow/pins.py flow/scan.py flow/pins/node.pins,$(NODE_FLOORPLAN_SETTINGS) $(LANE_LEF_HASH))
 NODE_PDN_STAMP := $(call stamp,$(NODE_DIR)/3_pdn.stamp,flow/common.tcl flow/rc.tcl flow/node_pdn.tcl flow/node_pdn_lanes.py flow/pdn_clip.py flow/node_tm2_spacing.py flow/pdn_check.tcl,$(NODE_PDN_SETTINGS))
-NODE_PLACE_STAMP := $(call stamp,$(NODE_DIR)/4_place.stamp,flow/common.tcl flow/rc.tcl flow/node_place_global.tcl flow/node_chains.py flow/node_stitch.py flow/node_place_detail.tcl flow/reset_tree.tcl flow/node_route_estimate.tcl flow/node_image.tcl $(NODE_SDC_FILES),$(NODE_PLACE_SETTINGS))
+NODE_PLACE_STAMP := $(call stamp,$(NODE_DIR)/4_place.stamp,flow/common.tcl flow/rc.tcl flow/node_place_global.tcl flow/node_chains.py flow/stitch.py flow/place_detail.tcl flow/reset_tree.tcl flow/node_route_estimate.tcl flow/node_image.tcl $(NODE_SDC_FILES),$(NODE_PLACE_SETTINGS))
 NODE_CTS_STAMP := $(call stamp,$(NODE_DIR)/5_cts.stamp,flow/common.tcl flow/rc.tcl flow/corners.tcl flow/node_cts.tcl flow/port_clock.tcl flow/node_antennas.tcl $(NODE_SDC_FILES) $(wildcard $(LANE_VIEWS) $(ABSTRACT_DIR)/lane_slow_clock.rpt),$(NODE_CTS_SETTINGS))
-NODE_ROUTE_STAMP := $(call stamp,$(NODE_DIR)/6_route.stamp,flow/common.tcl flow/rc.tcl flow/corners.tcl flow/node_route.tcl flow/node_detail_route.tcl,$(NODE_ROUTE_SETTINGS))
+NODE_ROUTE_STAMP := $(call stamp,$(NODE_DIR)/6_route.stamp,flow/common.tcl flow/rc.tcl flow/corners.tcl flow/node_route.tcl flow/node_detail_route.tcl flow/clock_trunks.tcl,$(NODE_ROUTE_SETTINGS))
 NODE_ECO_STAMP := $(call stamp,$(NODE_DIR)/6_3_eco.stamp,flow/common.tcl flow/rc.tcl flow/corners.tcl flow/doors.tcl flow/eco_extract.tcl flow/eco.tcl,$(NODE_ROUTE_SETTINGS))
-NODE_TRUNKS_STAMP := $(call stamp,$(NODE_DIR)/6_4_trunks.stamp,flow/common.tcl flow/rc.tcl flow/trunks.tcl,$(NODE_ROUTE_SETTINGS))
 NODE_FINAL_STAMP := $(call stamp,$(NODE_DIR)/6_final.stamp,flow/common.tcl flow/rc.tcl flow/corners.tcl flow/final.tcl flow/node_stream.py,$(NODE_ROUTE_SETTINGS))
 
 .PHONY: lane-abstract node node-synth node-floorplan node-pdn node-place node-cts node-route node-eco node-final node-clean
@@ -181,8 +184,8 @@ $(NODE_DIR)/1_synth.v: $(NODE_DIR)/1_synth.stamp | $(LANE_DIR)/lane_slow.lib $(L
 
 $(NODE_DIR)/2_floorplan.odb: $(NODE_DIR)/2_floorplan.stamp $(NODE_DIR)/1_synth.v | $(LANE_DIR)/lane.lef
 	$(call run,env $(NODE_ENV) $(NODE_FLOORPLAN_SETTINGS) $(OPENROAD) flow/node_floorplan.tcl,$(NODE_DIR)/2_1_floorplan.log)
-	$(call run,env $(NODE_ENV) $(NODE_FLOORPLAN_SETTINGS) $(OPENROAD_PYTHON) flow/node_macros.py,$(NODE_DIR)/2_2_macros.log)
-	$(call run,env $(NODE_ENV) $(NODE_FLOORPLAN_SETTINGS) $(OPENROAD_PYTHON) flow/node_pins.py,$(NODE_DIR)/2_3_pins.log)
+	$(call run,env $(NODE_ENV) $(NODE_FLOORPLAN_SETTINGS) $(OPENROAD_PYTHON) flow/macros.py,$(NODE_DIR)/2_2_macros.log)
+	$(call run,env $(NODE_ENV) $(NODE_FLOORPLAN_SETTINGS) $(OPENROAD_PYTHON) flow/pins.py,$(NODE_DIR)/2_3_pins.log)
 	$(call run,env $(NODE_ENV) $(NODE_FLOORPLAN_SETTINGS) $(OPENROAD_PYTHON) flow/scan.py,$(NODE_DIR)/2_4_scan.log)
 	cat $(NODE_DIR)/2_floorplan.rpt
 
@@ -196,8 +199,8 @@ $(NODE_DIR)/3_pdn.odb: $(NODE_DIR)/3_pdn.stamp $(NODE_DIR)/2_floorplan.odb
 
 $(NODE_DIR)/4_place.odb: $(NODE_DIR)/4_place.stamp $(NODE_DIR)/3_pdn.odb $(NODE_SDC_FILES)
 	$(call run,env $(NODE_ENV) $(NODE_PLACE_SETTINGS) $(OPENROAD) flow/node_place_global.tcl,$(NODE_DIR)/4_1_global_place.log)
-	$(call run,env $(NODE_ENV) $(NODE_PLACE_SETTINGS) $(OPENROAD_PYTHON) flow/node_stitch.py,$(NODE_DIR)/4_2_stitch.log)
-	$(call run,env $(NODE_ENV) $(NODE_PLACE_SETTINGS) $(OPENROAD) flow/node_place_detail.tcl,$(NODE_DIR)/4_3_detail_place.log)
+	$(call run,env $(NODE_ENV) $(NODE_PLACE_SETTINGS) $(OPENROAD_PYTHON) flow/stitch.py,$(NODE_DIR)/4_2_stitch.log)
+	$(call run,env $(NODE_ENV) $(NODE_PLACE_SETTINGS) PLACED_STAGE=4_2_stitch $(OPENROAD) flow/place_detail.tcl,$(NODE_DIR)/4_3_detail_place.log)
 	$(call run,env $(NODE_ENV) QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/node_image.tcl,$(NODE_DIR)/4_4_image.log)
 	$(call run,env $(NODE_ENV) $(NODE_PLACE_SETTINGS) $(OPENROAD) flow/node_route_estimate.tcl,$(NODE_DIR)/4_5_route_estimate.log)
 	cat $(NODE_DIR)/4_2_stitch.rpt $(NODE_DIR)/4_place.rpt
@@ -219,19 +222,15 @@ $(NODE_DIR)/6_3_eco.odb: $(NODE_DIR)/6_3_eco.stamp $(NODE_DIR)/6_2_detail_route.
 	$(call run,env $(NODE_ENV) $(NODE_ROUTE_SETTINGS) $(OPENROAD_ROUTE) flow/eco.tcl,$(NODE_DIR)/6_3_eco.log)
 	cat $(NODE_DIR)/6_3_eco.rpt
 
-$(NODE_DIR)/6_4_trunks.odb: $(NODE_DIR)/6_4_trunks.stamp $(NODE_DIR)/6_3_eco.odb
-	$(call run,env $(NODE_ENV) $(NODE_ROUTE_SETTINGS) $(OPENROAD_ROUTE) flow/trunks.tcl,$(NODE_DIR)/6_4_trunks.log)
-	cat $(NODE_DIR)/6_4_trunks.rpt
-
-$(NODE_DIR)/6_final.odb: $(NODE_DIR)/6_final.stamp $(NODE_DIR)/6_4_trunks.odb
-	$(call run,env $(NODE_ENV) $(NODE_ROUTE_SETTINGS) ROUTED_STAGE=6_4_trunks $(OPENROAD) flow/final.tcl,$(NODE_DIR)/6_5_final.log)
+$(NODE_DIR)/6_final.odb: $(NODE_DIR)/6_final.stamp $(NODE_DIR)/6_3_eco.odb
+	$(call run,env $(NODE_ENV) $(NODE_ROUTE_SETTINGS) ROUTED_STAGE=6_3_eco $(OPENROAD) flow/final.tcl,$(NODE_DIR)/6_3_final.log)
 	cat $(NODE_DIR)/6_final.rpt
 
 # the node's GDS holds the routed lane under its own cell name
 $(NODE_DIR)/6_final.gds: $(NODE_DIR)/6_final.odb $(LANE_DIR)/6_final.gds
 	$(call run,env $(NODE_ENV) DESIGN_TOP=node LANE_MASTER=$(LANE_MASTER) MACRO_GDS="$(MACRO_GDS)" \
-	  LANE_GDS=$(CURDIR)/$(LANE_DIR)/6_final.gds $(PYTHON_KLAYOUT) flow/node_stream.py,$(NODE_DIR)/6_6_stream.log)
-	tail -n 1 $(NODE_DIR)/6_6_stream.log
+	  LANE_GDS=$(CURDIR)/$(LANE_DIR)/6_final.gds $(PYTHON_KLAYOUT) flow/node_stream.py,$(NODE_DIR)/6_4_stream.log)
+	tail -n 1 $(NODE_DIR)/6_4_stream.log
 
 node-clean:
 	rm -rf $(NODE_DIR) $(ABSTRACT_DIR) $(LANE_VIEWS)
