@@ -272,30 +272,45 @@ foreach port [get_ports *] {
     lappend outputs $port
   }
 }
-set port_registers {}
-set paths 100000
-if {[llength $inputs]} {
-  foreach path_end [find_timing_paths -from $inputs -path_delay max -group_path_count $paths -endpoint_path_count 1] {
-    set cell [get_full_name [get_cells -of_objects [get_property $path_end endpoint]]]
-    foreach clock_pin [list $cell/CLK $cell/A_CLK] {
-      if {[dict exists $sinks $clock_pin]} {
-        dict set port_registers $clock_pin 1
+proc registers_on {inputs outputs sinks} {
+  set registers {}
+  set paths 100000
+  if {[llength $inputs]} {
+    foreach path_end [find_timing_paths -from $inputs -path_delay max -group_path_count $paths -endpoint_path_count 1] {
+      set cell [get_full_name [get_cells -of_objects [get_property $path_end endpoint]]]
+      foreach clock_pin [list $cell/CLK $cell/A_CLK] {
+        if {[dict exists $sinks $clock_pin]} {
+          dict set registers $clock_pin 1
+        }
       }
     }
   }
-}
-if {[llength $outputs]} {
-  set found [find_timing_paths -to $outputs -path_delay max -group_path_count $paths -endpoint_path_count 20 \
-    -unique_paths_to_endpoint]
-  foreach path_end $found {
-    set cell [get_full_name [get_cells -of_objects [get_property $path_end startpoint]]]
-    foreach clock_pin [list $cell/CLK $cell/A_CLK] {
-      if {[dict exists $sinks $clock_pin]} {
-        dict set port_registers $clock_pin 1
+  if {[llength $outputs]} {
+    set found [find_timing_paths -to $outputs -path_delay max -group_path_count $paths -endpoint_path_count 20 \
+      -unique_paths_to_endpoint]
+    foreach path_end $found {
+      set cell [get_full_name [get_cells -of_objects [get_property $path_end startpoint]]]
+      foreach clock_pin [list $cell/CLK $cell/A_CLK] {
+        if {[dict exists $sinks $clock_pin]} {
+          dict set registers $clock_pin 1
+        }
       }
     }
   }
+  return $registers
 }
+set port_registers [registers_on $inputs $outputs $sinks]
+
+# the ring and carrier ports face the PCS and the DFE, which are balanced to the cap
+set window_inputs [lmap port $inputs {
+  if {![string match ring* [get_full_name $port]] && ![string match carrier* [get_full_name $port]]} continue
+  set port
+}]
+set window_outputs [lmap port $outputs {
+  if {![string match ring* [get_full_name $port]] && ![string match carrier* [get_full_name $port]]} continue
+  set port
+}]
+set window_registers [registers_on $window_inputs $window_outputs $sinks]
 
 # without derate, the build figure
 unset_timing_derate
@@ -352,7 +367,24 @@ if {[llength $port_times]} {
     $port_low $port_high [expr {$port_high - $port_low}]]
   puts [format "  mean of all sinks %.3f ns, farthest port register %.3f ns from it" $mean $distance]
   lassign [stats $port_plain] plain_low plain_high
-  puts [format "  without derate %.3f to %.3f ns, plan window %s to %s ns" $plain_low $plain_high {*}$port_window]
+  puts [format "  without derate %.3f to %.3f ns" $plain_low $plain_high]
+  set window_plain [lmap name [dict keys $window_registers] {
+    if {![dict exists $plain $name]} continue
+    dict get $plain $name
+  }]
+  if {![llength $partitions]} {
+    puts "  the plan window of the ring and carrier port registers is judged at the top"
+  } elseif {![llength $window_plain]} {
+    lappend findings "no register found on the ring and carrier ports"
+  } else {
+    lassign [stats $window_plain] window_low window_high
+    puts [format "  ring and carrier port registers: %d, %.3f to %.3f ns without derate, plan window %s to %s ns" \
+      [llength $window_plain] $window_low $window_high {*}$port_window]
+    if {$window_low < [lindex $port_window 0] || $window_high > [lindex $port_window 1]} {
+      lappend findings [format "ring and carrier port registers at %.3f to %.3f ns, outside the plan window %s to %s ns" \
+        $window_low $window_high {*}$port_window]
+    }
+  }
 } else {
   puts "  no register found on the port paths"
   lappend findings "no port register found"
