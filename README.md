@@ -76,6 +76,7 @@ Python 3 with pytest, the IHP SG13G2 kit in `$PDK_ROOT` and the OpenROAD flow pl
 | `make lane-abstract` | the lane's LEF and one Liberty view per corner, each written in a session of its own |
 | `make node` | the top to GDS, in build/node; run the lane first |
 | `make signoff` | both levels to GDS, then the sign-off command at both levels and the project's own checks; the last line gives the totals |
+| `make handoff` | the hand-off views of both levels (GDS, LEF, Liberty at three corners, netlists, SPEF, SDC, routed databases), a manifest and the manufacturability reports, in build/handoff; it fails while a manufacturability report fails |
 | `make checks` | the project's own layout checks: manufacturability report, TopMetal2 spacing, clock insertion, flat timing |
 | `make scan-shift-lane`, `make scan-shift-node`, `make four-state` | the scan shift simulation through every chain, and the four-state reset simulation |
 | `python3 model/make_cases.py` | rewrites the model case in tests/cases/model |
