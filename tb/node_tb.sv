@@ -2591,6 +2591,17 @@ module node_tb;
     note($sformatf("model case: %0d cycles, %0d ring words compared, %0d mismatches", case_cycles, case_compared, case_mismatches));
   endtask
 
+  // the first header to leave after the last access is timed, and an earlier one comes back under its number
+  task automatic return_false_header(input int lane);
+    while (last_out_header_cycle[lane] <= access_ack_cycle) begin
+      @(posedge clk_core);
+    end
+    loop_inject_after[lane] = last_out_header_cycle[lane] + 40;
+    loop_inject_number[lane] = last_out_header_number[lane];
+    note($sformatf("lane %0d measures header %04h sent in cycle %0d", lane, last_out_header_number[lane],
+                   last_out_header_cycle[lane]));
+  endtask
+
   // equalizer on looped lanes
   task automatic equalizer_test();
     int loop_length [LANES] = '{1600, 1235, 900, 2040};
@@ -2600,7 +2611,7 @@ module node_tb;
     int start;
     int base [LANES];
     int sent_cycle;
-    logic [15:0] sent_number;
+    int step_cycle;
     logic [31:0] data;
 
     target = 2000;
@@ -2635,22 +2646,16 @@ module node_tb;
       base[lane] = delay_changes[lane];
     end
 
-    // lane 0 first, with an earlier header returned under the number that is awaited
+    // lane 0 first, then lanes 1 and 2, each with an earlier header returned under the number that is awaited
     write_after_output_header(0, ADDRESS_EQ_ENABLE, 32'h1);
     allow_delay(0, result[0], access_request_cycle);
-    while (last_out_header_cycle[0] <= access_ack_cycle) begin
-      @(posedge clk_core);
-    end
-    sent_cycle = last_out_header_cycle[0];
-    sent_number = last_out_header_number[0];
-    loop_inject_after[0] = sent_cycle + 40;
-    loop_inject_number[0] = sent_number;
-    note($sformatf("lane 0 measures header %04h sent in cycle %0d", sent_number, sent_cycle));
-
+    return_false_header(0);
     write_after_output_header(1, ADDRESS_EQ_ENABLE, 32'h3);
     allow_delay(1, result[1], access_request_cycle);
+    return_false_header(1);
     write_after_output_header(2, ADDRESS_EQ_ENABLE, 32'h7);
     allow_delay(2, result[2], access_request_cycle);
+    return_false_header(2);
     for (int lane = 0; lane < 3; lane++) begin
       wait_delay_change(lane, base[lane] + 1, 4 * 2400);
     end
@@ -2661,11 +2666,14 @@ module node_tb;
       check(delay_changes[lane] == base[lane] + (lane < 3 ? 1 : 0),
             $sformatf("lane %0d changed its delay %0d times", lane, delay_changes[lane] - base[lane]));
     end
-    read_register(ADDRESS_EQ_REJECTS, data);
-    check(data >= 1, "the false return on lane 0 was not rejected");
+    for (int lane = 0; lane < 3; lane++) begin
+      read_register(ADDRESS_EQ_REJECTS + 12'(lane), data);
+      check(data >= 1, $sformatf("the false return on lane %0d was not rejected", lane));
+    end
 
     write_after_output_header(3, ADDRESS_EQ_ENABLE, 32'hF);
     allow_delay(3, result[3], access_request_cycle);
+    return_false_header(3);
     wait_delay_change(3, base[3] + 1, 3 * 2400);
 
     // a DELAY write, then the equalizer puts its own result back
@@ -2698,6 +2706,61 @@ module node_tb;
     expect_lane_register(3, OFFSET_DELAY, 32'(MAX_DELAY), "DELAY past the upper clamp");
     for (int lane = 0; lane < 3; lane++) begin
       expect_lane_register(lane, OFFSET_DELAY, 32'(result[lane]), "DELAY with equalization off");
+    end
+
+    // lane 0 alone with two target steps. The second update times the first header that leaves once the first
+    // update has taken effect, so it follows one round trip and at most two frames later.
+    write_register(ADDRESS_EQ_ENABLE, 32'h0);
+    target = 2000 + 100;
+    write_register(ADDRESS_EQ_TARGET, 32'(target));
+    base[0] = delay_changes[0];
+    write_after_output_header(0, ADDRESS_EQ_ENABLE, 32'h1);
+    allow_delay(0, target - loop_length[0] - LANE_LATENCY, access_request_cycle);
+    wait_delay_change(0, base[0] + 1, 3 * 2400);
+    step_cycle = last_change_cycle[0] + 100;
+    target = target + 100;
+    write_register(ADDRESS_EQ_TARGET, 32'(target));
+    allow_delay(0, target - loop_length[0] - LANE_LATENCY, cycle);
+    wait_delay_change(0, base[0] + 2, 3 * 2400);
+    check(last_change_cycle[0] >= step_cycle + loop_length[0] + FRAME_WORDS,
+          $sformatf("lane 0 took its second target step %0d cycles after the first", last_change_cycle[0] - step_cycle));
+    check(last_change_cycle[0] <= step_cycle + FRAME_WORDS * (2 + (loop_length[0] + FRAME_WORDS + 32) / FRAME_WORDS),
+          $sformatf("lane 0 took its second target step %0d cycles after the first", last_change_cycle[0] - step_cycle));
+
+    // markers stop on lane 0 while its measurement is out. A DELAY write to the unframed line takes effect at once
+    // and restarts the measurement, so the result is put back from the first header that leaves after markers return.
+    result[0] = target - loop_length[0] - LANE_LATENCY;
+    base[0] = delay_changes[0];
+    start_generator(0, 1);
+    source_kind[0] = SOURCE_LOOP;
+    loop_close[0] = NEVER;
+    generator_length[0] = LOCK_TIMEOUT_WORDS + 1200;
+    while (cycle - last_header_entry[0] < LOCK_TIMEOUT_WORDS + 40) begin
+      @(posedge clk_core);
+    end
+    write_delay(0, result[0] - 90, 150);
+    wait_delay_change(0, base[0] + 1, 400);
+    step_cycle = last_change_cycle[0];
+    while (last_out_header_cycle[0] <= step_cycle) begin
+      @(posedge clk_core);
+    end
+    sent_cycle = last_out_header_cycle[0];
+    loop_close[0] = sent_cycle + loop_length[0] - 40;
+    allow_delay(0, result[0], cycle);
+    wait_delay_change(0, base[0] + 2, loop_length[0] + 4 * FRAME_WORDS);
+    check(last_change_cycle[0] <= sent_cycle + loop_length[0] + 3 * FRAME_WORDS,
+          $sformatf("lane 0 put its result back %0d cycles after markers returned", last_change_cycle[0] - sent_cycle));
+    expect_register(ADDRESS_EQ_TIMEOUTS, 32'h0, "EQ_TIMEOUTS 0 after the unframed change");
+
+    // every rejection counter holds its count with equalization off, and a write clears it
+    write_register(ADDRESS_EQ_ENABLE, 32'h0);
+    for (int lane = 1; lane < lane_count; lane++) begin
+      read_register(ADDRESS_EQ_REJECTS + 12'(lane), data);
+      check(data >= 1, $sformatf("EQ_REJECTS %0d reads %0d after its false return", lane, data));
+    end
+    for (int lane = 0; lane < lane_count; lane++) begin
+      write_register(ADDRESS_EQ_REJECTS + 12'(lane), 32'h0);
+      expect_register(ADDRESS_EQ_REJECTS + 12'(lane), 32'h0, $sformatf("EQ_REJECTS %0d after clearing", lane));
     end
 
     // reset clears EQ_ENABLE, and no lane leaves delay 0 on an off-target loop
