@@ -965,7 +965,8 @@ module node_tb;
       if (line_events[lane].size() >= 8) begin
         // the event is lost, so output valid stays low until the words now in the line have left
         model_queue_overflows[lane]++;
-        if (drain_until[lane] < n - HISTORY) begin
+        // a hold whose last lost word has left is over, so this loss starts a new one
+        if (drain_until[lane] < n - LANE_LATENCY - delay_force[lane]) begin
           drain_start[lane] = n;
         end
         drain_until[lane] = n;
@@ -2780,6 +2781,9 @@ module node_tb;
     end
   endtask
 
+  // cycles from the request of a DELAY write to an unframed line until its output shows the change
+  localparam int SKIP_LEAD = 15;
+
   // delay line steps at frame boundaries
   task automatic delay_test();
     int steps [LANES][5] = '{'{1, 2, 3, 0, 3}, '{512, 1023, 1022, 1, 511}, '{100, 1023, 0, 0, 0}, '{262, 5, 768, 0, 200}};
@@ -2793,6 +2797,10 @@ module node_tb;
     int base [LANES];
     int events;
     int glitches;
+    int origin;
+    int landing;
+    int last_read;
+    int odd_steps [4] = '{301, 201, 57, 11};
     logic [31:0] data;
 
     power_on();
@@ -2956,6 +2964,82 @@ module node_tb;
     end
     expect_lane_register(0, OFFSET_DELAY, 32'd250, "DELAY after the skip sweep");
     expect_counters("after the skip sweep");
+
+    // more valid changes than the event queue holds, with the input low from the last lost change until the read
+    // has passed the first kept one. A decrease then skips every lost change but not the change that entered after
+    // the loss, and the output continues with the state of the last lost change. Each trial keeps nine changes, so
+    // the last kept change ahead of the loss moves through every entry of the queue.
+    overflow_allowed[0] = 1'b1;
+    for (int trial = 0; trial < 8 * one; trial++) begin
+      origin = cycle + 20;
+      invalid_start[0].push_back(origin);
+      invalid_stop[0].push_back(origin + 40);
+      for (int glitch = 0; glitch < 4 * one; glitch++) begin
+        invalid_start[0].push_back(origin + 60 + 6 * glitch);
+        invalid_stop[0].push_back(origin + 62 + 6 * glitch);
+      end
+      invalid_start[0].push_back(origin + 84);
+      invalid_stop[0].push_back(origin + 250 + 14);
+      request = origin + 250 + 30 - SKIP_LEAD;
+      wait_until_cycle(request);
+      changes = delay_changes[0];
+      write_delay(0, 100, 150);
+      wait_delay_change(0, changes + 1, 200);
+      wait_cycles(300);
+      changes = delay_changes[0];
+      write_delay(0, 250, 150);
+      wait_delay_change(0, changes + 1, 200);
+      wait_cycles(400);
+    end
+    read_register(lane_address(0, OFFSET_QUEUE_OVERFLOWS), data);
+    check(data >= 1 && data <= saturated(model_queue_overflows[0]),
+          $sformatf("QUEUE_OVERFLOWS reads %0d for %0d lost events", data, model_queue_overflows[0]));
+    model_queue_overflows[0] = int'(data);
+
+    // eight valid changes in the last eight words that a decrease skips, swept across the words around the
+    // landing word. Each trial adds ten changes, so the eight move through the entries of the queue.
+    for (int trial = 0; trial < 16 * one; trial++) begin
+      request = cycle + 400;
+      landing = request + SKIP_LEAD - LANE_LATENCY - 100 + trial % 8 - 4;
+      invalid_start[0].push_back(landing - 300);
+      invalid_stop[0].push_back(landing - 298);
+      for (int glitch = 0; glitch < 4 * one; glitch++) begin
+        invalid_start[0].push_back(landing - 8 + 2 * glitch);
+        invalid_stop[0].push_back(landing - 7 + 2 * glitch);
+      end
+      wait_until_cycle(request);
+      changes = delay_changes[0];
+      write_delay(0, 100, 150);
+      wait_delay_change(0, changes + 1, 200);
+      wait_cycles(200);
+      changes = delay_changes[0];
+      write_delay(0, 250, 150);
+      wait_delay_change(0, changes + 1, 200);
+      wait_cycles(350);
+    end
+
+    // even decreases from odd delays, the first reached by an increase. The input is low around the last word read
+    // before each skip and high well ahead of the word it lands on, so that a landing word read from the wrong pair
+    // leaves as a valid word with skipped data.
+    changes = delay_changes[0];
+    write_delay(0, odd_steps[0], 150);
+    wait_delay_change(0, changes + 1, 200);
+    wait_cycles(odd_steps[0] + 100);
+    for (int index = 1; index < 4 * one; index++) begin
+      request = cycle + 400;
+      last_read = request + SKIP_LEAD - LANE_LATENCY - delay_force[0];
+      invalid_start[0].push_back(last_read - 12);
+      invalid_stop[0].push_back(last_read + 12);
+      wait_until_cycle(request);
+      changes = delay_changes[0];
+      write_delay(0, odd_steps[index], 150);
+      wait_delay_change(0, changes + 1, 200);
+      wait_cycles(odd_steps[index] + 100);
+    end
+    write_register(lane_address(0, OFFSET_QUEUE_OVERFLOWS), 32'h0);
+    model_queue_overflows[0] = 0;
+    expect_lane_register(0, OFFSET_DELAY, 32'(odd_steps[3]), "DELAY after the odd steps");
+    expect_counters("after the lost valid changes");
   endtask
 
   // tracking, slips, missing markers and crc errors
