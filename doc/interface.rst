@@ -558,6 +558,10 @@ the slower clock.
      - ``reg_req`` is ignored, ``reg_ack`` low, the core keeps running
      - a request raised in the first cycle after release is served normally
 
+Each lane takes its first word from ``ringL_in_*`` at the fifth rising edge of ``clk_core`` after ``rst_core_n``
+rises, and that word is the first to leave with valid high, 8 cycles later (D is 0 after reset). Words at the first
+four edges are dropped. A release less than 1 ns ahead of an edge may be taken at the next edge instead.
+
 Resets in test mode
 ~~~~~~~~~~~~~~~~~~~
 

@@ -1963,6 +1963,56 @@ module node_tb;
     frame_sync = sync_now;
   endfunction
 
+  // the word at the fifth rising edge of clk_core after rst_core_n rises is the first that a lane takes, and a
+  // release within 1 ns of an edge may be seen one edge later
+  localparam int RELEASE_EDGES = 5;
+
+  bit release_watch = 1'b0;
+  realtime release_time = 0.0;
+  int release_edge_word = NEVER;
+  bit release_near_edge = 1'b0;
+  int release_output [LANES];
+  bit input_valid_history [LANES][HISTORY];
+  int release_checks = 0;
+
+  function automatic bit input_was_valid(int lane, int index);
+    return input_valid_history[lane][index & (HISTORY - 1)];
+  endfunction
+
+  function automatic void release_check(int n);
+    int first;
+    int latest;
+    for (int lane = 0; lane < lane_count; lane++) begin
+      input_valid_history[lane][n & (HISTORY - 1)] = lane_input[lane][65];
+    end
+    if (!release_watch || release_edge_word == NEVER) begin
+      return;
+    end
+    for (int lane = 0; lane < lane_count; lane++) begin
+      if (release_output[lane] == NEVER && lane_output[lane][65]) begin
+        release_output[lane] = n;
+      end
+    end
+    first = release_edge_word + RELEASE_EDGES - 1;
+    latest = first + int'(release_near_edge);
+    if (n < latest + LANE_LATENCY + 4) begin
+      return;
+    end
+    release_watch = 1'b0;
+
+    // judged only where the input was valid from the word before the first one taken
+    for (int lane = 0; lane < lane_count; lane++) begin
+      if (!input_was_valid(lane, first - 1) || !input_was_valid(lane, first) || !input_was_valid(lane, latest)) begin
+        continue;
+      end
+      release_checks++;
+      if (release_output[lane] < first + LANE_LATENCY || release_output[lane] > latest + LANE_LATENCY) begin
+        bench_fail($sformatf("lane %0d first output valid %0d cycles after the word of the first edge past the release, expected %0d",
+                             lane, release_output[lane] - release_edge_word, RELEASE_EDGES - 1 + LANE_LATENCY));
+      end
+    end
+  endfunction
+
   function automatic void reset_output_check(int n);
     bit quiet;
     if (!core_in_reset || n <= reset_assert_cycle + 1) begin
@@ -2001,6 +2051,7 @@ module node_tb;
       model_cycle(n);
     end
     reset_output_check(n);
+    release_check(n);
     cycle = n + 1;
   endfunction
 
@@ -2057,7 +2108,21 @@ module node_tb;
     core_in_reset = 1'b0;
     model_release_pending = 1'b1;
     model_release_cycle = cycle;
+    release_time = $realtime;
+    release_edge_word = NEVER;
+    release_watch = !test_mode;
+    for (int lane = 0; lane < lane_count; lane++) begin
+      release_output[lane] = NEVER;
+    end
   endtask
+
+  // the first rising edge of clk_core after rst_core_n rises samples this word
+  always @(posedge clk_core) begin
+    if (release_watch && release_edge_word == NEVER) begin
+      release_edge_word = cycle - 1;
+      release_near_edge = $realtime - release_time < 1.0;
+    end
+  end
 
   task automatic power_on();
     rst_reg_n = 1'b0;
@@ -4133,6 +4198,7 @@ module node_tb;
     release_core_reset();
     wait_cycles(30);
     expect_reset_values("after a reset as a header leaves");
+    check(release_checks >= 8, $sformatf("only %0d lanes were seen leaving a core reset with valid input", release_checks));
   endtask
 
   // the rest of a handshake whose request is already raised
