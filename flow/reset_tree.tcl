@@ -87,8 +87,74 @@ proc find_reset_net {} {
   return [$block findNet $best]
 }
 
-proc build_reset_tree {fanout leaf_master branch_master} {
+# one buffer driving a group of items, placed at the given point; returns the buffer's input as an item
+proc reset_tree_buffer {name master group x y} {
   set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block $master $name]
+  $buffer setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+  $buffer setPlacementStatus PLACED
+  set branch [odb::dbNet_create $block "${name}_net"]
+  $branch setSigType SIGNAL
+  foreach item $group {
+    set iterm [lindex $item 2]
+    $iterm disconnect
+    $iterm connect $branch
+  }
+  [$buffer findITerm X] connect $branch
+  return [list $x $y [$buffer findITerm A]]
+}
+
+proc reset_tree_centre {group} {
+  set x [expr {round([tcl::mathfunc::double [::tcl::mathop::+ {*}[lmap item $group {lindex $item 0}]]] / [llength $group])}]
+  set y [expr {round([tcl::mathfunc::double [::tcl::mathop::+ {*}[lmap item $group {lindex $item 1}]]] / [llength $group])}]
+  return [list $x $y]
+}
+
+# levels of one band, from its loads up to a single band root
+proc reset_tree_band {items fanout leaf_master branch_master prefix} {
+  set level 0
+  while {1} {
+    set groups [expr {[llength $items] <= $fanout ? [list $items] : [reset_tree_groups $items $fanout]}]
+    set master [[ord::get_db] findMaster [expr {$level == 0 ? $leaf_master : $branch_master}]]
+    set next {}
+    set index 0
+    foreach group $groups {
+      lappend next [reset_tree_buffer "${prefix}_${level}_$index" $master $group {*}[reset_tree_centre $group]]
+      incr index
+      incr ::reset_tree_buffers
+    }
+    set items $next
+    incr level
+    if {[llength $items] == 1} {
+      return [lindex $items 0]
+    }
+  }
+}
+
+# In the lane, the loads are split into the bands between the delay-line banks first, as the clock tree is, so that
+# no net of the tree crosses a bank but the root's. Split by position alone, every level crossed the banks and took a
+# pair of corridor repeaters, and the tree came to 5.4 ns (run L32, placement).
+proc reset_tree_bands {items} {
+  if {![info exists ::env(BANK_MASTER)]} {
+    return [list top $items]
+  }
+  set centres {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $::env(BANK_MASTER)} {
+      set box [$inst getBBox]
+      lappend centres [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+  }
+  lassign [lsort -integer $centres] lower upper
+  set bands [dict create north {} shared {} south {}]
+  foreach item $items {
+    set y [lindex $item 1]
+    dict lappend bands [expr {$y >= $upper ? "north" : ($y >= $lower ? "shared" : "south")}] $item
+  }
+  return [dict filter $bands script {band members} {expr {[llength $members] > 0}}]
+}
+
+proc build_reset_tree {fanout leaf_master branch_master} {
   set net [find_reset_net]
   set net_name [$net getName]
   set absorbed [absorb_reset_buffers $net]
@@ -108,48 +174,15 @@ proc build_reset_tree {fanout leaf_master branch_master} {
   }
   set loads [llength $items]
 
-  # levels from the loads up
-  set level 0
-  set buffers 0
-  while {1} {
-    set groups [reset_tree_groups $items $fanout]
-    if {[llength $groups] == 1} {
-      lassign $driver x y
-      set groups [list $items]
-      set root 1
-    } else {
-      set root 0
-    }
-    set master [[ord::get_db] findMaster [expr {$level == 0 ? $leaf_master : $branch_master}]]
-    set next {}
-    set index 0
-    foreach group $groups {
-      if {!$root} {
-        set x [expr {round([tcl::mathfunc::double [::tcl::mathop::+ {*}[lmap item $group {lindex $item 0}]]] / [llength $group])}]
-        set y [expr {round([tcl::mathfunc::double [::tcl::mathop::+ {*}[lmap item $group {lindex $item 1}]]] / [llength $group])}]
-      }
-      set name "reset_${level}_${index}"
-      set buffer [odb::dbInst_create $block $master $name]
-      $buffer setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
-      $buffer setPlacementStatus PLACED
-      set branch [odb::dbNet_create $block "${name}_net"]
-      $branch setSigType SIGNAL
-      foreach item $group {
-        set iterm [lindex $item 2]
-        $iterm disconnect
-        $iterm connect $branch
-      }
-      [$buffer findITerm X] connect $branch
-      lappend next [list $x $y [$buffer findITerm A]]
-      incr index
-      incr buffers
-    }
-    set items $next
-    incr level
-    if {$root} {
-      break
-    }
+  # a tree for each band, and one root buffer beside the driver for the band roots
+  set ::reset_tree_buffers 0
+  set band_roots {}
+  dict for {band members} [reset_tree_bands $items] {
+    lappend band_roots [reset_tree_band $members $fanout $leaf_master $branch_master reset_$band]
   }
-  [lindex $items 0 2] connect $net
-  puts "reset tree on $net_name: $absorbed buffers removed, $loads loads, $buffers buffers in $level levels"
+  set root [reset_tree_buffer reset_root [[ord::get_db] findMaster $branch_master] $band_roots {*}[lrange $driver 0 1]]
+  [lindex $root 2] connect $net
+  incr ::reset_tree_buffers
+  puts "reset tree on $net_name: $absorbed buffers removed, $loads loads, $::reset_tree_buffers buffers, bands\
+    [join [dict keys [reset_tree_bands $items]]]"
 }
