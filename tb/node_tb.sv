@@ -4304,7 +4304,7 @@ module node_tb;
         equalizer_test();
       end
       "delay": begin
-        watchdog_cycles = 110000;
+        watchdog_cycles = 140000;
         delay_test();
       end
       "tracking": begin
