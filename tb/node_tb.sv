@@ -2846,6 +2846,65 @@ module node_tb;
     end
   endtask
 
+  // return timeout of the equalizer, twice on an open loop, then a measurement once the loop is closed again
+  localparam int RETURN_TIMEOUT = 1 << 20;
+
+  task automatic timeout_test();
+    int loop_length;
+    int target;
+    int start;
+    int base;
+    int from;
+    int sent_cycle;
+    int expiry;
+
+    loop_length = 1600;
+    target = 2000;
+    power_on();
+    write_register(ADDRESS_EQ_TARGET, 32'(target));
+    @(posedge clk_core);
+    start = cycle + 4;
+    wait_until_cycle(start);
+    start_generator(0, 0);
+    source_kind[0] = SOURCE_LOOP;
+    loop_delay[0] = loop_length;
+    loop_close[0] = NEVER;
+    wait_cycles(4 * FRAME_WORDS);
+    check(locked[0], "lane 0 did not lock");
+    base = delay_changes[0];
+
+    // headers never come back while the loop is open, so each measurement ends 2^20 cycles after its header left
+    write_after_output_header(0, ADDRESS_EQ_ENABLE, 32'h1);
+    from = access_ack_cycle;
+    for (int round = 0; round < 2; round++) begin
+      while (last_out_header_cycle[0] <= from) begin
+        @(posedge clk_core);
+      end
+      sent_cycle = last_out_header_cycle[0];
+      expiry = sent_cycle + RETURN_TIMEOUT;
+      note($sformatf("lane 0 times header %04h sent in cycle %0d, due back by cycle %0d", last_out_header_number[0],
+                     sent_cycle, expiry));
+      if (round == 1) begin
+        loop_close[0] = expiry - 3000;
+      end
+      wait_until_cycle(expiry - 60);
+      expect_register(ADDRESS_EQ_TIMEOUTS, 32'(round), "EQ_TIMEOUTS 0 just before the timeout");
+      wait_until_cycle(expiry + 40);
+      expect_register(ADDRESS_EQ_TIMEOUTS, 32'(round + 1), "EQ_TIMEOUTS 0 just after the timeout");
+      expect_register(ADDRESS_EQ_ROUND_TRIP, 32'h0, "EQ_ROUND_TRIP 0 after a timeout");
+      check(delay_changes[0] == base, "lane 0 changed its delay on an open loop");
+      from = expiry + 8;
+    end
+
+    // measuring goes on after the second timeout, and the closed loop returns its headers. The first of them may
+    // still be rejected where the loop joins its last frame to its first.
+    allow_delay(0, target - loop_length - LANE_LATENCY, from);
+    wait_delay_change(0, base + 1, 2 * loop_length + 8 * FRAME_WORDS);
+    expect_register(ADDRESS_EQ_ROUND_TRIP, 32'h8000_0000 | 32'(loop_length), "EQ_ROUND_TRIP 0 after the timeouts");
+    expect_register(ADDRESS_EQ_RESULT, 32'(target - loop_length - LANE_LATENCY), "EQ_RESULT 0 after the timeouts");
+    expect_register(ADDRESS_EQ_TIMEOUTS, 32'h2, "EQ_TIMEOUTS 0 at the end");
+  endtask
+
   // cycles from the request of a DELAY write to an unframed line until its output shows the change
   localparam int SKIP_LEAD = 15;
 
@@ -4330,6 +4389,10 @@ module node_tb;
       "resets": begin
         watchdog_cycles = 120000;
         resets_test();
+      end
+      "timeout": begin
+        watchdog_cycles = 2 * RETURN_TIMEOUT + 40000;
+        timeout_test();
       end
       default: begin
         bench_fail({"unknown test ", test_name});
