@@ -36,8 +36,8 @@ Plan review
      - Free-running 24-bit timestamp, modular difference, headers older than 2^20 cycles dropped and counted.
      - bench runs ``equalizer`` and ``workload`` (no update from headers that never return), and the run
        ``timeout`` outside the bench set (``make sim-equalizer-timeout``): on an open loop two timed headers each
-       time out 2^20 cycles after leaving and are counted in ``EQ_TIMEOUTS``, and the measurement that starts after
-       the second one completes once the loop is closed again
+       time out 2^20 cycles after leaving and are counted in ``EQ_TIMEOUTS``, and measuring goes on to an update
+       once the loop is closed again
    * - R3
      - Output markers taken from the position counter leave 5 words off for two frames when, at D = 600, an upstream
        step of 5 words arrives, so downstream nodes treat samples as headers. An unlocked lane also dropped its output
