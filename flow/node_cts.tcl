@@ -236,12 +236,36 @@ proc current_arrival {group} {
   }
 }
 
-# The lane pins hang on one tap, and the tree builder left them 1.56 to 2.18 ns apart (run N9), so each is brought up
-# to the latest of them.
+# The lane pins hang on one tap, and the tree builder left them 1.56 to 2.18 ns apart (run N9), so each early pin
+# gets buffers of its own ahead of it up to the latest. A stage is measured as it goes in and taken out again if it
+# carries the pin past the latest, since one buffer ahead of a lane pin came to 0.45 ns (run N11, first attempt).
 source $::env(FLOW_DIR)/port_clock.tcl
 set delay_stages {{sg13g2_dlygate4sd3_1 0.4} {sg13g2_dlygate4sd1_1 0.2} {sg13g2_buf_2 0.08}}
-set latest_lane_pin [tcl::mathfunc::max {*}[lmap iterm $lane_pins {clock_arrival $iterm}]]
-delay_clock_pins $lane_pins $latest_lane_pin $delay_stages 4 lane_clock
+set lane_arrivals [lmap iterm $lane_pins {clock_arrival $iterm}]
+set latest_lane_pin [tcl::mathfunc::max {*}$lane_arrivals]
+puts [format "lane clock pins before balancing: %s ns" [join [lmap time $lane_arrivals {format %.3f $time}] " "]]
+set lane_stages 0
+foreach iterm $lane_pins {
+  for {set stage 0} {$stage < 6} {incr stage} {
+    if {[clock_arrival $iterm] > $latest_lane_pin - 0.05} break
+    set source [$iterm getNet]
+    set box [$iterm getBBox]
+    set name "lane_clock_[incr lane_stages]"
+    set net [add_buffer $name $::env(DELAY_BUFFER) $source [microns [$box xMin]] [microns [expr {[$box yMin] - [dbu 12.0]}]]]
+    $iterm disconnect
+    $iterm connect $net
+    estimate_parasitics -placement
+    if {[clock_arrival $iterm] > $latest_lane_pin + 0.05} {
+      $iterm disconnect
+      $iterm connect $source
+      odb::dbInst_destroy [$block findInst $name]
+      odb::dbNet_destroy $net
+      estimate_parasitics -placement
+      break
+    }
+  }
+}
+puts [format "lane clock pins after balancing: %s ns" [join [lmap iterm $lane_pins {format %.3f [clock_arrival $iterm]}] " "]]
 
 set stage_delay 0.12
 puts [format "before balancing: lane pins %.3f ns, top registers %.3f ns, banks %.3f ns, lane insertion %.3f ns" \
@@ -259,9 +283,7 @@ dict set delays banks [delay_tap banks [expr {$flop_target - $::env(SRAM_CLOCK_L
 
 # Carrier port registers late, with the lanes' ring port registers, since the DFE beyond the carrier ports is
 # balanced to the 5.1 ns insertion figure. They were clocked at 3.18 ns and later (run N9).
-delay_port_registers $::env(PORT_INPUTS) $::env(PORT_OUTPUTS) CLK \
-  [expr {[tcl::mathfunc::max {*}[lmap iterm $lane_pins {clock_arrival $iterm}]] + $::env(LANE_PORT_CLOCK)}] \
-  $delay_stages 4
+delay_port_registers $::env(PORT_INPUTS) $::env(PORT_OUTPUTS) CLK $::env(PORT_CLOCK_TARGET) $delay_stages 4
 detailed_placement
 estimate_parasitics -placement
 
