@@ -175,10 +175,30 @@ proc route_trunks_first {clock_pin drc_report iterations growth} {
     odb::dbObstruction_destroy $blockage
   }
 
-  # fixed wires, which the full route and the repair stage route around
-  foreach name [dict keys $trunk] {
-    [$block findNet $name] setWireType FIXED
+  # Fixed wires, which the full route and the repair stage route around. A trunk net that this route left in a
+  # violation loses its wire and goes to the full route with the rest (run L32: two tap nets shorted against the
+  # banks' Metal4 supply pins).
+  set violating [dict create]
+  set handle [open $drc_report]
+  foreach line [split [read $handle] "\n"] {
+    if {![regexp {^\s*srcs:(.*)$} $line -> sources]} continue
+    foreach source [regexp -all -inline {\S+} $sources] {
+      if {[string match net:* $source] && [dict exists $trunk [string range $source 4 end]]} {
+        dict set violating [string range $source 4 end] 1
+      }
+    }
   }
+  close $handle
+  foreach name [dict keys $trunk] {
+    set net [$block findNet $name]
+    if {[dict exists $violating $name]} {
+      odb::dbWire_destroy [$net getWire]
+    } else {
+      $net setWireType FIXED
+    }
+  }
+  puts "trunk nets fixed: [expr {[dict size $trunk] - [dict size $violating]}], left to the full route:\
+    [join [dict keys $violating]]"
   foreach {net guides} $saved {
     foreach guide $guides {
       lassign $guide layer via_layer box congested term jumper
