@@ -1,8 +1,6 @@
 source $::env(FLOW_DIR)/common.tcl
-source $::env(FLOW_DIR)/clock_trunks.tcl
 
-read_db $result_dir/6_1_global_route.odb
-route_trunks_first $::env(CLOCK_PIN) $report_dir/6_2_trunks_drc.rpt $::env(ROUTE_ITERATIONS) [dbu 1.0]
+read_db $result_dir/6_2_trunks.odb
 
 # Detailed route on the layers stored with the database. The router reaches Metal1 for pin access on its own.
 detailed_route \
