@@ -94,9 +94,11 @@ Plan review
      - The insertion budget has no OCV margin. 2.8 + 2.3 ns equals the 5.1 ns cap, and a port register built to 5.1 ns
        reads 5.36 ns with the 5% late derate.
      - medium
-     - Tree built to 4.85 ns without derate, 2.6 ns in a partition and 2.2 ns on the top, port registers at 4.4 to
-       4.85 ns.
-     - insertion-delay script on flat timing at the slow corner with OCV, to each flop and SRAM clock pin
+     - Latest sink held under the cap with derate. The trees stay early and only the ring and carrier port registers
+       get delay stages into 4.4 to 4.85 ns, since whole trees built late with the lane's skew would pass the cap
+       (the plan, Clock tree).
+     - insertion-delay script on flat timing at the slow corner with OCV, to each flop and SRAM clock pin, which fails
+       on a port register outside the window (N10: 3.16 to 4.10 ns)
    * - R11
      - The reserved tracks do not line up. A 920 um step is 383.3 Metal4 pitches, so lanes sit 0.4 to 2.0 um off the
        grid, the platform sets a 0.42 um Metal4 pitch, and full Via4 arrays land on the reserved track inside each

@@ -733,8 +733,16 @@ timing across both levels.
      - 5.09 ns
 
 Each partition is closed with the slew that the top trunk delivers to its clock pin. The top logic flops are delayed
-to about 4.8 ns to match the partitions. The port registers aim at 4.4 to 4.85 ns, because the PCS and DFE neighbours
-are balanced to 5.1 ns. SRAM clock pins are tapped about 0.7 ns ahead of the flop leaves, at about 4.1 ns.
+to match the partition flops. The port registers aim at 4.4 to 4.85 ns, because the PCS and DFE neighbours are
+balanced to 5.1 ns. SRAM clock pins are tapped about 0.7 ns ahead of the flop leaves.
+
+The trees are not built late as a whole. A partition tree of 2.6 ns with the 0.35 ns of skew that the lane's tree
+builder leaves would put the latest sink past the cap with derate, so the built trees stay early (about 2.0 ns in a
+partition, about 2.05 ns from the node pin to each partition pin with the four pins balanced to the latest) and only
+the port registers are moved into the window. Each leaf group of ring port registers in a partition gets delay
+stages ahead of its clock pins up to 2.6 ns late with derate below the partition pin, and each group of carrier port
+registers at the top up to 4.75 ns late with derate from the node pin (about 4.5 ns without it). The clock insertion
+check fails when a ring or carrier port register lies outside 4.4 to 4.85 ns without derate in flat timing.
 
 The early tap serves both sides of the macro. A 512x64 read takes about 6.5 ns at the slow corner (6.42 to 6.73 ns over
 slew and load in the kit Liberty), and its inputs need about 0.85 ns of hold (1.05 ns for the data inputs). Read data is
