@@ -5,6 +5,14 @@ source $::env(FLOW_DIR)/doors.tcl
 read_db $result_dir/6_2_detail_route.odb
 read_corners
 
+# The clock trunks were fixed for the detailed route only. The antenna repair cannot build the wire of a fixed net
+# (ANT-0016), so they are routed nets again here.
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getWireType] eq "FIXED"} {
+    $net setWireType ROUTED
+  }
+}
+
 # Extracted parasitics go in ahead of the constraints, because the port budgets count from the mean clock arrival
 # that the SDC measures as it is read. Read first on the bare tree, that mean left the flow's hold at the ports 48 ps
 # better than sign-off's (run L31).
