@@ -170,6 +170,17 @@ proc route_trunks_first {clock_pin drc_report iterations growth} {
       lappend blockages [odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] {*}$rect]
     }
   }
+
+  # Metal4 is closed over the macros too, whose supply pins run there: two lane tap nets dropped onto a bank's edge
+  # and shorted against them (run L32). No trunk net reaches a macro pin.
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] && (![info exists ::env(PARTITION_MASTER)] ||
+        [[$inst getMaster] getName] ne $::env(PARTITION_MASTER))} {
+      set box [$inst getBBox]
+      lappend blockages [odb::dbObstruction_create $block [[ord::get_db_tech] findLayer Metal4] \
+        [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
   detailed_route -output_drc $drc_report -droute_end_iter $iterations -verbose 1
   foreach blockage $blockages {
     odb::dbObstruction_destroy $blockage
