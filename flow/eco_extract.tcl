@@ -6,7 +6,9 @@ read_db $result_dir/6_2_detail_route.odb
 define_process_corner -ext_model_index 0 nominal
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 
-# every corner on the same wires, as sign-off times them
-foreach corner {slow fast} {
-  write_spef $result_dir/6_3_eco_$corner.spef
-}
+# Sign-off times the slow corner on the extracted capacitance 12% up and the fast corner 12% down, with the resistance
+# as extracted, and so does the flow.
+adjust_rc -res_factor 1.0 -cc_factor 1.12 -gndc_factor 1.12
+write_spef $result_dir/6_3_eco_slow.spef
+adjust_rc -res_factor 1.0 -cc_factor [expr {0.88 / 1.12}] -gndc_factor [expr {0.88 / 1.12}]
+write_spef $result_dir/6_3_eco_fast.spef

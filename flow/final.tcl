@@ -12,13 +12,15 @@ write_db $result_dir/6_final.odb
 write_def $result_dir/6_final.def
 write_verilog -remove_cells $::env(FILL_CELLS) $result_dir/6_final.v
 
-# Extracted parasitics with the kit's rules. Sign-off extracts once and times every corner on the same wires, and so
-# does the flow, so each corner's file holds the same values.
+# Extracted parasitics with the kit's rules, the capacitance 12% up at the slow corner and 12% down at the fast one,
+# as sign-off takes them.
 define_process_corner -ext_model_index 0 nominal
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-foreach corner {typ slow fast} {
-  write_spef $result_dir/6_final_$corner.spef
-}
+write_spef $result_dir/6_final_typ.spef
+adjust_rc -res_factor 1.0 -cc_factor 1.12 -gndc_factor 1.12
+write_spef $result_dir/6_final_slow.spef
+adjust_rc -res_factor 1.0 -cc_factor [expr {0.88 / 1.12}] -gndc_factor [expr {0.88 / 1.12}]
+write_spef $result_dir/6_final_fast.spef
 
 # timing on the extracted wires, the port budgets measured again on them
 read_spef -corner slow $result_dir/6_final_slow.spef
