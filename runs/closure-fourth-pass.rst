@@ -65,8 +65,15 @@ extracted capacitance, so the repairs before detailed routing saw the nets over 
 far lighter than they route, and it gives the vias a tenth of their resistance. Over all nets the estimate on the
 routed wires came to 209.3 pF against 255.1 pF extracted in the lane (ratio 1.22). The flow now sets the fitted values
 (the flow's RC settings), for placement, the clock tree (its clock wire estimate is Metal5's), global routing and the
-abstract. The flow's own extraction had also scaled R and C by 1.11 for the slow corner and 0.89 for the fast one,
-where sign-off times every corner on the nominal extraction; it now writes the nominal values for every corner.
+abstract. The fit is on the nominal extraction (the typical corner's file). Sign-off writes its slow corner with the
+capacitance 12% up and its fast corner 12% down (``*C_UNIT 1.12 PF`` and ``0.88 PF`` in its SPEF headers), which the
+fit first missed, since it read the values without the unit; the fitted table is therefore 12% light at the slow
+corner, and scaling it is left for the next placement.
+
+The flow's own extraction had scaled both R and C by 1.11 and 0.89. For L32 it was changed to the nominal values at
+every corner, on the wrong reading above, and L32's repair stage then saw -0.040 ns where sign-off read -0.522 ns on
+the same path (``u_delay_line.info_read[4]`` to ``sram_address[2]``, 96 against 107 fF on its last net). The
+extraction now scales the capacitance alone, by 1.12 and 0.88, as sign-off does.
 
 The worst L31 path is the gain multiply itself: from ``u_insert_gain.coefficient_q[15]`` through two fanout buffers, a
 Booth select (``sg13g2_o21ai_1``, 0.85 ns into 62 fF) and three more fanout buffers, then about twenty NAND levels of
