@@ -109,12 +109,6 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Ring port registers late, since the PCS beyond the ring ports is balanced to the 5.1 ns insertion figure. They were
-# clocked with the rest of the lane, at 3.18 to 4.22 ns through the top (run N9).
-source $::env(FLOW_DIR)/port_clock.tcl
-delay_port_registers $::env(PORT_INPUTS) $::env(PORT_OUTPUTS) CLK $::env(PORT_CLOCK_TARGET) \
-  {{sg13g2_dlygate4sd3_1 0.4} {sg13g2_dlygate4sd1_1 0.2} {sg13g2_buf_2 0.08}} 4
-
 # legal sites for the tree before timing is read again
 detailed_placement
 estimate_parasitics -placement
