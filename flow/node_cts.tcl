@@ -239,8 +239,11 @@ proc current_arrival {group} {
 # The lane pins hang on one tap, and the tree builder left them 1.56 to 2.18 ns apart (run N9), so each early pin
 # gets buffers of its own ahead of it up to the latest. A stage is measured as it goes in and taken out again if it
 # carries the pin past the latest, since one buffer ahead of a lane pin came to 0.45 ns (run N11, first attempt).
-source $::env(FLOW_DIR)/port_clock.tcl
-set delay_stages {{sg13g2_dlygate4sd3_1 0.4} {sg13g2_dlygate4sd1_1 0.2} {sg13g2_buf_2 0.08}}
+proc clock_arrival {iterm} {
+  set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+  return [get_property $pin arrival_max_rise]
+}
+
 set lane_arrivals [lmap iterm $lane_pins {clock_arrival $iterm}]
 set latest_lane_pin [tcl::mathfunc::max {*}$lane_arrivals]
 puts [format "lane clock pins before balancing: %s ns" [join [lmap time $lane_arrivals {format %.3f $time}] " "]]
@@ -280,10 +283,6 @@ if {$lane_flops > $top_flops} {
 }
 set flop_target [expr {max([current_arrival lanes] + $lane_insertion, [current_arrival top])}]
 dict set delays banks [delay_tap banks [expr {$flop_target - $::env(SRAM_CLOCK_LEAD)}]]
-
-# Carrier port registers late, with the lanes' ring port registers, since the DFE beyond the carrier ports is
-# balanced to the 5.1 ns insertion figure. They were clocked at 3.18 ns and later (run N9).
-delay_port_registers $::env(PORT_INPUTS) $::env(PORT_OUTPUTS) CLK $::env(PORT_CLOCK_TARGET) $delay_stages 4
 detailed_placement
 estimate_parasitics -placement
 
