@@ -94,9 +94,9 @@ Plan review
      - The insertion budget has no OCV margin. 2.8 + 2.3 ns equals the 5.1 ns cap, and a port register built to 5.1 ns
        reads 5.36 ns with the 5% late derate.
      - medium
-     - Latest sink held under the cap with derate. The trees stay early and only the ring and carrier port registers
-       get delay stages into 4.4 to 4.85 ns, since whole trees built late with the lane's skew would pass the cap
-       (the plan, Clock tree).
+     - Tree built to 4.85 ns without derate, 2.6 ns in a partition and 2.2 ns on the top, port registers at 4.4 to
+       4.85 ns. Not met yet: the port registers also must lie within 0.5 ns of the mean arrival for sign-off, which
+       needs the whole tree built later with less spread (the plan, Clock tree).
      - insertion-delay script on flat timing at the slow corner with OCV, to each flop and SRAM clock pin, which fails
        on a port register outside the window (N10: 3.16 to 4.10 ns)
    * - R11

@@ -736,13 +736,14 @@ Each partition is closed with the slew that the top trunk delivers to its clock 
 to match the partition flops. The port registers aim at 4.4 to 4.85 ns, because the PCS and DFE neighbours are
 balanced to 5.1 ns. SRAM clock pins are tapped about 0.7 ns ahead of the flop leaves.
 
-The trees are not built late as a whole. A partition tree of 2.6 ns with the 0.35 ns of skew that the lane's tree
-builder leaves would put the latest sink past the cap with derate, so the built trees stay early (about 2.0 ns in a
-partition, about 2.05 ns from the node pin to each partition pin with the four pins balanced to the latest) and only
-the port registers are moved into the window. Each leaf group of ring port registers in a partition gets delay
-stages ahead of its clock pins up to 2.6 ns late with derate below the partition pin, and each group of carrier port
-registers at the top up to 4.75 ns late with derate from the node pin (about 4.5 ns without it). The clock insertion
-check fails when a ring or carrier port register lies outside 4.4 to 4.85 ns without derate in flat timing.
+The port registers are not in that window yet. Two bounds meet there. Sign-off counts the port budgets from the
+mean clock arrival at the registers, and holds every register on a port path within 0.5 ns of that mean at every
+corner, with clock-pin slew at most 150 ps at the typical corner. The built trees have a mean of about 4.0 ns at the
+top and a spread of about 1.4 ns, and the latest sink must stay under the cap with derate. Delay stages that moved
+only the port registers into the window (runs L32 and N11) put them 0.94 ns past the mean and gave their clock pins
+230 ps of slew, so they were taken out again. Meeting both needs the whole tree built later with its spread under
+1 ns, so that the mean lies near 4.4 ns; until then the port registers sit within 0.5 ns of the mean, and the clock
+insertion check fails on the window.
 
 The early tap serves both sides of the macro. A 512x64 read takes about 6.5 ns at the slow corner (6.42 to 6.73 ns over
 slew and load in the kit Liberty), and its inputs need about 0.85 ns of hold (1.05 ns for the data inputs). Read data is
