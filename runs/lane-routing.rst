@@ -428,3 +428,62 @@ The lane after the repair stage of L31. No signal wire crosses the banks; the co
 
 The picture of L27 after its repair stage, with the vertical wires across the two banks that shorted against
 their supply stripes, was replaced by L31's below.
+
+L32 and L33
+-----------
+
+L32 took the lane from its floorplan with the changes of the fourth closure pass: the fitted wire estimate (Closure,
+fourth pass), the lane's TopMetal1 straps at 2.0 um, a reset tree in bands under the synchronizer's mux, ring port
+registers delayed into the plan's clock window, the clock trunks routed first and alone with Metal1 to Metal3 closed
+outside their pins, the repair stage with the electrical margin, antenna rounds on the final routes and the clock
+tree's cells held in place.
+
+Two first attempts were stopped. The reset tree split by position alone crossed the banks at every level, took a pair
+of corridor repeaters each time and reached 5.36 ns against the lane's 4.5 ns bound (-1.283 ns at placement); the
+tree now has one subtree for each band. The full detailed route, run in the same session after the trunk route,
+stalled in its first iteration, because the router keeps the design that it first read, blockages and all; the trunk
+route now has a session of its own. The repair stage then stopped on ``ANT-0016`` for ``clk_core``, since the
+antenna repair cannot build the wire of a fixed net; the trunks are routed nets again in that stage.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - L31
+     - L32
+   * - placement: WNS, TNS (ns)
+     - -0.117, -0.13
+     - -0.228, -0.77 (heavier Metal5 estimate; the reset bypass now timed)
+   * - after the tree: setup, hold (ns)
+     - +0.091, +0.046
+     - +0.042, +0.049
+   * - global route: overflow at the end of the stage, WNS (ns)
+     - 189, -0.387
+     - 518, -0.200
+   * - trunk route alone: violations, nets left to the full route
+     - none
+     - 12, clk_north_tap_net and clk_shared_tap_net (Metal4 shorts against the banks' supply pins)
+   * - detailed route: violations after the last iteration
+     - 9
+     - 117, Metal4 shorts against the banks' supply pins near their pin edges and on the two tap nets
+   * - repair stage
+     - no violation left, largest legalization move 119.5 um
+     - 13 nets rerouted for their violations, none left; one antenna round; largest move 31.1 um (a fanout buffer
+       beside the north edge), the rest tie cells and buffers in the rows under bank 0's pin edge
+   * - final, flow's timing (ns)
+     - -0.411, hold +0.048
+     - -0.040, hold +0.053, on the nominal extraction
+   * - sign-off run
+     - 22 passed
+     - 25 passed; DRC, LVS, antennas and electrical pass; setup -0.522 ns; clocks fail
+
+The 119.5 um moves of L31 came from clock buffers that the legalizer pushed aside for new hold buffers; with the clock
+tree's cells locked in the repair stage, no cell moved further than 31.1 um.
+
+L32's sign-off setup (-0.522 ns, 23 endpoints) against the flow's -0.040 ns on the same path comes from the corner
+scaling of the extraction (Closure, fourth pass). Its clocks check failed on the port registers: the delay stages put
+them 0.94 ns past the mean arrival where sign-off allows 0.5 ns, and gave twelve clock pins 230 ps of slew at the
+typical corner against 150. The stages were taken out. The trunk report of L32 finds 42 segments below Metal4
+(78 in L31), 17 of them on clk_north_tap_net, which the trunk route had left to the full route. L33 reruns the lane
+from the clock tree without the port delay stages, with Metal4 closed over the macros for the trunk route and the
+extraction scaled as sign-off scales it.
