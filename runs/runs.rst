@@ -331,6 +331,16 @@ macros.
      - 9 after detailed routing, 0 after the repair stage
      - 653,559 design area
      - `Lane routing <lane-routing.rst>`_
+   * - L32
+     - lane
+     - repair after detailed routing, final views and GDS
+     - -0.040 (flow, nominal extraction); -0.522 in the sign-off run
+     - -0.04 (flow)
+     - +0.053 (flow)
+     - 518 at the end of the global route stage
+     - 117 after detailed routing, 0 after the repair stage
+     - 330,830 cell area in the sign-off run
+     - `Lane routing <lane-routing.rst>`_
    * - N1
      - node
      - placement
