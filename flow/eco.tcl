@@ -174,6 +174,9 @@ detailed_route \
 set antenna_rounds 0
 while {[check_antennas] > 0 && $antenna_rounds < 3} {
   repair_antennas sg13g2_antennanp -ratio_margin 10
+
+  # the diodes go beside their gates without the padding rule, so they are legalized before the nets are mended
+  detailed_placement
   detailed_route \
     -output_drc $report_dir/6_3_eco_drc.rpt \
     -droute_end_iter $::env(ECO_ROUTE_ITERATIONS) \
