@@ -458,6 +458,13 @@ test. The top sends each lane a separate reset on ``lane_rst_n``, asserted async
 and the lane synchronizes it again at its edge. What each reset clears, what the ports do while it is asserted and its
 minimum length are given in the Interface specification, Resets.
 
+Each reset net behind a synchronizer's test mux is built as a balanced buffer tree of fanout 8: its loads are split
+by position into groups, each group gets a buffer at its centre, and the buffers are grouped again up to one root
+beside the mux. In a partition the loads are first split into the three bands between the delay-line banks, so that
+only the root's nets cross a bank. The tree must carry a release on the reset pin to every register within the
+shift-mode bound of the Interface specification, Resets in test mode: 4.5 ns in a partition and 4.0 ns across the
+top, 8.51 ns in all. The lane's tree of L32 reaches its registers at 3.99 ns (0.28 ns of slack after recovery).
+
 .. list-table::
    :header-rows: 1
 
