@@ -175,8 +175,19 @@ set antenna_rounds 0
 while {[check_antennas] > 0 && $antenna_rounds < 3} {
   repair_antennas sg13g2_antennanp -ratio_margin 10
 
-  # the diodes go beside their gates without the padding rule, so they are legalized before the nets are mended
+  # The diodes go beside their gates without the padding rule, so they are legalized before the nets are mended. The
+  # antenna repair's reroute marks guides congested, which the detailed router refuses (DRT-0352, L33), so they are
+  # written again unmarked, and the router settles the few tiles of overflow itself.
   detailed_placement
+  foreach net [$block getNets] {
+    foreach guide [$net getGuides] {
+      if {![$guide isCongested]} continue
+      set fresh [odb::dbGuide_create $net [$guide getLayer] [$guide getViaLayer] [$guide getBox] 0]
+      $fresh setIsConnectedToTerm [$guide isConnectedToTerm]
+      $fresh setIsJumper [$guide isJumper]
+      odb::dbGuide_destroy $guide
+    }
+  }
   detailed_route \
     -output_drc $report_dir/6_3_eco_drc.rpt \
     -droute_end_iter $::env(ECO_ROUTE_ITERATIONS) \
