@@ -487,3 +487,47 @@ typical corner against 150. The stages were taken out. The trunk report of L32 f
 (78 in L31), 17 of them on clk_north_tap_net, which the trunk route had left to the full route. L33 reruns the lane
 from the clock tree without the port delay stages, with Metal4 closed over the macros for the trunk route and the
 extraction scaled as sign-off scales it.
+
+L33 reran the lane from the clock tree of L32's placement without the port delay stages, with Metal4 closed over the
+macros during the trunk route, and with the repair stage timing the slow corner on the extraction with its
+capacitance 12% up, as sign-off takes it. Its repair stage first stopped on ``DRT-0352`` in the antenna round, since
+the antenna repair's reroute marks guides congested and the detailed router refuses them; the guides are now written
+again unmarked before that reroute, and the stage was run again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - L32
+     - L33
+   * - after the tree: setup, hold (ns)
+     - +0.042, +0.049
+     - +0.099, +0.045
+   * - global route: overflow, setup (ns)
+     - 518, -0.200
+     - 260, +0.058
+   * - trunk route alone
+     - 163 fixed, 2 left to the full route
+     - 107 fixed, clk_shared_tap_net left to the full route
+   * - detailed route: violations after the last iteration
+     - 117
+     - 11
+   * - repair stage
+     - none left
+     - 1,247 nets routed again, 3 of them for their violations, one antenna round, none left; largest legalization
+       move 47.0 um (a tie cell under bank 0's pin edge)
+   * - final, flow's timing (ns)
+     - -0.040, hold +0.053 (nominal extraction)
+     - -0.057, TNS -0.076, hold +0.042 (slow corner scaled as sign-off scales it)
+   * - sign-off run
+     - setup -0.522 ns, clocks fail
+     - setup -0.057 ns on 2 endpoints, the same figure as the flow's; clocks pass; four slew pins at the slow corner
+       (worst ``cell_42/B`` 2.74 ns against 2.507) and one SRAM data pin at the typical corner (0.486 ns against 0.476)
+   * - clock trunk segments below Metal4 (manufacturability report)
+     - 42
+     - 2, 40 um of Metal3 on two leaf-level trunk nets of the north band
+
+L33's sign-off run was made from a copy of the lane configuration pointing at its folder, without the fault check,
+whose commands read the flow's default folder, and without recording; L32 is the lane's recorded run.
+
+.. image:: images/lane_route_L33.png

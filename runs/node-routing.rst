@@ -199,3 +199,48 @@ agree with the database); the pending list gives N9's figures for the rest, and 
 The top of N9 after the repair stage:
 
 .. image:: images/node_route.png
+
+N11
+---
+
+N11 rebuilt the top on the lane views of L32 taken after the lane's clock tree, so that the top could start before
+the lane was routed. Its flow carries the changes of the fourth closure pass (Closure, fourth pass): the fitted wire
+estimate, the reset tree (5,853 loads, 840 buffers in one band, after the 944 buffers that placement had strung on the
+net were taken out), the lane clock pins balanced to the latest of them, the clock trunks routed first and alone, and
+the repair stage with the extraction scaled as sign-off scales it.
+
+A first attempt delayed the carrier port registers into the plan's window and, through one shared stage, every lane
+clock pin by 0.45 ns, which put the latest sink past the cap; it was stopped at the global route. The second attempt
+measured each lane-pin stage as it went in (pins at 2.049, 1.833, 1.828 and 2.045 ns before, 2.014 to 2.042 ns after,
+late with derate) and still delayed the carrier port registers (528 clock pins in 107 groups, 4.670 to 4.942 ns late
+with derate against 4.75); those stages were taken out of the flow afterwards, for the sign-off rules that L32 showed
+(Lane routing, L32 and L33). Its first repair stage stopped on three padding misses beside new antenna diodes, which
+are now legalized in each antenna round, and the stage was run again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - N10
+     - N11
+   * - placement: setup, hold (ns)
+     - +0.883
+     - +1.020, -0.578 (ideal clocks)
+   * - after the tree: setup, hold (ns)
+     - 
+     - +0.147, +0.019
+   * - global route: overflow, setup, hold (ns)
+     - none
+     - none, +0.045, -0.008
+   * - trunk route alone
+     - 
+     - 922 trunk nets fixed, two gated-clock nets left to the full route
+   * - detailed route: violations
+     - 5
+     - 0
+   * - repair stage
+     - none left
+     - 1,043 nets routed again, one antenna round, none left; largest legalization move 19.7 um (a diode)
+   * - final, flow's timing (ns)
+     - +0.030, hold +0.041
+     - +0.114, hold +0.024; six pins over the slew limit, worst 2.66 ns against 2.51

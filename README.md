@@ -8,15 +8,18 @@ times, and a top level (`node`) with the crossbars, the uplink alignment buffer,
 configuration registers. It uses 14 SRAMs: per lane one 256x16 slot map and two 512x64 delay-line banks, and two
 256x64 alignment-buffer banks in the top.
 
-![lane after routing and the repair stage, run L31](runs/images/lane_route.png)
+![node after routing and the repair stage, run N11](runs/images/node_route_N11.png)
 
 The design is not signed off. The RTL is frozen, and so is the outline. Both levels have been taken to GDS with no
-router violation. The lane of run L31 routes every crossing through the corridor beside the SRAM banks, and its
-whole sign-off run passes routing, DRC and LVS; it gives SIGNOFF FAIL with 22 checks passed, on setup (-0.428 ns), six
-slew pins, five antenna nets and two fault entries (runs/signoff-third-pass.rst). The top of run N9, on L31's views,
-passed 23 checks in a recorded run that left DRC out; it still held the earlier lane's Metal4 obstructions, which the
-flow now refreshes (N10, rebuilt from its floorplan, passes the macro check and has had no other sign-off run). The node's last whole run (N6) left its DRC unjudged. signoff/pending lists every known miss with
-its figure.
+router violation. The lane of run L33 misses sign-off on setup by 0.057 ns at two endpoints and on five slew pins;
+its clocks, antennas, routing and macro checks pass (DRC and LVS of L32, the same floorplan and grid, pass), and its
+clock trunks leave two segments below Metal4. The top of run N11, built on the lane views of L32 after the lane's
+clock tree, meets setup and hold in the sign-off run, with six slew and two capacitance pins over and its lane LEF
+out of step with the routed lane's. The node's DRC has been judged once (N10): it fails on TopMetal1 notches on the
+lanes' old 1.64 um straps, since widened, and on off-grid Metal1 pins inside the kit's SRAMs, which the sign-off
+command checks inside a partition though it takes the same macros at the top as black boxes (a 'tool:' row, with
+the lane's own DRC standing in). signoff/pending lists every known miss with its figure; the run records of this pass
+are Closure, fourth pass, Lane routing and Node routing, in runs/.
 
 ## Targets and results
 
@@ -26,39 +29,43 @@ estimated parasitics unless they say extracted; at the top they rest on the lane
 
 | target | required | measured | run |
 |---|---|---|---|
-| core clock, lane | 8.51 ns | WNS -0.117 ns placed, +0.091 ns after the tree, -0.387 ns on the global routes, -1.654 ns extracted after detailed routing, -0.411 ns (TNS -1.70 ns) after the repair stage; in the sign-off run setup -0.428 ns (13 endpoints) and hold +0.0002 ns | L31 |
-| core clock, top | as above, lanes timed through their Liberty view | WNS +0.530 ns placed, +0.290 ns on the global routes, -0.026 ns extracted after the repair stage (hold +0.046 ns); in the sign-off run setup -0.033 ns (1 endpoint) and hold +0.031 ns | N8, N9 |
+| core clock, lane | 8.51 ns | WNS -0.228 ns placed, +0.099 ns after the tree, +0.058 ns on the global routes, -0.057 ns (TNS -0.076 ns) after the repair stage on the extraction as sign-off scales it; in the sign-off run setup -0.057 ns (2 endpoints) and hold met | L33 |
+| core clock, top | as above, lanes timed through their Liberty view | WNS +1.020 ns placed, +0.147 ns after the tree, +0.045 ns on the global routes, +0.114 ns extracted after the repair stage (hold +0.024 ns); in the sign-off run setup and hold met | N11 |
 | ring throughput | 30,000 Mb/s in all, 7,520 Mb/s on the slowest lane | 30,082 and 7,520 Mb/s | bench run workload |
 | lane-in to lane-out latency at D = 0 | 10 cycles or fewer | 8 cycles | bench run delay |
 | cells per lane at synthesis | about 17,000, GAIN_WIDTH 8 to 16 | 17,548 with GAIN_WIDTH 12 | L17 |
 | top's own cells at synthesis | about 14,000 | 37,272 (about 28,700 without buffers and ties) | N2 |
-| SRAM macros | 14 | 14 | L31, N9 |
+| SRAM macros | 14 | 14 | L33, N11 |
 | partition starting utilization | 52% | 51.7% at the floorplan | L22 |
 | outline | 3:1 rectangle, partitions in a row along the north edge | 4,360.8 x 1,455.3 um (2.997:1 on the row grid), lanes 1,020.0 x 861.84 um | N6 |
 | plain channels between partitions | 40 um at most | 38.4 um | N6 |
 | scan chains | 600 flops at most | lane 4 chains of 493 to 494; top 12 chains of up to 523, and the lanes' 16 | L22, N6 |
 | setup and hold uncertainty | 250 ps and 50 ps, hold also at the fast corner | in the SDC of both levels; hold repaired at both corners after the tree | L22, N6 |
-| global routing | no overflow before detailed routing | lane 189 tiles at the end of the stage, 3 nets with upright overflow over the banks; top none | L31, N9 |
-| detailed routing | no violation | lane 9 after 8 iterations and none after the repair stage; top 9 after 4 iterations and none after the repair stage | L31, N9 |
-| clock insertion delay | 5.1 ns at most | 4.749 ns with derate (4.523 ns without) at the latest sink, flat through the L31 lanes; port registers 3.18 to 4.22 ns without derate against the plan's 4.4 to 4.85 ns | N9 |
-| static IR drop | 3% per rail (2.0% lane, 1.0% top) | lane 0.11% (1.33 mV) at 39.5 mW of workload power | L31 |
-| manufacturability report | trunks on Metal4 and above, no shape on reserved Metal4 tracks | lane: no shape on reserved tracks, 78 clock trunk segments below Metal4 (550 um); node with its lanes: no shape on reserved tracks, 343 trunk segments below Metal4 at the top | L31, N9 |
+| global routing | no overflow before detailed routing | lane 260 tiles at the end of the stage (at most 7 in one tile); top none | L33, N11 |
+| detailed routing | no violation | lane 11 after 8 iterations and none after the repair stage; top none after 4 iterations | L33, N11 |
+| clock insertion delay | 5.1 ns at most | 5.097 ns with derate (4.855 ns without) at the latest sink, flat through the L32 lanes; ring and carrier port registers 4.411 to 4.855 ns without derate against the plan's 4.4 to 4.85 ns, with delay stages that have since been taken out of the flow | N11 |
+| static IR drop | 3% per rail (2.0% lane, 1.0% top) | both levels pass the sign-off IR check on the widened lane straps | L33, N11 |
+| manufacturability report | trunks on Metal4 and above, no shape on reserved Metal4 tracks | lane: no shape on reserved tracks, 2 clock trunk segments below Metal4 (40 um on Metal3); node: no shape on reserved tracks, 79 trunk segments below Metal4 at the top (with the L32 lanes, 42 each) | L33, N11 |
 
 The top came out at about twice its planned size, so the node is about 107,500 cells at synthesis rather than the
 planned 82,000 (the plan, Plan estimates).
 
 ## Status
 
-Done: the specification (doc/), the reference model, the RTL of both levels (frozen), the testbench (eleven runs pass
-on the RTL; mutants 29 of 30 over all modules and 15 of 20 in control logic at the node, 27 and 17 at the lane;
-coverage 98.9% of lines and 98.7% of branches at the node, 99.0% and 98.7% at the lane), the constraints of both modes
-at both levels, the flow of both levels through clock tree, global and detailed routing, a repair stage after detailed
-routing (timing on extracted parasitics, antennas, fill), extraction and GDS, and the project's own sign-off scripts,
-each seen to fail on a planted bad input. Open: the lane's setup after extraction (-0.43 ns) and its last slew and
-antenna misses, clock trunk wires below Metal4 at both levels, the plan's port-register clock window, flat shift-mode
-timing on the reset path into the lanes, a top rebuilt from its floorplan on the L31 lane, and the node's whole
-sign-off run with its DRC on a lane that passes its own. The list of open items is signoff/pending; the installed
-command reads one list, so bench misses go there too.
+Done: the specification (doc/), the reference model, the RTL of both levels (frozen), the testbench (fourteen runs
+pass at the lane and fifteen at the node, with a long run of the equalizer's return timeout outside the sign-off set;
+mutants 29 of 30 over all modules and 20 of 20 in control logic at the lane, 30 of 30 and 17 of 20 at the node, whose
+three survivors are proved equivalent; coverage 99.2% of lines and 99.1% of branches at the node, 99.7% and 99.6% at
+the lane), the constraints of both modes at both levels, the flow of both levels from synthesis to GDS with the
+clock trunks routed first, a reset tree at each level, a repair stage after detailed routing, the hand-off views
+(`make handoff`), and the project's own sign-off scripts, each seen to fail on a planted bad input.
+
+Open: the lane's last 0.057 ns of setup and five slew pins (L33); the top's slew and capacitance pins and its LEF
+mismatch (N11, built on the lane's views after its clock tree); the plan's port-register window, which sign-off's
+0.5 ns bound around the mean arrival makes a matter of building the whole tree later with less spread; two lane and
+79 top clock trunk segments below Metal4; the node's DRC on the widened straps; node LVS and levels, which follow the
+lane's own pass; and the release. The list of open items is signoff/pending; the installed command reads one list,
+so bench misses go there too.
 
 ## Tools
 
