@@ -244,3 +244,35 @@ are now legalized in each antenna round, and the stage was run again.
    * - final, flow's timing (ns)
      - +0.030, hold +0.041
      - +0.114, hold +0.024; six pins over the slew limit, worst 2.66 ns against 2.51
+
+N11's whole sign-off run, with the committed configuration and the L32 lane as the lane macro (views, LEF and GDS),
+took 26 minutes, DRC included, and was recorded: SIGNOFF FAIL, 22 checks passed. DRC and LVS pass, with the lane
+taken as a black box because its own run (L32) passed DRC and LVS on the same GDS, so the lanes' TopMetal1 straps and
+their SRAMs were not checked inside, as they were in N10's DRC run. Setup +0.114 ns and hold +0.022 ns, antennas and
+IR drop (0.217%, 2.61 mV, against the top's 1.0%) pass. The checks that failed or stayed open:
+
+::
+
+    FAIL  macros       fail lef/lane: 1 differences from the LEF that the layout was made with: the obstructions on Metal4
+    FAIL  clocks       fail port_skew/func/slow_1p08V_125C/clk_core: 1.0399 ns (at most 0.5), carrier3_dl_sample[2]$_DFF_PN0_/CLK
+                       at 4.855, mean 3.815; 528 of 539 port registers over
+                       fail slew/func/typ_1p20V_25C: 254.63 ps (at most 150), u_align_buffer.gen_carrier[1]...sample[19]/CLK
+    OPEN  electrical   fail slew/func/slow_1p08V_125C: 6 pins over; worst u_drop_crossbar.sample_q[80]$_DFF_PN0_/D 2.674 ns
+                       fail capacitance/func/slow_1p08V_125C: 2 pins over; worst lane_insert_sample[212]$_DFF_PN0_/Q 361.6 fF
+    OPEN  levels       fail lane: build/signoff/lane/report.json says FAIL
+    OPEN  faults       error unannotated_net: the command fails without the fault (flat timing fails on the clean node)
+
+antenna, drc, lvs and slack also failed on pending rows under which nothing failed any more; those rows are removed.
+The clocks failures come from the carrier port delay stages, which the flow no longer builds; the macros failure
+comes from building the top on the lane's abstract of its clock-tree stage, whose Metal4 obstructions lack the routed
+lane's shapes along its south edge. The next top is to be rebuilt from its floorplan on the final lane's views.
+
+The project's own checks on N11 with the L32 lanes: TopMetal2 spacing passes; the manufacturability report finds no
+shape on a reserved Metal4 track and 79 clock trunk segments below Metal4 at the top (343 in N9); the clock insertion
+check reads 5.097 ns with derate at the latest sink (4.855 ns without) and fails on the ring and carrier port
+registers at 4.411 to 4.855 ns against 4.4 to 4.85 ns; flat timing passes shift mode at both corners, the reset path
+into the lanes now with +1.557 ns of setup (-2.353 ns in N9), and fails functional mode on the lanes' own -0.040 ns
+(L32's nominal extraction) and on -0.029 ns of hold at the fast corner from the top's ``lane_insert_sample``
+registers into lane 3.
+
+.. image:: images/node_route_N11.png

@@ -341,6 +341,16 @@ macros.
      - 117 after detailed routing, 0 after the repair stage
      - 330,830 cell area in the sign-off run
      - `Lane routing <lane-routing.rst>`_
+   * - L33
+     - lane
+     - from the clock tree of L32's placement: repair after detailed routing, final views and GDS
+     - -0.057 extracted, the same in the sign-off run
+     - -0.076 extracted
+     - +0.042 extracted
+     - 260 at the end of the global route stage
+     - 11 after detailed routing, 0 after the repair stage
+     - 655,651 design area
+     - `Lane routing <lane-routing.rst>`_
    * - N1
      - node
      - placement
@@ -441,4 +451,14 @@ macros.
      - 0
      - 5 after detailed routing, 0 after the repair stage
      - 4,478,604 design area
+     - `Node routing <node-routing.rst>`_
+   * - N11
+     - node
+     - from the floorplan on L32's views after the lane's clock tree: final views and GDS
+     - +0.114 extracted, +0.114 in the sign-off run
+     - 0.0
+     - +0.024 extracted, +0.022 in the sign-off run
+     - none
+     - 0 after detailed routing, 0 after the repair stage
+     - 804,066 cell area in the sign-off run
      - `Node routing <node-routing.rst>`_
