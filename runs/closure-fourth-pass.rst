@@ -139,3 +139,62 @@ and the two 512x64 banks. The kit's own GDS of these macros holds Metal1 pin sha
 black boxes and did so for the top's two 256x64 macros, but checked the same macros as drawn layout inside the lane's
 GDS. This row is open with a reason starting 'tool:', and the lane's own sign-off DRC, which takes its macros as black
 boxes, stands in for it.
+
+Where each class stands
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - before (L31, N9, N10)
+     - after (L33, N11)
+     - what was done, and what limits it
+   * - lane setup
+     - -0.428 ns in sign-off, the flow at -0.411 ns
+     - -0.057 ns on 2 endpoints, the flow and sign-off agreeing
+     - fitted wire estimate; extraction scaled as sign-off scales it; the rest is logic depth on the
+       ``u_crc_insert.line_valid`` to ``entry_skipped`` path; the fitted table is still 12% light at the slow corner
+   * - hold, shift-mode port budgets
+     - +0.2 ps in sign-off, +0.048 ns in the flow
+     - met in both L33 and N11 sign-off runs (lane +0.042 ns in the flow, node +0.022 ns)
+     - port budgets measured on the routed or extracted tree in every stage
+   * - slew and capacitance
+     - lane 6 pins, top 4 slew and 9 capacitance (N9)
+     - lane 4 slew pins and one SRAM data pin at typical; top 6 slew and 2 capacitance
+     - electrical margin in the repair stage; the long crossbar nets at the top still end over the limit
+   * - antennas
+     - lane 5 nets, top 15
+     - none at either level
+     - antenna rounds on the final routes, diodes legalized under the padding rule, congested guides written again
+   * - clock trunks below Metal4
+     - lane 78 segments, top 343
+     - lane 2 (40 um of Metal3), top 79
+     - trunks routed first and alone with Metal1 to Metal3 closed outside their pins and Metal4 over the macros,
+       then fixed; a trunk net that this route leaves in a violation goes to the full route with the rest
+   * - port-register clock window
+     - 3.18 to 4.22 ns
+     - 4.411 to 4.855 ns with delay stages (N11), which failed sign-off's port-skew and clock-slew rules; taken out
+     - needs the whole tree built later with less spread (the plan, Clock tree); the check fails outside 4.4 to
+       4.85 ns
+   * - flat shift-mode reset
+     - -2.353 ns
+     - +1.557 ns
+     - the bound written into the interface specification (8.51 ns, 4.0 top and 4.5 lane); a reset tree in bands
+   * - lane TopMetal1 straps
+     - 1.64 um, single-cut columns at the top
+     - 2.0 um; node DRC and IR pass in N11's run (IR 0.217% at the top)
+     - the top's grid lands ordinary arrays; the lane was a black box in N11's DRC, so the straps themselves were
+       judged in the lane's own DRC only
+   * - node DRC
+     - never judged
+     - judged alone on N10 (1 h 14 min, 10.6 GB); passes in N11's whole run
+     - the lane is a black box once its own run passes DRC and LVS on the same GDS
+   * - node LVS, levels, faults
+     - LVS error, levels and three faults open
+     - LVS passes; levels open until the lane passes its own run; one fault entry cannot show
+     - follows the lane
+   * - legalization moves in the repair stage
+     - 119.5 um
+     - 47.0 um at most (a tie cell), 31.1 um in L32
+     - the clock tree's cells locked during the repair stage's legalization
