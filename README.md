@@ -11,9 +11,9 @@ configuration registers. It uses 14 SRAMs: per lane one 256x16 slot map and two 
 ![node after routing and the repair stage, run N11](runs/images/node_route_N11.png)
 
 The design is not signed off. The RTL is frozen, and so is the outline. Both levels have been taken to GDS with no
-router violation. The lane of run L33 misses sign-off on setup by 0.057 ns at two endpoints and on five slew pins;
-its clocks, antennas, routing and macro checks pass (DRC and LVS of L32, the same floorplan and grid, pass), and its
-clock trunks leave two segments below Metal4. The top of run N11, built on the lane views of L32 after the lane's
+router violation. The lane of run L33 gives SIGNOFF OPEN in its recorded run, with 27 checks passed: it misses on
+setup by 0.057 ns at two endpoints, on five slew pins and on two fault entries that wait for the trunk report; its
+clocks, antennas, routing, DRC and LVS pass, and its clock trunks leave two segments below Metal4. The top of run N11, built on the lane views of L32 after the lane's
 clock tree, meets setup and hold in the sign-off run, with six slew and two capacitance pins over and its lane LEF
 out of step with the routed lane's. The node's DRC has been judged once (N10): it fails on TopMetal1 notches on the
 lanes' old 1.64 um straps, since widened, and on off-grid Metal1 pins inside the kit's SRAMs, which the sign-off
@@ -44,7 +44,7 @@ estimated parasitics unless they say extracted; at the top they rest on the lane
 | global routing | no overflow before detailed routing | lane 260 tiles at the end of the stage (at most 7 in one tile); top none | L33, N11 |
 | detailed routing | no violation | lane 11 after 8 iterations and none after the repair stage; top none after 4 iterations | L33, N11 |
 | clock insertion delay | 5.1 ns at most | 5.097 ns with derate (4.855 ns without) at the latest sink, flat through the L32 lanes; ring and carrier port registers 4.411 to 4.855 ns without derate against the plan's 4.4 to 4.85 ns, with delay stages that have since been taken out of the flow | N11 |
-| static IR drop | 3% per rail (2.0% lane, 1.0% top) | both levels pass the sign-off IR check on the widened lane straps | L33, N11 |
+| static IR drop | 3% per rail (2.0% lane, 1.0% top) | lane 0.207% (2.49 mV) at 39.6 mW of workload power, with its TopMetal1 straps at 2.0 um and two via columns to the rails (0.11% in L31); top 0.217% (2.61 mV) at 191 mW | L33, N11 |
 | manufacturability report | trunks on Metal4 and above, no shape on reserved Metal4 tracks | lane: no shape on reserved tracks, 2 clock trunk segments below Metal4 (40 um on Metal3); node: no shape on reserved tracks, 79 trunk segments below Metal4 at the top (with the L32 lanes, 42 each) | L33, N11 |
 
 The top came out at about twice its planned size, so the node is about 107,500 cells at synthesis rather than the
