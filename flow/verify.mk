@@ -14,7 +14,7 @@ ci-coverage:
 
 # proofs that mutants left by the sign-off mutant check change no output; each file also plants a change that must fail
 FORMAL_DIR ?= build/formal
-FORMAL_PROOFS := event_counter_gate config_regs_write_flag delay_line_info_second
+FORMAL_PROOFS := event_counter_gate config_regs_write_flag delay_line_info_second slot_map_busy
 
 .PHONY: formal-mutants
 formal-mutants:
