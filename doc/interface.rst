@@ -689,3 +689,7 @@ Timing at the lane pins. Every lane output comes from a register. A request that
 t + 1 and the answer is registered at its end, so it is on ``insert_sample`` in cycle t + 2. ``header_out`` is high in
 the same cycle as the header on ``ring_out_*``. ``header_in`` is high 2 cycles after the header word is on
 ``ring_in_*``. The equalizer removes these offsets, so R is measured between the node's ports.
+
+On the configuration bus, if ``cfg_req`` is high in cycle t - 1 and low in cycle t, ``cfg_ack`` is still high in cycle
+t + 1 and low in cycle t + 2. This holds for a master that lowers ``cfg_req`` in any cycle after the one in which it
+sees ``cfg_ack``, the next one included.

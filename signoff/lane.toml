@@ -67,6 +67,12 @@ from = ["lane_rst_n"]
 modes = ["func"]
 reason = "asserted asynchronously by the top and released through the lane's own reset synchronizer"
 
+# the lane on its own pins, under a configuration master that releases one cycle sooner than the top's
+[[extra_bench]]
+top = "lane_tb"
+files = ["tb/lane_tb.sv"]
+plusargs = ["+seed=1"]
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
