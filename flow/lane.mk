@@ -95,6 +95,10 @@ LANE_ROUTE_SETTINGS := \
   CLOCK_PIN=clk_core \
   FILL_CELLS="sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1"
 
+# repair rounds on the routed database
+LANE_ECO_SETTINGS := \
+  ECO_BUFFER=sg13g2_buf_4
+
 LANE_ENV := RESULT_DIR=$(CURDIR)/$(LANE_DIR) REPORT_DIR=$(CURDIR)/$(LANE_DIR) SCRATCH_DIR=$(CURDIR)/build/flow
 
 LANE_SYNTH_STAMP := $(call stamp,$(LANE_DIR)/1_synth.stamp,flow/synth.tcl flow/abc.script $(LANE_RTL),$(LANE_SYNTH_SETTINGS))
@@ -105,7 +109,7 @@ LANE_PLACE_STAMP := $(call stamp,$(LANE_DIR)/4_place.stamp,flow/common.tcl flow/
 LANE_CTS_STAMP := $(call stamp,$(LANE_DIR)/5_cts.stamp,flow/common.tcl flow/rc.tcl flow/corners.tcl flow/cts.tcl $(wildcard flow/constraints/lane*.sdc),$(LANE_CTS_SETTINGS))
 LANE_GLOBAL_ROUTE_STAMP := $(call stamp,$(LANE_DIR)/6_1_global_route.stamp,flow/common.tcl flow/rc.tcl flow/corners.tcl flow/doors.tcl flow/global_route.tcl,$(LANE_ROUTE_SETTINGS))
 LANE_DETAIL_ROUTE_STAMP := $(call stamp,$(LANE_DIR)/6_2_detail_route.stamp,flow/common.tcl flow/rc.tcl flow/route_trunks.tcl flow/clock_trunks.tcl flow/detail_route.tcl,$(LANE_ROUTE_SETTINGS))
-LANE_ECO_STAMP := $(call stamp,$(LANE_DIR)/6_3_eco.stamp,flow/common.tcl flow/rc.tcl flow/corners.tcl flow/doors.tcl flow/eco_extract.tcl flow/eco.tcl,$(LANE_ROUTE_SETTINGS))
+LANE_ECO_STAMP := $(call stamp,$(LANE_DIR)/6_3_eco.stamp,flow/common.tcl flow/rc.tcl flow/corners.tcl flow/doors.tcl flow/eco_extract.tcl flow/eco.tcl,$(LANE_ROUTE_SETTINGS) $(LANE_ECO_SETTINGS))
 LANE_FINAL_STAMP := $(call stamp,$(LANE_DIR)/6_final.stamp,flow/common.tcl flow/rc.tcl flow/corners.tcl flow/final.tcl flow/stream.py,$(LANE_ROUTE_SETTINGS))
 
 .PHONY: lane lane-synth lane-floorplan lane-pdn lane-place lane-cts lane-route lane-eco lane-final lane-clean
@@ -116,7 +120,7 @@ lane-pdn: $(LANE_DIR)/3_pdn.odb
 lane-place: $(LANE_DIR)/4_place.odb
 lane-cts: $(LANE_DIR)/5_cts.odb
 lane-route: $(LANE_DIR)/6_2_detail_route.odb
-lane-eco: $(LANE_DIR)/6_3_eco.odb
+lane-eco: $(LANE_DIR)/6_4_eco.odb
 lane-final: $(LANE_DIR)/6_final.gds
 
 $(LANE_DIR)/1_synth.v: $(LANE_DIR)/1_synth.stamp
@@ -161,14 +165,23 @@ $(LANE_DIR)/6_2_detail_route.odb: $(LANE_DIR)/6_2_detail_route.stamp $(LANE_DIR)
 	$(call run,env $(LANE_ENV) $(LANE_ROUTE_SETTINGS) $(OPENROAD_ROUTE) flow/detail_route.tcl,$(LANE_DIR)/6_2_detail_route.log)
 	grep -E "Total wire length|Number of violations" $(LANE_DIR)/6_2_detail_route.log | tail -3
 
+# two repair rounds on extracted parasitics, the second on the first one's routes
+LANE_ECO_1 := $(LANE_ECO_SETTINGS) ECO_INPUT=6_2_detail_route ECO_OUTPUT=6_3_eco ECO_INPUT_DRC=6_2_route_drc.rpt
+LANE_ECO_2 := $(LANE_ECO_SETTINGS) ECO_INPUT=6_3_eco ECO_OUTPUT=6_4_eco ECO_INPUT_DRC=6_3_eco_drc.rpt
+
 $(LANE_DIR)/6_3_eco.odb: $(LANE_DIR)/6_3_eco.stamp $(LANE_DIR)/6_2_detail_route.odb
-	$(call run,env $(LANE_ENV) $(LANE_ROUTE_SETTINGS) $(OPENROAD) flow/eco_extract.tcl,$(LANE_DIR)/6_3_eco_extract.log)
-	$(call run,env $(LANE_ENV) $(LANE_ROUTE_SETTINGS) $(OPENROAD_ROUTE) flow/eco.tcl,$(LANE_DIR)/6_3_eco.log)
+	$(call run,env $(LANE_ENV) $(LANE_ROUTE_SETTINGS) $(LANE_ECO_1) $(OPENROAD) flow/eco_extract.tcl,$(LANE_DIR)/6_3_eco_extract.log)
+	$(call run,env $(LANE_ENV) $(LANE_ROUTE_SETTINGS) $(LANE_ECO_1) $(OPENROAD_ROUTE) flow/eco.tcl,$(LANE_DIR)/6_3_eco.log)
 	cat $(LANE_DIR)/6_3_eco.rpt
 
-$(LANE_DIR)/6_final.gds: $(LANE_DIR)/6_final.stamp $(LANE_DIR)/6_3_eco.odb
-	$(call run,env $(LANE_ENV) $(LANE_ROUTE_SETTINGS) ROUTED_STAGE=6_3_eco $(OPENROAD) flow/final.tcl,$(LANE_DIR)/6_3_final.log)
-	$(call run,env $(LANE_ENV) DESIGN_TOP=lane $(PYTHON_KLAYOUT) flow/stream.py,$(LANE_DIR)/6_4_stream.log)
+$(LANE_DIR)/6_4_eco.odb: $(LANE_DIR)/6_3_eco.stamp $(LANE_DIR)/6_3_eco.odb
+	$(call run,env $(LANE_ENV) $(LANE_ROUTE_SETTINGS) $(LANE_ECO_2) $(OPENROAD) flow/eco_extract.tcl,$(LANE_DIR)/6_4_eco_extract.log)
+	$(call run,env $(LANE_ENV) $(LANE_ROUTE_SETTINGS) $(LANE_ECO_2) $(OPENROAD_ROUTE) flow/eco.tcl,$(LANE_DIR)/6_4_eco.log)
+	grep -v legalized_far $(LANE_DIR)/6_4_eco.rpt
+
+$(LANE_DIR)/6_final.gds: $(LANE_DIR)/6_final.stamp $(LANE_DIR)/6_4_eco.odb
+	$(call run,env $(LANE_ENV) $(LANE_ROUTE_SETTINGS) ROUTED_STAGE=6_4_eco $(OPENROAD) flow/final.tcl,$(LANE_DIR)/6_5_final.log)
+	$(call run,env $(LANE_ENV) DESIGN_TOP=lane $(PYTHON_KLAYOUT) flow/stream.py,$(LANE_DIR)/6_6_stream.log)
 	cat $(LANE_DIR)/6_final.rpt
 
 lane-clean:

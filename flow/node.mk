@@ -130,6 +130,10 @@ NODE_ROUTE_SETTINGS := \
   PARTITION_MASTER=$(LANE_MASTER) \
   FILL_CELLS="sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1"
 
+# repair rounds on the routed database
+NODE_ECO_SETTINGS := \
+  ECO_BUFFER=sg13g2_buf_4
+
 NODE_ENV := RESULT_DIR=$(CURDIR)/$(NODE_DIR) REPORT_DIR=$(CURDIR)/$(NODE_DIR) SCRATCH_DIR=$(CURDIR)/build/nodeflow \
   MACRO_LEFS="$(NODE_MACRO_LEFS)" MACRO_SLOW_LIBS="$(NODE_MACRO_LIBS)" MACRO_FAST_LIBS="$(NODE_MACRO_FAST_LIBS)" \
   LANE_CLOCK_REPORT=$(CURDIR)/$(ABSTRACT_DIR)/lane_slow_clock.rpt
@@ -148,7 +152,7 @@ NODE_PDN_STAMP := $(call stamp,$(NODE_DIR)/3_pdn.stamp,flow/common.tcl flow/rc.t
 NODE_PLACE_STAMP := $(call stamp,$(NODE_DIR)/4_place.stamp,flow/common.tcl flow/rc.tcl flow/node_place_global.tcl flow/node_chains.py flow/stitch.py flow/place_detail.tcl flow/reset_tree.tcl flow/node_route_estimate.tcl flow/node_image.tcl $(NODE_SDC_FILES),$(NODE_PLACE_SETTINGS))
 NODE_CTS_STAMP := $(call stamp,$(NODE_DIR)/5_cts.stamp,flow/common.tcl flow/rc.tcl flow/corners.tcl flow/node_cts.tcl flow/node_antennas.tcl $(NODE_SDC_FILES) $(wildcard $(LANE_VIEWS) $(ABSTRACT_DIR)/lane_slow_clock.rpt),$(NODE_CTS_SETTINGS))
 NODE_ROUTE_STAMP := $(call stamp,$(NODE_DIR)/6_route.stamp,flow/common.tcl flow/rc.tcl flow/corners.tcl flow/node_route.tcl flow/route_trunks.tcl flow/clock_trunks.tcl flow/node_detail_route.tcl,$(NODE_ROUTE_SETTINGS))
-NODE_ECO_STAMP := $(call stamp,$(NODE_DIR)/6_3_eco.stamp,flow/common.tcl flow/rc.tcl flow/corners.tcl flow/doors.tcl flow/eco_extract.tcl flow/eco.tcl,$(NODE_ROUTE_SETTINGS))
+NODE_ECO_STAMP := $(call stamp,$(NODE_DIR)/6_3_eco.stamp,flow/common.tcl flow/rc.tcl flow/corners.tcl flow/doors.tcl flow/eco_extract.tcl flow/eco.tcl,$(NODE_ROUTE_SETTINGS) $(NODE_ECO_SETTINGS))
 NODE_FINAL_STAMP := $(call stamp,$(NODE_DIR)/6_final.stamp,flow/common.tcl flow/rc.tcl flow/corners.tcl flow/final.tcl flow/node_stream.py,$(NODE_ROUTE_SETTINGS))
 
 .PHONY: lane-abstract node node-synth node-floorplan node-pdn node-place node-cts node-route node-eco node-final node-clean
@@ -160,7 +164,7 @@ node-pdn: $(NODE_DIR)/3_pdn.odb
 node-place: $(NODE_DIR)/4_place.odb
 node-cts: $(NODE_DIR)/5_cts.odb
 node-route: $(NODE_DIR)/6_2_detail_route.odb
-node-eco: $(NODE_DIR)/6_3_eco.odb
+node-eco: $(NODE_DIR)/6_4_eco.odb
 node-final: $(NODE_DIR)/6_final.gds
 
 $(LANE_DIR)/lane.lef: $(ABSTRACT_DIR)/abstract.stamp $(LANE_DIR)/$(LANE_SOURCE).odb
@@ -215,20 +219,29 @@ $(NODE_DIR)/6_2_detail_route.odb: $(NODE_DIR)/6_route.stamp $(NODE_DIR)/5_cts.od
 	$(call run,env $(NODE_ENV) $(NODE_ROUTE_SETTINGS) $(OPENROAD_ROUTE) flow/node_detail_route.tcl,$(NODE_DIR)/6_2_route.log)
 	grep -E "Total wire length|Total number of violations" $(NODE_DIR)/6_2_route.log | tail -2
 
+# two repair rounds on extracted parasitics, the second on the first one's routes
+NODE_ECO_1 := $(NODE_ECO_SETTINGS) ECO_INPUT=6_2_detail_route ECO_OUTPUT=6_3_eco ECO_INPUT_DRC=6_2_route_drc.rpt
+NODE_ECO_2 := $(NODE_ECO_SETTINGS) ECO_INPUT=6_3_eco ECO_OUTPUT=6_4_eco ECO_INPUT_DRC=6_3_eco_drc.rpt
+
 $(NODE_DIR)/6_3_eco.odb: $(NODE_DIR)/6_3_eco.stamp $(NODE_DIR)/6_2_detail_route.odb
-	$(call run,env $(NODE_ENV) $(NODE_ROUTE_SETTINGS) $(OPENROAD) flow/eco_extract.tcl,$(NODE_DIR)/6_3_eco_extract.log)
-	$(call run,env $(NODE_ENV) $(NODE_ROUTE_SETTINGS) $(OPENROAD_ROUTE) flow/eco.tcl,$(NODE_DIR)/6_3_eco.log)
+	$(call run,env $(NODE_ENV) $(NODE_ROUTE_SETTINGS) $(NODE_ECO_1) $(OPENROAD) flow/eco_extract.tcl,$(NODE_DIR)/6_3_eco_extract.log)
+	$(call run,env $(NODE_ENV) $(NODE_ROUTE_SETTINGS) $(NODE_ECO_1) $(OPENROAD_ROUTE) flow/eco.tcl,$(NODE_DIR)/6_3_eco.log)
 	cat $(NODE_DIR)/6_3_eco.rpt
 
-$(NODE_DIR)/6_final.odb: $(NODE_DIR)/6_final.stamp $(NODE_DIR)/6_3_eco.odb
-	$(call run,env $(NODE_ENV) $(NODE_ROUTE_SETTINGS) ROUTED_STAGE=6_3_eco $(OPENROAD) flow/final.tcl,$(NODE_DIR)/6_3_final.log)
+$(NODE_DIR)/6_4_eco.odb: $(NODE_DIR)/6_3_eco.stamp $(NODE_DIR)/6_3_eco.odb
+	$(call run,env $(NODE_ENV) $(NODE_ROUTE_SETTINGS) $(NODE_ECO_2) $(OPENROAD) flow/eco_extract.tcl,$(NODE_DIR)/6_4_eco_extract.log)
+	$(call run,env $(NODE_ENV) $(NODE_ROUTE_SETTINGS) $(NODE_ECO_2) $(OPENROAD_ROUTE) flow/eco.tcl,$(NODE_DIR)/6_4_eco.log)
+	grep -v legalized_far $(NODE_DIR)/6_4_eco.rpt
+
+$(NODE_DIR)/6_final.odb: $(NODE_DIR)/6_final.stamp $(NODE_DIR)/6_4_eco.odb
+	$(call run,env $(NODE_ENV) $(NODE_ROUTE_SETTINGS) ROUTED_STAGE=6_4_eco $(OPENROAD) flow/final.tcl,$(NODE_DIR)/6_5_final.log)
 	cat $(NODE_DIR)/6_final.rpt
 
 # the node's GDS holds the routed lane under its own cell name
 $(NODE_DIR)/6_final.gds: $(NODE_DIR)/6_final.odb $(LANE_DIR)/6_final.gds
 	$(call run,env $(NODE_ENV) DESIGN_TOP=node LANE_MASTER=$(LANE_MASTER) MACRO_GDS="$(MACRO_GDS)" \
-	  LANE_GDS=$(CURDIR)/$(LANE_DIR)/6_final.gds $(PYTHON_KLAYOUT) flow/node_stream.py,$(NODE_DIR)/6_4_stream.log)
-	tail -n 1 $(NODE_DIR)/6_4_stream.log
+	  LANE_GDS=$(CURDIR)/$(LANE_DIR)/6_final.gds $(PYTHON_KLAYOUT) flow/node_stream.py,$(NODE_DIR)/6_6_stream.log)
+	tail -n 1 $(NODE_DIR)/6_6_stream.log
 
 node-clean:
 	rm -rf $(NODE_DIR) $(ABSTRACT_DIR) $(LANE_VIEWS)

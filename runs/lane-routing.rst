@@ -531,3 +531,69 @@ L33's sign-off run was made from a copy of the lane configuration pointing at it
 whose commands read the flow's default folder, and without recording; L32 is the lane's recorded run.
 
 .. image:: images/lane_route_L33.png
+
+L34 and L35
+-----------
+
+L34 took L33's detailed route again through a repair stage of two rounds: the first on the extraction of the detailed
+route, the second on the extraction of the first round's routes. In L33 the one round reached -0.057 ns and left four
+slew pins that it had not seen, since its own reroute had carried them onto new paths.
+
+The first attempt kept the repair as it stood and only added the second round. It ended at -0.017 ns with three slew
+pins (a 322 um net from ``cell_41``, a nand3_1, at 2.74 ns, and an SRAM data pin at 1.29 ns) and a fanout of 15 on a
+buffer that the antenna repair ahead of the reroute had given ten diodes. The resizer judges a buffer that it adds
+without parasitics for the new nets (``EST-0027``), so it had left the nand3_1's net alone in both rounds; and the
+legalizer had moved 94 cells over 10 um to make room for 7 new ones, so that 602 nets were routed again. Three changes
+followed:
+
+* A net that is still over its slew limit on its extracted wire after the resizer's repair gets a buffer between its
+  driver and its far loads, beside the loads where one of them is an SRAM pin.
+* Every cell that the repair did not add or change is held during legalization, except those within 10 um of a new
+  or resized cell. With every unchanged cell held, the second attempt carried an upsized flop 204 um and was stopped.
+* The antenna repair ahead of the reroute is gone. The rounds after the reroute repair the antennas on the final
+  routes, with every other cell held while the diodes are legalized: the third attempt stopped on ``DRT-0206``,
+  since the legalizer had moved a routed cell from under its wires.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - L33 (one round)
+     - L34, first round
+     - L34, second round
+   * - setup before the round (ns)
+     - -0.574
+     - -0.574
+     - -0.071
+   * - slew pins before the round
+     - 2
+     - 2
+     - 2 SRAM data pins
+   * - nets split by the added buffer
+     - none
+     - 1
+     - none
+   * - cells held in legalization, largest move
+     - the clock tree's, 47.0 um
+     - 18,820, 47.8 um
+     - 20,171, 57.3 um
+   * - nets routed again
+     - 1,247
+     - 858
+     - 223
+   * - antenna diodes after the reroute
+     - none needed
+     - 70 on 45 nets, one round
+     - 4, one round
+
+L34's final views read +0.075 ns of setup and +0.051 ns of hold in the flow. Its sign-off run (28 passed) passes every
+slack and electrical item at all three corners in both modes, setup +0.0748 ns and hold +0.0606 ns. The two checks
+show as failed only because their pending rows have nothing left under them. The fault check stays open, because the
+manufacturability report still fails on the clean lane. It finds 8 trunk segments below Metal4 against L33's 2. The
+clock buffers beside repaired cells were free to move, and their trunk nets were routed again on Metal2 and Metal3.
+The clock tree's cells are now held in every case, and L35 reruns both rounds from the same detailed route with that
+change.
+
+A reroute of the low trunk nets alone was tried on L34, in a session of its own, with the layer of each low segment
+closed 2 um either side along it. It took 27 minutes, left 10 router violations where the closures met other nets'
+wires, and 2 low segments, one of them new. It was not kept.
