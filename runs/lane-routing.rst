@@ -591,8 +591,11 @@ slack and electrical item at all three corners in both modes, setup +0.0748 ns a
 show as failed only because their pending rows have nothing left under them. The fault check stays open, because the
 manufacturability report still fails on the clean lane. It finds 8 trunk segments below Metal4 against L33's 2. The
 clock buffers beside repaired cells were free to move, and their trunk nets were routed again on Metal2 and Metal3.
-The clock tree's cells are now held in every case, and L35 reruns both rounds from the same detailed route with that
-change.
+The clock tree's cells are now held in every case. L35 ran both rounds again from the same detailed route with that
+change and wrote a database identical to L34's, so the freed clock cells were not the cause: none of them had moved.
+The trunk nets were routed again by the detailed router itself, which rips up wires of any type where it mends the
+violations around the repaired nets (the trunks' fixed type is reset to routed in this stage, since the antenna
+repair cannot build a fixed net's wire).
 
 A reroute of the low trunk nets alone was tried on L34, in a session of its own, with the layer of each low segment
 closed 2 um either side along it. It took 27 minutes, left 10 router violations where the closures met other nets'

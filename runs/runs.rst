@@ -351,6 +351,17 @@ macros.
      - 11 after detailed routing, 0 after the repair stage
      - 655,651 design area
      - `Lane routing <lane-routing.rst>`_
+   * - L34
+     - lane
+     - L33's detailed route again through two repair rounds (L35 repeated it with the clock tree's cells held and
+       gave the same database)
+     - +0.075 extracted, +0.0748 in the sign-off run
+     - 0.0
+     - +0.051 extracted, +0.0606 in the sign-off run
+     - 260 at the end of the global route stage
+     - 0 after each repair round
+     - 655,777 design area
+     - `Lane routing <lane-routing.rst>`_
    * - N1
      - node
      - placement
