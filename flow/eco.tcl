@@ -101,7 +101,12 @@ foreach line $slew_lines {
   set share [expr {$beside_macro ? 0.85 : 0.5}]
   set x [expr {$driver_x + $share * ($sum_x / [llength $far] - $driver_x)}]
   set y [expr {$driver_y + $share * ($sum_y / [llength $far] - $driver_y)}]
-  insert_buffer -buffer_cell $::env(ECO_BUFFER) -net $sta_net -load_pins [get_pins $far] \
+  # one name at a time, since a list of escaped names reaches get_pins quoted again (STA-0363, run N12)
+  set far_pins {}
+  foreach name $far {
+    lappend far_pins [get_pins $name]
+  }
+  insert_buffer -buffer_cell $::env(ECO_BUFFER) -net $sta_net -load_pins $far_pins \
     -location [list [microns $x] [microns $y]] -buffer_name eco_split
   dict set split_nets [$net getName] 1
   puts $handle [format "split_net %s %d of %d loads, buffer at %.1f %.1f" [$net getName] [llength $far] \
