@@ -113,6 +113,23 @@ def output_net(inst):
     return q.getNet()
 
 
+# At the top the ports were buffered before the chains existed, so a free scan port has no buffer of its own, and six
+# of them met a flop or its logic directly (run N12). There a port buffer goes in beside the port.
+port_buffer = os.environ.get("SCAN_PORT_BUFFER", "")
+
+
+def add_port_buffer(bterm, input_net, output_net):
+    master = block.getDataBase().findMaster(port_buffer)
+    buffer = odb.dbInst_create(block, master, f"scan_port_{bterm.getName().replace('[', '_').replace(']', '')}")
+    box = bterm.getBBox()
+    buffer.setLocation(min(max(box.xMin(), block.getCoreArea().xMin()), block.getCoreArea().xMax() - master.getWidth()),
+                       min(max(box.yMin(), block.getCoreArea().yMin()), block.getCoreArea().yMax() - master.getHeight()))
+    buffer.setPlacementStatus("PLACED")
+    [pin for pin in buffer.getITerms() if pin.isInputSignal()][0].connect(input_net)
+    [pin for pin in buffer.getITerms() if pin.isOutputSignal()][0].connect(output_net)
+    return buffer
+
+
 def input_net(name):
     bterm = block.findBTerm(name)
     if bterm.getNet() is None:
@@ -126,6 +143,10 @@ def input_net(name):
         if output.getNet() is None:
             output.connect(odb.dbNet_create(block, f"{buffer.getName()}_out"))
         net = output.getNet()
+    elif not loads and port_buffer:
+        chain_net = odb.dbNet_create(block, f"{name.replace('[', '_').replace(']', '')}_buffered")
+        add_port_buffer(bterm, net, chain_net)
+        net = chain_net
     return net
 
 
@@ -147,7 +168,13 @@ def drive_output(name, net):
             raise SystemExit(f"error: {name} is driven by {inst.getName()}, not by a tie cell")
         odb.dbInst_destroy(inst)
         break
-    if sink is None:
+    if sink is None and port_buffer:
+        old = bterm.getNet()
+        bterm.disconnect()
+        port_net = odb.dbNet_create(block, f"{name.replace('[', '_').replace(']', '')}_buffered")
+        bterm.connect(port_net)
+        add_port_buffer(bterm, net, port_net)
+    elif sink is None:
         old = bterm.getNet()
         bterm.disconnect()
         bterm.connect(net)
