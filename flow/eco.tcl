@@ -55,10 +55,11 @@ repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -skip_buffering -skip_pi
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -verbose
 
 # The resizer judges a buffer that it adds without parasitics for the new nets, and it left a 322 um net from a
-# nand3_1 at 2.74 ns of slew through two rounds (run L34). A net that is still over its slew limit on its extracted
-# wire gets a buffer between its driver and its far loads, beside the loads where one of them is an SRAM pin.
+# nand3_1 at 2.74 ns of slew through two rounds (run L34). A net that is still over its slew or capacitance limit on
+# its extracted wire gets a buffer between its driver and its far loads, beside the loads where one of them is an
+# SRAM pin or a partition pin.
 set handle [open $report a]
-report_check_types -max_slew -violators > $report_dir/${eco_output}_slew.rpt
+report_check_types -max_slew -max_capacitance -violators > $report_dir/${eco_output}_slew.rpt
 set slew_handle [open $report_dir/${eco_output}_slew.rpt]
 set slew_lines [split [read $slew_handle] "\n"]
 close $slew_handle

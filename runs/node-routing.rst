@@ -276,3 +276,63 @@ into the lanes now with +1.557 ns of setup (-2.353 ns in N9), and fails function
 registers into lane 3.
 
 .. image:: images/node_route_N11.png
+
+N12 and N13
+-----------
+
+N12 rebuilt the top from its floorplan on the views of the routed lane L34, with the repair stage in two rounds as
+the lane runs it (Lane routing, L34 and L35) and no port delay stages.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - N11
+     - N12
+   * - placement: setup, hold (ns, ideal clocks)
+     - +1.020, -0.578
+     - +0.339, -0.589
+   * - after the tree: setup, hold (ns)
+     - +0.147, +0.019
+     - +0.180, +0.040
+   * - global route: overflow, setup, hold (ns)
+     - none, +0.045, -0.008
+     - none, +0.231, +0.045
+   * - trunk route alone
+     - 922 trunk nets fixed, two left to the full route
+     - 615 trunk nets fixed, none left
+   * - detailed route: violations
+     - 0
+     - 3
+   * - repair, first round: setup before (ns), nets routed again
+     - one round: 1,043 nets
+     - -0.659, 966 nets, 42 diodes on 24 nets
+   * - repair, second round: setup before (ns), nets routed again
+     - 
+     - +0.014, 74 nets
+   * - final, flow's timing (ns)
+     - +0.114, hold +0.024, six slew pins
+     - +0.117, hold +0.051, five slew pins (three nets) and one capacitance pin
+
+The first round started 0.66 ns short on the extraction, where the global route had read +0.231 ns. The worst paths
+ran from the crossbar's registers through long nets on weak drivers, an a221oi_1 at 95 fF (1.56 ns) and a nand2_2 at
+132 fF (1.35 ns), to the carrier port registers. Sizing brought them to -0.299 ns, and the round's buffers on the
+nets over the slew limit, once routed, to +0.014 ns, which the second round's sizing took to +0.116 ns. While the first
+round ran, a step that puts a strong buffer beside such a driver was added to the second round; it found no violating
+path there and added nothing, and it was taken out again.
+
+Of the nets that were still over the slew limit after the resizer's repair, the added buffer went in on one of five in
+the first round and on none of three in the second. The far load pins were looked up as a list of escaped names,
+which the timer quoted again and did not find (``STA-0363``); they are now looked up one at a time. N13 reruns both
+rounds from N12's detailed route with that fix.
+
+N12's sign-off run (26 passed, not recorded) passes setup (+0.1165 ns), hold (+0.0432 ns), DRC, LVS, routing,
+antennas, IR drop (0.201% on VDD, 0.234% on VSS, against the top's 1.0%) and the clock checks: port registers within
+0.279 ns of their mean arrival at 3.857 ns, clock pins at 118 ps of slew at the typical corner. The macros check
+passes, now that the top is built on the routed lane's own abstract. Flat timing now passes on the clean node, so
+the fault check's ``unannotated_net`` entry shows. macros, clocks and faults failed only on their pending rows, which
+are removed. The electrical check stays open on the slew and capacitance pins above, one slew pin at the typical
+corner, and six of the top's own scan ports that meet a flop or its logic with no buffer between. The top's ports
+are buffered before the chains are stitched, so a free scan port got none; scan stitching now gives each a buffer,
+which takes effect at the top's next run from placement. levels stays open on the lane's fault check. record failed
+on N12's figures against N11's recorded ones.

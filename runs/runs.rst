@@ -473,3 +473,23 @@ macros.
      - 0 after detailed routing, 0 after the repair stage
      - 804,066 cell area in the sign-off run
      - `Node routing <node-routing.rst>`_
+   * - N12
+     - node
+     - from the floorplan on the L34 lane views: two repair rounds, final views and GDS
+     - +0.117 extracted, +0.1165 in the sign-off run
+     - 0.0
+     - +0.051 extracted, +0.0432 in the sign-off run
+     - none
+     - 3 after detailed routing, 0 after each repair round
+     - 784,630 cell area in the sign-off run
+     - `Node routing <node-routing.rst>`_
+   * - N13
+     - node
+     - N12's detailed route again through both repair rounds, with the split of long nets fixed
+     - +0.064 extracted
+     - 0.0
+     - +0.050 extracted
+     - none
+     - 0 after each repair round
+     - 4,487,296 design area
+     - `Node routing <node-routing.rst>`_

@@ -8,18 +8,19 @@ times, and a top level (`node`) with the crossbars, the uplink alignment buffer,
 configuration registers. It uses 14 SRAMs: per lane one 256x16 slot map and two 512x64 delay-line banks, and two
 256x64 alignment-buffer banks in the top.
 
-![node after routing and the repair stage, run N11](runs/images/node_route_N11.png)
+![node after routing and the repair rounds, run N13](runs/images/node_route_N13.png)
 
 The design is not signed off. The RTL is frozen, and so is the outline. Both levels have been taken to GDS with no
-router violation. The lane of run L33 gives SIGNOFF OPEN in its recorded run, with 27 checks passed: it misses on
-setup by 0.057 ns at two endpoints, on five slew pins and on two fault entries that wait for the trunk report; its
-clocks, antennas, routing, DRC and LVS pass, and its clock trunks leave two segments below Metal4. The top of run N11, built on the lane views of L32 after the lane's
-clock tree, meets setup and hold in the sign-off run, with six slew and two capacitance pins over and its lane LEF
-out of step with the routed lane's. The node's DRC has been judged once (N10): it fails on TopMetal1 notches on the
-lanes' old 1.64 um straps, since widened, and on off-grid Metal1 pins inside the kit's SRAMs, which the sign-off
-command checks inside a partition though it takes the same macros at the top as black boxes (a 'tool:' row, with
-the lane's own DRC standing in). signoff/pending lists every known miss with its figure; the run records of this pass
-are Closure, fourth pass, Lane routing and Node routing, in runs/.
+router violation. The lane of run L34 gives SIGNOFF OPEN in its recorded run, with 29 checks passed: setup (+0.075 ns),
+hold, slew, capacitance, clocks, antennas, routing, IR drop, DRC and LVS pass, and only the fault check is open,
+because two of its entries wait for a clean trunk report (8 clock trunk segments below Metal4). The top of run N13,
+built from its floorplan on L34's views, meets setup (+0.064 ns in the flow) and hold in its sign-off run, passes the
+macros and clocks checks, DRC and LVS with the lanes as black boxes, and times flat through the lanes with no miss in
+either mode. It stays open on one capacitance pin (303.5 fF against 300), on six of its free scan ports without a
+buffer (fixed in the flow for its next run from placement) and on levels, which waits for the lane. Its own trunk
+report finds 31 segments below Metal4 at the top, and its ring and carrier port registers are clocked at 3.39 to
+4.16 ns against the plan's window of 4.4 to 4.85 ns. signoff/pending lists every known miss with its figure; the
+run records of this pass are Lane routing (L34 and L35) and Node routing (N12 and N13), in runs/.
 
 ## Targets and results
 
@@ -29,43 +30,45 @@ estimated parasitics unless they say extracted; at the top they rest on the lane
 
 | target | required | measured | run |
 |---|---|---|---|
-| core clock, lane | 8.51 ns | WNS -0.228 ns placed, +0.099 ns after the tree, +0.058 ns on the global routes, -0.057 ns (TNS -0.076 ns) after the repair stage on the extraction as sign-off scales it; in the sign-off run setup -0.057 ns (2 endpoints) and hold met | L33 |
-| core clock, top | as above, lanes timed through their Liberty view | WNS +1.020 ns placed, +0.147 ns after the tree, +0.045 ns on the global routes, +0.114 ns extracted after the repair stage (hold +0.024 ns); in the sign-off run setup and hold met | N11 |
+| core clock, lane | 8.51 ns | WNS -0.228 ns placed, +0.099 ns after the tree, +0.058 ns on the global routes (stages up to the detailed route shared with L33), -0.071 ns after the first repair round and +0.075 ns after the second, on the extraction as sign-off scales it; in the sign-off run setup +0.075 ns and hold +0.061 ns | L34 |
+| core clock, top | as above, lanes timed through their Liberty view | WNS +0.339 ns placed, +0.180 ns after the tree, +0.231 ns on the global routes, -0.659 ns extracted before the repair rounds and +0.064 ns after them (hold +0.050 ns); flat through the L34 lanes +0.064 ns setup and +0.049 ns hold at the fast corner | N13 |
 | ring throughput | 30,000 Mb/s in all, 7,520 Mb/s on the slowest lane | 30,082 and 7,520 Mb/s | bench run workload |
 | lane-in to lane-out latency at D = 0 | 10 cycles or fewer | 8 cycles | bench run delay |
 | cells per lane at synthesis | about 17,000, GAIN_WIDTH 8 to 16 | 17,548 with GAIN_WIDTH 12 | L17 |
 | top's own cells at synthesis | about 14,000 | 37,272 (about 28,700 without buffers and ties) | N2 |
-| SRAM macros | 14 | 14 | L33, N11 |
+| SRAM macros | 14 | 14 | L34, N13 |
 | partition starting utilization | 52% | 51.7% at the floorplan | L22 |
 | outline | 3:1 rectangle, partitions in a row along the north edge | 4,360.8 x 1,455.3 um (2.997:1 on the row grid), lanes 1,020.0 x 861.84 um | N6 |
 | plain channels between partitions | 40 um at most | 38.4 um | N6 |
 | scan chains | 600 flops at most | lane 4 chains of 493 to 494; top 12 chains of up to 523, and the lanes' 16 | L22, N6 |
 | setup and hold uncertainty | 250 ps and 50 ps, hold also at the fast corner | in the SDC of both levels; hold repaired at both corners after the tree | L22, N6 |
-| global routing | no overflow before detailed routing | lane 260 tiles at the end of the stage (at most 7 in one tile); top none | L33, N11 |
-| detailed routing | no violation | lane 11 after 8 iterations and none after the repair stage; top none after 4 iterations | L33, N11 |
-| clock insertion delay | 5.1 ns at most | 5.097 ns with derate (4.855 ns without) at the latest sink, flat through the L32 lanes; ring and carrier port registers 4.411 to 4.855 ns without derate against the plan's 4.4 to 4.85 ns, with delay stages that have since been taken out of the flow | N11 |
-| static IR drop | 3% per rail (2.0% lane, 1.0% top) | lane 0.207% (2.49 mV) at 39.6 mW of workload power, with its TopMetal1 straps at 2.0 um and two via columns to the rails (0.11% in L31); top 0.217% (2.61 mV) at 191 mW | L33, N11 |
-| manufacturability report | trunks on Metal4 and above, no shape on reserved Metal4 tracks | lane: no shape on reserved tracks, 2 clock trunk segments below Metal4 (40 um on Metal3); node: no shape on reserved tracks, 79 trunk segments below Metal4 at the top (with the L32 lanes, 42 each) | L33, N11 |
+| global routing | no overflow before detailed routing | lane 260 tiles at the end of the stage (at most 7 in one tile); top none | L33, N12 |
+| detailed routing | no violation | lane 11 after 8 iterations and none after each repair round; top 3 after 4 iterations and none after each repair round | L34, N13 |
+| clock insertion delay | 5.1 ns at most | 4.537 ns with derate (4.321 ns without) at the latest sink, flat through the L34 lanes; ring and carrier port registers at 3.391 to 4.159 ns without derate, outside the plan's window of 4.4 to 4.85 ns | N13 |
+| static IR drop | 3% per rail (2.0% lane, 1.0% top) | lane 0.208% (2.50 mV) at 39.5 mW of workload power; top 0.201% on VDD and 0.234% on VSS (2.80 mV) | L34, N12 |
+| manufacturability report | trunks on Metal4 and above, no shape on reserved Metal4 tracks | lane: no shape on reserved tracks, 8 clock trunk segments below Metal4 (67 um); node: no shape on reserved tracks, 31 trunk segments below Metal4 at the top (351.5 um) and the lanes' 8 each | L34, N13 |
 
 The top came out at about twice its planned size, so the node is about 107,500 cells at synthesis rather than the
 planned 82,000 (the plan, Plan estimates).
 
 ## Status
 
-Done: the specification (doc/), the reference model, the RTL of both levels (frozen), the testbench (fourteen runs
-pass at the lane and fifteen at the node, with a long run of the equalizer's return timeout outside the sign-off set;
-mutants 29 of 30 over all modules and 20 of 20 in control logic at the lane, 30 of 30 and 17 of 20 at the node, whose
-three survivors are proved equivalent; coverage 99.2% of lines and 99.1% of branches at the node, 99.7% and 99.6% at
-the lane), the constraints of both modes at both levels, the flow of both levels from synthesis to GDS with the
-clock trunks routed first, a reset tree at each level, a repair stage after detailed routing, the hand-off views
-(`make handoff`), and the project's own sign-off scripts, each seen to fail on a planted bad input.
+Done: the specification (doc/), the reference model, the RTL of both levels (frozen), the testbenches (fourteen runs
+pass at the lane and fifteen at the node, with a long run of the equalizer's return timeout outside the sign-off set,
+and a lane bench on the lane's own pins that checks the configuration handshake timing; mutants 30 of 30 over all
+modules and 20 of 20 in control logic at the lane, 29 of 30 by the node's bench alone, whose survivor is proved to
+change nothing at the node; 30 of 30 and 17 of 20 at the node, whose three survivors are proved equivalent; coverage
+99.2% of lines and 99.1% of branches at the node, 99.7% and 99.6% at the lane), the constraints of both modes at both
+levels, the flow of both levels from synthesis to GDS with the clock trunks routed first, a reset tree at each level,
+two repair rounds after detailed routing, the hand-off views (`make handoff`), and the project's own sign-off
+scripts, each seen to fail on a planted bad input.
 
-Open: the lane's last 0.057 ns of setup and five slew pins (L33); the top's slew and capacitance pins and its LEF
-mismatch (N11, built on the lane's views after its clock tree); the plan's port-register window, which sign-off's
-0.5 ns bound around the mean arrival makes a matter of building the whole tree later with less spread; two lane and
-79 top clock trunk segments below Metal4; the node's DRC on the widened straps; node LVS and levels, which follow the
-lane's own pass; and the release. The list of open items is signoff/pending; the installed command reads one list,
-so bench misses go there too.
+Open: the clock trunk segments below Metal4 (8 in the lane, 31 at the top), which also keep two of the lane's fault
+entries from showing and so the node's levels check open; the top's one capacitance pin and six unbuffered free scan
+ports (N13; the flow now buffers them, from the top's next run from placement); the plan's port-register window,
+which sign-off's 0.5 ns bound around the mean arrival makes a matter of building the whole tree later with less
+spread; and the release. The list of open items is signoff/pending; the installed command reads one list, so bench
+misses go there too.
 
 ## Tools
 
@@ -95,7 +98,7 @@ Each flow stage writes a database under build/ and is redone only when the conte
 | folder | contents |
 |---|---|
 | rtl/ | SystemVerilog, one module per file; node_pkg.sv holds GAIN_WIDTH and the scan chain counts |
-| tb/ | the self-checking testbench of the node |
+| tb/ | the self-checking testbenches of the node and of the lane on its own pins |
 | model/ | the Python reference model and its tests |
 | tests/cases/ | test inputs written by the project (the model case) |
 | tests/faults/ | deliberate faults for the sign-off fault check |
