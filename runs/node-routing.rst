@@ -336,3 +336,47 @@ corner, and six of the top's own scan ports that meet a flop or its logic with n
 are buffered before the chains are stitched, so a free scan port got none; scan stitching now gives each a buffer,
 which takes effect at the top's next run from placement. levels stays open on the lane's fault check. record failed
 on N12's figures against N11's recorded ones.
+
+N13 ran both repair rounds again from N12's detailed route with the far load pins looked up one at a time. The added
+buffer then went in on all five nets of the first round, which started from the same -0.659 ns, and the second round
+began at +0.064 ns with no slew pin left and two capacitance pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - N12
+     - N13
+   * - final, flow's timing (ns)
+     - +0.117, hold +0.051
+     - +0.064, hold +0.050
+   * - slew pins, capacitance pins (flow)
+     - 5, 1
+     - 0, 1 (300.4 fF against 300)
+   * - sign-off: setup, hold (ns)
+     - +0.1165, +0.0432
+     - +0.0638, +0.0425
+   * - sign-off: electrical
+     - 5 slew and 1 capacitance pins at the slow corner, 1 slew pin at the typical corner, 6 unbuffered scan ports
+     - 1 capacitance pin (``lane_cfg_wdata[110]$_DFF_PN0_/Q``, 303.5 fF against 300), 6 unbuffered scan ports
+   * - sign-off verdict
+     - SIGNOFF FAIL, 26 passed (stale pending rows and the record)
+     - SIGNOFF OPEN, 29 passed, open electrical and levels; recorded
+
+N13's sign-off run, with the committed configuration and the L34 lane as the lane macro, took 23 minutes and was
+recorded. DRC and LVS pass with the lane as a black box (its recorded run passed both on the same GDS), and so do
+antennas, routing, IR drop (0.234% on VDD, 2.80 mV, and 0.201% on VSS against the top's 1.0%, at 188.1 mW), the
+clocks check (port registers within 0.279 ns of their mean arrival of 3.86 ns, clock pins at 118 ps of slew at the
+typical corner) and the fault check with all four entries shown. The capacitance pin was over its limit on the
+extraction only after the last reroute; the repair rounds now split nets over their capacitance limit as they split
+those over the slew limit, from the top's next run.
+
+The project's own checks on N13 with the L34 lanes: flat timing passes in both modes at both corners (functional
+setup +0.064 ns and hold +0.087 ns at the slow corner, hold +0.049 ns at the fast corner; shift setup +1.364 ns), so
+the flat-timing row is removed. TopMetal2 spacing passes. The clock insertion check reads 4.537 ns with derate at the
+latest sink (4.321 ns without) and fails on the ring and carrier port registers at 3.391 to 4.159 ns against the
+plan's 4.4 to 4.85 ns. The manufacturability report finds no shape on a reserved Metal4 track and 31 clock trunk
+segments below Metal4 at the top (351.5 um of Metal2 and Metal3, the longest 76.3 um on ``net20006``), against 79 in
+N11, with the lane's 8 in each copy.
+
+.. image:: images/node_route_N13.png

@@ -14,9 +14,9 @@ The design is not signed off. The RTL is frozen, and so is the outline. Both lev
 router violation. The lane of run L34 gives SIGNOFF OPEN in its recorded run, with 29 checks passed: setup (+0.075 ns),
 hold, slew, capacitance, clocks, antennas, routing, IR drop, DRC and LVS pass, and only the fault check is open,
 because two of its entries wait for a clean trunk report (8 clock trunk segments below Metal4). The top of run N13,
-built from its floorplan on L34's views, meets setup (+0.064 ns in the flow) and hold in its sign-off run, passes the
-macros and clocks checks, DRC and LVS with the lanes as black boxes, and times flat through the lanes with no miss in
-either mode. It stays open on one capacitance pin (303.5 fF against 300), on six of its free scan ports without a
+built from its floorplan on L34's views, gives SIGNOFF OPEN in its recorded run with 29 checks passed. It meets
+setup (+0.064 ns) and hold, passes the macros and clocks checks, DRC and LVS with the lanes as black boxes, and times
+flat through the lanes with no miss in either mode. It stays open on one capacitance pin (303.5 fF against 300), on six of its free scan ports without a
 buffer (fixed in the flow for its next run from placement) and on levels, which waits for the lane. Its own trunk
 report finds 31 segments below Metal4 at the top, and its ring and carrier port registers are clocked at 3.39 to
 4.16 ns against the plan's window of 4.4 to 4.85 ns. signoff/pending lists every known miss with its figure; the
@@ -45,7 +45,7 @@ estimated parasitics unless they say extracted; at the top they rest on the lane
 | global routing | no overflow before detailed routing | lane 260 tiles at the end of the stage (at most 7 in one tile); top none | L33, N12 |
 | detailed routing | no violation | lane 11 after 8 iterations and none after each repair round; top 3 after 4 iterations and none after each repair round | L34, N13 |
 | clock insertion delay | 5.1 ns at most | 4.537 ns with derate (4.321 ns without) at the latest sink, flat through the L34 lanes; ring and carrier port registers at 3.391 to 4.159 ns without derate, outside the plan's window of 4.4 to 4.85 ns | N13 |
-| static IR drop | 3% per rail (2.0% lane, 1.0% top) | lane 0.208% (2.50 mV) at 39.5 mW of workload power; top 0.201% on VDD and 0.234% on VSS (2.80 mV) | L34, N12 |
+| static IR drop | 3% per rail (2.0% lane, 1.0% top) | lane 0.208% (2.50 mV) at 39.5 mW of workload power; top 0.234% on VDD (2.80 mV) and 0.201% on VSS at 188.1 mW | L34, N13 |
 | manufacturability report | trunks on Metal4 and above, no shape on reserved Metal4 tracks | lane: no shape on reserved tracks, 8 clock trunk segments below Metal4 (67 um); node: no shape on reserved tracks, 31 trunk segments below Metal4 at the top (351.5 um) and the lanes' 8 each | L34, N13 |
 
 The top came out at about twice its planned size, so the node is about 107,500 cells at synthesis rather than the
