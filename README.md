@@ -20,7 +20,8 @@ flat through the lanes with no miss in either mode. It stays open on one capacit
 buffer (fixed in the flow for its next run from placement) and on levels, which waits for the lane. Its own trunk
 report finds 31 segments below Metal4 at the top, and its ring and carrier port registers are clocked at 3.39 to
 4.16 ns against the plan's window of 4.4 to 4.85 ns. signoff/pending lists every known miss with its figure; the
-run records of this pass are Lane routing (L34 and L35) and Node routing (N12 and N13), in runs/.
+run records of this pass are Closure, fifth pass, Lane routing (L34 and L35) and Node routing (N12 and N13), in
+runs/.
 
 ## Targets and results
 
