@@ -128,41 +128,49 @@ proc rect_complement {die boxes} {
   return $rects
 }
 
-# Clock trunk nets are routed before any other net, with the guides of every other net set aside, so that the router
-# keeps them on the trunk layers of their own guides. Routed with every net at once, clk_north_tap_net left its guides
-# for a 139 um run on Metal3 along bank 0 (run L31). The guides go back afterwards, and the full route keeps the
-# trunk wires as it finds them.
-proc route_trunks_first {clock_pin drc_report iterations growth} {
-  set block [ord::get_db_block]
-  set trunk [dict create]
-  foreach net [trunk_nets $block $clock_pin] {
-    dict set trunk [$net getName] 1
+# guides of a net as a list, and back
+proc guide_list {net} {
+  set guides {}
+  foreach guide [$net getGuides] {
+    lappend guides [list [$guide getLayer] [$guide getViaLayer] [$guide getBox] [$guide isCongested] \
+      [$guide isConnectedToTerm] [$guide isJumper]]
   }
+  return $guides
+}
+
+proc restore_guides {net guides} {
+  foreach guide $guides {
+    lassign $guide layer via_layer box congested term jumper
+    set restored [odb::dbGuide_create $net $layer $via_layer $box $congested]
+    $restored setIsConnectedToTerm $term
+    $restored setIsJumper $jumper
+  }
+}
+
+# Sets aside the guides of every ordinary net not named in keep, so that the router routes only those; returns what
+# restore_guides needs.
+proc set_aside_guides {block keep} {
   set saved {}
   foreach net [$block getNets] {
-    if {[dict exists $trunk [$net getName]] || [$net isSpecial]} continue
-    set guides {}
-    foreach guide [$net getGuides] {
-      lappend guides [list [$guide getLayer] [$guide getViaLayer] [$guide getBox] [$guide isCongested] \
-        [$guide isConnectedToTerm] [$guide isJumper]]
-    }
+    if {[dict exists $keep [$net getName]] || [$net isSpecial]} continue
+    set guides [guide_list $net]
     if {[llength $guides]} {
       lappend saved $net $guides
       $net clearGuides
     }
   }
-  puts "trunk nets routed first: [dict size $trunk], guides of [expr {[llength $saved] / 2}] nets set aside"
+  return $saved
+}
 
-  # Metal1 to Metal3 are closed outside the pins of the trunk, grown by 1 um, so that the router rises to the trunk
-  # layers at each pin. Alone, it still ran 61 pin-access wires past the 2 um stub allowance (run L31), and with the
-  # cells open rather than their pins, it joined neighbouring trunk buffers on Metal3.
+# Metal1 to Metal3 are closed outside the given pins, grown by growth, so that the router rises to the trunk layers at
+# each pin; Metal4 is closed over the macros, whose supply pins run there (run L32: two lane tap nets dropped onto a
+# bank's edge and shorted against them). No trunk net reaches a macro pin. Returns the blockages.
+proc close_below_trunks {block iterms growth} {
   set holes {}
-  foreach name [dict keys $trunk] {
-    foreach iterm [[$block findNet $name] getITerms] {
-      set box [$iterm getBBox]
-      lappend holes [list [expr {[$box xMin] - $growth}] [expr {[$box yMin] - $growth}] \
-        [expr {[$box xMax] + $growth}] [expr {[$box yMax] + $growth}]]
-    }
+  foreach iterm $iterms {
+    set box [$iterm getBBox]
+    lappend holes [list [expr {[$box xMin] - $growth}] [expr {[$box yMin] - $growth}] \
+      [expr {[$box xMax] + $growth}] [expr {[$box yMax] + $growth}]]
   }
   set blockages {}
   foreach rect [rect_complement [$block getDieArea] $holes] {
@@ -170,9 +178,6 @@ proc route_trunks_first {clock_pin drc_report iterations growth} {
       lappend blockages [odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] {*}$rect]
     }
   }
-
-  # Metal4 is closed over the macros too, whose supply pins run there: two lane tap nets dropped onto a bank's edge
-  # and shorted against them (run L32). No trunk net reaches a macro pin.
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock] && (![info exists ::env(PARTITION_MASTER)] ||
         [[$inst getMaster] getName] ne $::env(PARTITION_MASTER))} {
@@ -181,25 +186,50 @@ proc route_trunks_first {clock_pin drc_report iterations growth} {
         [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
     }
   }
-  detailed_route -output_drc $drc_report -droute_end_iter $iterations -verbose 1
-  foreach blockage $blockages {
-    odb::dbObstruction_destroy $blockage
-  }
+  return $blockages
+}
 
-  # Fixed wires, which the full route and the repair stage route around. A trunk net that this route left in a
-  # violation loses its wire and goes to the full route with the rest (run L32: two tap nets shorted against the
-  # banks' Metal4 supply pins).
+# names among those given that the router's violation report lists
+proc reported_nets {drc_report names} {
   set violating [dict create]
   set handle [open $drc_report]
   foreach line [split [read $handle] "\n"] {
     if {![regexp {^\s*srcs:(.*)$} $line -> sources]} continue
     foreach source [regexp -all -inline {\S+} $sources] {
-      if {[string match net:* $source] && [dict exists $trunk [string range $source 4 end]]} {
+      if {[string match net:* $source] && [dict exists $names [string range $source 4 end]]} {
         dict set violating [string range $source 4 end] 1
       }
     }
   }
   close $handle
+  return $violating
+}
+
+# Clock trunk nets are routed before any other net, with the guides of every other net set aside, so that the router
+# keeps them on the trunk layers of their own guides. Routed with every net at once, clk_north_tap_net left its guides
+# for a 139 um run on Metal3 along bank 0 (run L31). The guides go back afterwards. With the cells open rather than
+# the trunk's pins, the router joined neighbouring trunk buffers on Metal3; with only the pins open, it still ran 61
+# pin-access wires past the 2 um stub allowance (run L31) until the openings were the pins grown by 1 um.
+proc route_trunks_first {clock_pin drc_report iterations growth} {
+  set block [ord::get_db_block]
+  set trunk [dict create]
+  set iterms {}
+  foreach net [trunk_nets $block $clock_pin] {
+    dict set trunk [$net getName] 1
+    lappend iterms {*}[$net getITerms]
+  }
+  set saved [set_aside_guides $block $trunk]
+  puts "trunk nets routed first: [dict size $trunk], guides of [expr {[llength $saved] / 2}] nets set aside"
+  set blockages [close_below_trunks $block $iterms $growth]
+  detailed_route -output_drc $drc_report -droute_end_iter $iterations -verbose 1
+  foreach blockage $blockages {
+    odb::dbObstruction_destroy $blockage
+  }
+
+  # A trunk net that this route left in a violation loses its wire and goes to the second trunk route (run L32: two
+  # tap nets shorted against the banks' Metal4 supply pins). The others are marked fixed, which tells the later
+  # stages which trunk nets to hold.
+  set violating [reported_nets $drc_report $trunk]
   foreach name [dict keys $trunk] {
     set net [$block findNet $name]
     if {[dict exists $violating $name]} {
@@ -208,14 +238,131 @@ proc route_trunks_first {clock_pin drc_report iterations growth} {
       $net setWireType FIXED
     }
   }
-  puts "trunk nets fixed: [expr {[dict size $trunk] - [dict size $violating]}], left to the full route:\
+  puts "trunk nets fixed: [expr {[dict size $trunk] - [dict size $violating]}], left to the second trunk route:\
     [join [dict keys $violating]]"
   foreach {net guides} $saved {
-    foreach guide $guides {
-      lassign $guide layer via_layer box congested term jumper
-      set restored [odb::dbGuide_create $net $layer $via_layer $box $congested]
-      $restored setIsConnectedToTerm $term
-      $restored setIsJumper $jumper
+    restore_guides $net $guides
+  }
+}
+
+# The detailed router rips up wires of any type where it mends a violation, and routes them again on any layer: the
+# full route took two fixed north-band trunk nets of the lane down to Metal3, and the repair rounds six more segments
+# (run L34). A trunk net is therefore handed to the router as a special net, whose wires it reads as fixed shapes of
+# that net and never routes, and made an ordinary net again afterwards. A copy of each shape of its wire goes into a
+# special wire for the router to see. The wire itself is detached from the net meanwhile, since the router's
+# write-back dropped the wires of special nets, and its guides are set aside, since the router reads the guides of a
+# special net too and stops on them (DRT-0218).
+set ::frozen_guides [dict create]
+set ::frozen_wires [dict create]
+proc freeze_trunks {nets} {
+  set frozen {}
+  foreach net $nets {
+    set wire [$net getWire]
+    if {$wire eq "NULL" || [$net isSpecial]} continue
+    set swire [odb::dbSWire_create $net ROUTED]
+    set paths [odb::dbWirePathItr]
+    $paths begin $wire
+    set path [odb::dbWirePath]
+    set path_shape [odb::dbWirePathShape]
+    while {[$paths getNextPath $path]} {
+      while {[$paths getNextShape $path_shape]} {
+        set shape [odb::dbWirePathShape_shape_get $path_shape]
+        if {[$shape isVia]} {
+          set point [odb::dbWirePathShape_point_get $path_shape]
+          set via [$shape getTechVia]
+          if {$via eq "NULL"} {
+            set via [$shape getVia]
+          }
+          odb::dbSBox_create $swire $via [$point getX] [$point getY] STRIPE
+        } else {
+          odb::dbSBox_create $swire [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] STRIPE
+        }
+      }
     }
+    dict set ::frozen_guides [$net getName] [guide_list $net]
+    $net clearGuides
+    dict set ::frozen_wires [$net getName] $wire
+    $wire detach
+    $net setSpecial
+    lappend frozen $net
+  }
+
+  # The router's write-back stopped on the access points stored with the database (signal 11 in
+  # dbITerm::setAccessPoint) once special nets held cell pins. It finds every access point again before it routes.
+  if {[llength $frozen]} {
+    foreach access_point [[ord::get_db_block] getAccessPoints] {
+      odb::dbAccessPoint_destroy $access_point
+    }
+  }
+  puts "trunk nets held: [llength $frozen]"
+  return $frozen
+}
+
+proc thaw_trunks {nets} {
+  foreach net $nets {
+    foreach swire [$net getSWires] {
+      odb::dbSWire_destroy $swire
+    }
+    $net clearSpecial
+    [dict get $::frozen_wires [$net getName]] attach $net
+    restore_guides $net [dict get $::frozen_guides [$net getName]]
+  }
+}
+
+# A second trunk route, in a session of its own, for the trunk nets that the first left in a violation or below
+# Metal4. The first route opens Metal1 to Metal3 around the pins of every trunk net at once, so that a net can pass on
+# Metal3 through the opening of a neighbouring cell's pin: at the top, 21 segments from 2.6 to 7.4 um joined
+# abutting trunk buffers so (run N13). Here only the pins of the nets routed again are open, and the other trunk nets
+# are held. A net still in a violation afterwards goes to the full route.
+proc route_low_trunks {clock_pin drc_report iterations growth floor} {
+  set block [ord::get_db_block]
+  set retry {}
+  set held {}
+  foreach net [trunk_nets $block $clock_pin] {
+    if {[$net getWire] eq "NULL"} {
+      lappend retry $net
+    } elseif {[llength [low_segments $net $floor [expr {2 * $growth}]]]} {
+      odb::dbWire_destroy [$net getWire]
+      lappend retry $net
+    } else {
+      lappend held $net
+    }
+  }
+  puts "trunk nets routed again: [llength $retry] ([join [lmap net $retry {$net getName}]])"
+  if {![llength $retry]} {
+    return
+  }
+  set frozen [freeze_trunks $held]
+  set names [dict create]
+  set iterms {}
+  foreach net $retry {
+    dict set names [$net getName] 1
+    lappend iterms {*}[$net getITerms]
+  }
+  set saved [set_aside_guides $block $names]
+  set blockages [close_below_trunks $block $iterms $growth]
+  detailed_route -output_drc $drc_report -droute_end_iter $iterations -verbose 1
+  foreach blockage $blockages {
+    odb::dbObstruction_destroy $blockage
+  }
+  thaw_trunks $frozen
+  set violating [reported_nets $drc_report $names]
+  set still_low 0
+  foreach net $retry {
+    if {[dict exists $violating [$net getName]]} {
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    } else {
+      $net setWireType FIXED
+      if {[llength [low_segments $net $floor [expr {2 * $growth}]]]} {
+        incr still_low
+      }
+    }
+  }
+  puts "trunk nets routed again: clean [expr {[llength $retry] - [dict size $violating]}], of them still below\
+    Metal4 $still_low; left to the full route: [join [dict keys $violating]]"
+  foreach {net guides} $saved {
+    restore_guides $net $guides
   }
 }

@@ -1,6 +1,7 @@
 source $::env(FLOW_DIR)/common.tcl
 source $::env(FLOW_DIR)/corners.tcl
 source $::env(FLOW_DIR)/doors.tcl
+source $::env(FLOW_DIR)/clock_trunks.tcl
 
 # A round reads the routed database of the stage before it (ECO_INPUT), the parasitics extracted from it and the
 # violations its router left, and writes ECO_OUTPUT. The second round starts from the first round's routes, since
@@ -255,6 +256,11 @@ set handle [open $report a]
 puts $handle "nets_rerouted [dict size $changed_nets]"
 close $handle
 
+# The clock trunk nets go to the router as special nets, which it routes around and never rips up: as ordinary nets,
+# the reroute took six lane trunk segments down to Metal2 and Metal3 where it mended violations beside them (run
+# L34). A trunk net that lost its wire above is routed with the rest.
+set frozen [freeze_trunks [trunk_nets $block $::env(CLOCK_PIN)]]
+
 # Fresh guides for the changed nets, with the adjustments of the global route stage. The detailed router keeps the
 # routes of the nets that did not change, and leaves them alone for its first three iterations, so it needs more
 # than three to reach the violations that the detailed route stage left.
@@ -315,6 +321,8 @@ while {[check_antennas] > 0 && $antenna_rounds < 3} {
 set handle [open $report a]
 puts $handle "antenna_rounds $antenna_rounds"
 close $handle
+
+thaw_trunks $frozen
 
 filler_placement $::env(FILL_CELLS)
 global_connect

@@ -108,7 +108,7 @@ LANE_PLACE_STAMP := $(call stamp,$(LANE_DIR)/4_place.stamp,flow/common.tcl flow/
 
 LANE_CTS_STAMP := $(call stamp,$(LANE_DIR)/5_cts.stamp,flow/common.tcl flow/rc.tcl flow/corners.tcl flow/cts.tcl $(wildcard flow/constraints/lane*.sdc),$(LANE_CTS_SETTINGS))
 LANE_GLOBAL_ROUTE_STAMP := $(call stamp,$(LANE_DIR)/6_1_global_route.stamp,flow/common.tcl flow/rc.tcl flow/corners.tcl flow/doors.tcl flow/global_route.tcl,$(LANE_ROUTE_SETTINGS))
-LANE_DETAIL_ROUTE_STAMP := $(call stamp,$(LANE_DIR)/6_2_detail_route.stamp,flow/common.tcl flow/rc.tcl flow/route_trunks.tcl flow/clock_trunks.tcl flow/detail_route.tcl,$(LANE_ROUTE_SETTINGS))
+LANE_DETAIL_ROUTE_STAMP := $(call stamp,$(LANE_DIR)/6_2_detail_route.stamp,flow/common.tcl flow/rc.tcl flow/route_trunks.tcl flow/route_trunks_again.tcl flow/clock_trunks.tcl flow/detail_route.tcl,$(LANE_ROUTE_SETTINGS))
 LANE_ECO_STAMP := $(call stamp,$(LANE_DIR)/6_3_eco.stamp,flow/common.tcl flow/rc.tcl flow/corners.tcl flow/doors.tcl flow/eco_extract.tcl flow/eco.tcl,$(LANE_ROUTE_SETTINGS) $(LANE_ECO_SETTINGS))
 LANE_FINAL_STAMP := $(call stamp,$(LANE_DIR)/6_final.stamp,flow/common.tcl flow/rc.tcl flow/corners.tcl flow/final.tcl flow/stream.py,$(LANE_ROUTE_SETTINGS))
 
@@ -162,6 +162,8 @@ $(LANE_DIR)/6_1_global_route.odb: $(LANE_DIR)/6_1_global_route.stamp $(LANE_DIR)
 
 $(LANE_DIR)/6_2_detail_route.odb: $(LANE_DIR)/6_2_detail_route.stamp $(LANE_DIR)/6_1_global_route.odb
 	$(call run,env $(LANE_ENV) $(LANE_ROUTE_SETTINGS) $(OPENROAD_ROUTE) flow/route_trunks.tcl,$(LANE_DIR)/6_2_trunks.log)
+	$(call run,env $(LANE_ENV) $(LANE_ROUTE_SETTINGS) $(OPENROAD_ROUTE) flow/route_trunks_again.tcl,$(LANE_DIR)/6_2_trunks_again.log)
+	grep "trunk nets" $(LANE_DIR)/6_2_trunks.log $(LANE_DIR)/6_2_trunks_again.log
 	$(call run,env $(LANE_ENV) $(LANE_ROUTE_SETTINGS) $(OPENROAD_ROUTE) flow/detail_route.tcl,$(LANE_DIR)/6_2_detail_route.log)
 	grep -E "Total wire length|Number of violations" $(LANE_DIR)/6_2_detail_route.log | tail -3
 

@@ -152,7 +152,7 @@ NODE_FLOORPLAN_STAMP := $(call stamp,$(NODE_DIR)/2_floorplan.stamp,flow/common.t
 NODE_PDN_STAMP := $(call stamp,$(NODE_DIR)/3_pdn.stamp,flow/common.tcl flow/rc.tcl flow/node_pdn.tcl flow/node_pdn_lanes.py flow/pdn_clip.py flow/node_tm2_spacing.py flow/pdn_check.tcl,$(NODE_PDN_SETTINGS))
 NODE_PLACE_STAMP := $(call stamp,$(NODE_DIR)/4_place.stamp,flow/common.tcl flow/rc.tcl flow/node_place_global.tcl flow/node_chains.py flow/stitch.py flow/place_detail.tcl flow/reset_tree.tcl flow/node_route_estimate.tcl flow/node_image.tcl $(NODE_SDC_FILES),$(NODE_PLACE_SETTINGS))
 NODE_CTS_STAMP := $(call stamp,$(NODE_DIR)/5_cts.stamp,flow/common.tcl flow/rc.tcl flow/corners.tcl flow/node_cts.tcl flow/node_antennas.tcl $(NODE_SDC_FILES) $(wildcard $(LANE_VIEWS) $(ABSTRACT_DIR)/lane_slow_clock.rpt),$(NODE_CTS_SETTINGS))
-NODE_ROUTE_STAMP := $(call stamp,$(NODE_DIR)/6_route.stamp,flow/common.tcl flow/rc.tcl flow/corners.tcl flow/node_route.tcl flow/route_trunks.tcl flow/clock_trunks.tcl flow/node_detail_route.tcl,$(NODE_ROUTE_SETTINGS))
+NODE_ROUTE_STAMP := $(call stamp,$(NODE_DIR)/6_route.stamp,flow/common.tcl flow/rc.tcl flow/corners.tcl flow/node_route.tcl flow/route_trunks.tcl flow/route_trunks_again.tcl flow/clock_trunks.tcl flow/detail_route.tcl,$(NODE_ROUTE_SETTINGS))
 NODE_ECO_STAMP := $(call stamp,$(NODE_DIR)/6_3_eco.stamp,flow/common.tcl flow/rc.tcl flow/corners.tcl flow/doors.tcl flow/eco_extract.tcl flow/eco.tcl,$(NODE_ROUTE_SETTINGS) $(NODE_ECO_SETTINGS))
 NODE_FINAL_STAMP := $(call stamp,$(NODE_DIR)/6_final.stamp,flow/common.tcl flow/rc.tcl flow/corners.tcl flow/final.tcl flow/node_stream.py,$(NODE_ROUTE_SETTINGS))
 
@@ -217,7 +217,9 @@ $(NODE_DIR)/6_2_detail_route.odb: $(NODE_DIR)/6_route.stamp $(NODE_DIR)/5_cts.od
 	$(call run,env $(NODE_ENV) $(NODE_ROUTE_SETTINGS) $(OPENROAD) flow/node_route.tcl,$(NODE_DIR)/6_1_route.log)
 	cat $(NODE_DIR)/6_1_global_route.rpt
 	$(call run,env $(NODE_ENV) $(NODE_ROUTE_SETTINGS) $(OPENROAD_ROUTE) flow/route_trunks.tcl,$(NODE_DIR)/6_2_trunks.log)
-	$(call run,env $(NODE_ENV) $(NODE_ROUTE_SETTINGS) $(OPENROAD_ROUTE) flow/node_detail_route.tcl,$(NODE_DIR)/6_2_route.log)
+	$(call run,env $(NODE_ENV) $(NODE_ROUTE_SETTINGS) $(OPENROAD_ROUTE) flow/route_trunks_again.tcl,$(NODE_DIR)/6_2_trunks_again.log)
+	grep "trunk nets" $(NODE_DIR)/6_2_trunks.log $(NODE_DIR)/6_2_trunks_again.log
+	$(call run,env $(NODE_ENV) $(NODE_ROUTE_SETTINGS) $(OPENROAD_ROUTE) flow/detail_route.tcl,$(NODE_DIR)/6_2_route.log)
 	grep -E "Total wire length|Total number of violations" $(NODE_DIR)/6_2_route.log | tail -2
 
 # two repair rounds on extracted parasitics, the second on the first one's routes
