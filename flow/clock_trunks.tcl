@@ -163,8 +163,10 @@ proc set_aside_guides {block keep} {
 }
 
 # Metal1 to Metal3 are closed outside the given pins, grown by growth, so that the router rises to the trunk layers at
-# each pin; Metal4 is closed over the macros, whose supply pins run there (run L32: two lane tap nets dropped onto a
-# bank's edge and shorted against them). No trunk net reaches a macro pin. Returns the blockages.
+# each pin. Metal4 is closed over the macros, whose supply pins run there (run L32: two lane tap nets dropped onto a
+# bank's edge and shorted against them), and Metal5 too: the lane's shared tap net ran on Metal5 over bank 1, free of
+# the rails' via pads, changed tracks there on Metal4 and shorted against a bank supply pin in both trunk routes and
+# the full route (run L36). No trunk net reaches a macro pin. Returns the blockages.
 proc close_below_trunks {block iterms growth} {
   set holes {}
   foreach iterm $iterms {
@@ -182,8 +184,10 @@ proc close_below_trunks {block iterms growth} {
     if {[[$inst getMaster] isBlock] && (![info exists ::env(PARTITION_MASTER)] ||
         [[$inst getMaster] getName] ne $::env(PARTITION_MASTER))} {
       set box [$inst getBBox]
-      lappend blockages [odb::dbObstruction_create $block [[ord::get_db_tech] findLayer Metal4] \
-        [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      foreach layer {Metal4 Metal5} {
+        lappend blockages [odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] \
+          [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
     }
   }
   return $blockages
