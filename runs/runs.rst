@@ -493,3 +493,13 @@ macros.
      - 0 after each repair round
      - 4,487,296 design area
      - `Node routing <node-routing.rst>`_
+   * - N14
+     - node
+     - from placement on the L34 lane views, with the free scan ports buffered: two repair rounds, final views and GDS
+     - +0.098 extracted, +0.0981 in the sign-off run
+     - 0.0
+     - +0.050 extracted, +0.0434 in the sign-off run
+     - none
+     - 0 after detailed routing, 0 after each repair round
+     - 783,385 cell area in the sign-off run
+     - `Node routing <node-routing.rst>`_
