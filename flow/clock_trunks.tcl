@@ -258,12 +258,68 @@ proc route_trunks_first {clock_pin drc_report iterations growth} {
 # special net too and stops on them (DRT-0218).
 set ::frozen_guides [dict create]
 set ::frozen_wires [dict create]
+
+# The rectangles of the named nets' wires (the router's patches), which the wire path iterator leaves out, read from
+# a DEF of the block: held without them, the lane's trunk nets met seven other nets on their patches (run L36,
+# shorts in sign-off's LVS), since the router did not see them.
+proc wire_patches {names} {
+  set file [file join $::env(REPORT_DIR) trunk_patches.def]
+  write_def $file
+  set handle [open $file]
+  set text [read $handle]
+  close $handle
+  file delete $file
+  set patches [dict create]
+  set in_nets 0
+  set current ""
+  foreach line [split $text "\n"] {
+    if {!$in_nets} {
+      if {[regexp {^UNITS DISTANCE MICRONS (\d+)} $line -> units] && $units != [[ord::get_db_block] getDbUnitsPerMicron]} {
+        error "wire_patches: DEF units $units differ from the database's"
+      }
+      if {[string match "NETS *" $line]} {
+        set in_nets 1
+      }
+      continue
+    }
+    if {[string match "END NETS*" $line]} break
+    if {[regexp {^\s*- (\S+)} $line -> name]} {
+      set current [expr {[dict exists $names $name] ? $name : ""}]
+    }
+    if {$current eq ""} continue
+    foreach {-> layer x y dx1 dy1 dx2 dy2} [regexp -all -inline \
+        {(\S+) \( (-?\d+) (-?\d+)(?: -?\d+)? \) RECT \( (-?\d+) (-?\d+) (-?\d+) (-?\d+) \)} $line] {
+      dict lappend patches $current [list $layer [expr {$x + $dx1}] [expr {$y + $dy1}] [expr {$x + $dx2}] [expr {$y + $dy2}]]
+    }
+  }
+  return $patches
+}
+
 proc freeze_trunks {nets} {
   set frozen {}
+  set names [dict create]
+  foreach net $nets {
+    if {[$net getWire] ne "NULL" && ![$net isSpecial]} {
+      dict set names [$net getName] 1
+    }
+  }
+  set patches [wire_patches $names]
+  set patch_count 0
   foreach net $nets {
     set wire [$net getWire]
     if {$wire eq "NULL" || [$net isSpecial]} continue
     set swire [odb::dbSWire_create $net ROUTED]
+    if {[dict exists $patches [$net getName]]} {
+      foreach patch [dict get $patches [$net getName]] {
+        lassign $patch layer x1 y1 x2 y2
+        # the router reads a special wire's rectangle as a path of even width, and stops on one odd both ways
+        if {($x2 - $x1) % 2 && ($y2 - $y1) % 2} {
+          incr x2
+        }
+        odb::dbSBox_create $swire [[ord::get_db_tech] findLayer $layer] $x1 $y1 $x2 $y2 STRIPE
+        incr patch_count
+      }
+    }
     set paths [odb::dbWirePathItr]
     $paths begin $wire
     set path [odb::dbWirePath]
@@ -298,7 +354,7 @@ proc freeze_trunks {nets} {
       odb::dbAccessPoint_destroy $access_point
     }
   }
-  puts "trunk nets held: [llength $frozen]"
+  puts "trunk nets held: [llength $frozen], with $patch_count patches"
   return $frozen
 }
 
@@ -369,4 +425,69 @@ proc route_low_trunks {clock_pin drc_report iterations growth floor} {
   foreach {net guides} $saved {
     restore_guides $net $guides
   }
+}
+
+# Of the given trunk nets, those with no wire below floor within margin of one of the given cells. The router sees no
+# conflict between a held net and a cell's pins, both being fixed to it, so a trunk net beside a cell that the
+# repair added, resized or moved is left to the router as an ordinary net.
+proc trunks_clear_of {nets insts margin floor} {
+  set tile 20000
+  set grid [dict create]
+  foreach inst $insts {
+    set box [$inst getBBox]
+    set x1 [expr {[$box xMin] - $margin}]
+    set y1 [expr {[$box yMin] - $margin}]
+    set x2 [expr {[$box xMax] + $margin}]
+    set y2 [expr {[$box yMax] + $margin}]
+    for {set i [expr {$x1 / $tile}]} {$i <= $x2 / $tile} {incr i} {
+      for {set j [expr {$y1 / $tile}]} {$j <= $y2 / $tile} {incr j} {
+        dict lappend grid $i,$j [list $x1 $y1 $x2 $y2]
+      }
+    }
+  }
+  set clear {}
+  foreach net $nets {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} continue
+    set near 0
+    set paths [odb::dbWirePathItr]
+    $paths begin $wire
+    set path [odb::dbWirePath]
+    set path_shape [odb::dbWirePathShape]
+    while {!$near && [$paths getNextPath $path]} {
+      while {!$near && [$paths getNextShape $path_shape]} {
+        set shape [odb::dbWirePathShape_shape_get $path_shape]
+        if {[$shape isVia]} {
+          set via [$shape getTechVia]
+          if {$via eq "NULL"} {
+            set via [$shape getVia]
+          }
+          set level [[$via getBottomLayer] getRoutingLevel]
+        } else {
+          set level [[$shape getTechLayer] getRoutingLevel]
+        }
+        if {$level >= $floor} continue
+        set x1 [$shape xMin]
+        set y1 [$shape yMin]
+        set x2 [$shape xMax]
+        set y2 [$shape yMax]
+        for {set i [expr {$x1 / $tile}]} {!$near && $i <= $x2 / $tile} {incr i} {
+          for {set j [expr {$y1 / $tile}]} {!$near && $j <= $y2 / $tile} {incr j} {
+            if {![dict exists $grid $i,$j]} continue
+            foreach box [dict get $grid $i,$j] {
+              lassign $box u1 v1 u2 v2
+              if {$x1 < $u2 && $u1 < $x2 && $y1 < $v2 && $v1 < $y2} {
+                set near 1
+                break
+              }
+            }
+          }
+        }
+      }
+    }
+    if {!$near} {
+      lappend clear $net
+    }
+  }
+  return $clear
 }

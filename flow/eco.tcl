@@ -258,8 +258,22 @@ close $handle
 
 # The clock trunk nets go to the router as special nets, which it routes around and never rips up: as ordinary nets,
 # the reroute took six lane trunk segments down to Metal2 and Metal3 where it mended violations beside them (run
-# L34). A trunk net that lost its wire above is routed with the rest.
-set frozen [freeze_trunks [trunk_nets $block $::env(CLOCK_PIN)]]
+# L34). A trunk net that lost its wire above is routed with the rest, and so is one whose wire below Metal4 lies
+# within 1 um of a cell that the repair added, resized or moved.
+set changed_cells {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $cells_before $name] ||
+      [dict get $cells_before $name] ne [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
+    lappend changed_cells $inst
+  }
+}
+set trunk [trunk_nets $block $::env(CLOCK_PIN)]
+set clear [trunks_clear_of $trunk $changed_cells [dbu 1.0] 4]
+set frozen [freeze_trunks $clear]
+set handle [open $report a]
+puts $handle "trunk_nets_held [llength $frozen] of [llength $trunk]"
+close $handle
 
 # Fresh guides for the changed nets, with the adjustments of the global route stage. The detailed router keeps the
 # routes of the nets that did not change, and leaves them alone for its first three iterations, so it needs more
