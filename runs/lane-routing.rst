@@ -600,3 +600,78 @@ repair cannot build a fixed net's wire).
 A reroute of the low trunk nets alone was tried on L34, in a session of its own, with the layer of each low segment
 closed 2 um either side along it. It took 27 minutes, left 10 router violations where the closures met other nets'
 wires, and 2 low segments, one of them new. It was not kept.
+
+L36 and L37
+-----------
+
+L36 routed L34's placement and tree again with the trunk nets held through every later route. The detailed router
+rips up wires of any type where it mends a violation and routes them again on any layer, so each trunk net now goes
+to the router as a special net: a copy of its wire as special wires, which the router reads as fixed shapes of that
+net, its own wire detached meanwhile and its guides set aside. The router's write-back stopped with signal 11 in
+``dbITerm::setAccessPoint`` on the first try, and dropped the trunk wires on the second, which had left them
+attached; the stored access points are now dropped before the route (the router finds them again) and the wires
+detached. A second trunk route, in a session of its own, takes the trunk nets that the first left low or in a
+violation, with Metal1 to Metal3 opened only around their own pins and the other trunk nets held.
+
+The first attempt left the shared tap net ``clk_shared_tap_net`` in a violation in both trunk routes, shorted against
+a bank supply pin on Metal4 at the top edge of bank 1: it ran on Metal5 over the bank, where the rails' via pads
+leave every track free, and changed tracks there on Metal4. The full route routed it the same way, and the first
+repair round routed it again, as a net in a violation, with four segments below Metal4 (102 um, the longest 70.8 um
+of Metal3 in the shared band). That attempt was stopped in its second round. With Metal5 closed over the macros as
+well as Metal4 in the trunk routes, all 108 trunk nets were clean in the first trunk route, and the second had
+nothing to do.
+
+L36 then ran to its final views with no trunk segment below Metal4 and no router violation, and its manufacturability
+report passed. Its sign-off run, stopped after its LVS check and not recorded, found 7 shorts between held trunk nets
+and other nets (among them ``clk_north_tap_net`` with ``stage_data[57]``, and three ``clk_shared_tap_net_regs``
+nets with delay-line logic). The special wires were copied with the wire path iterator, which leaves out the router's
+rectangles (its patches): 1,154 of them on the lane's 107 held trunk nets, which the router never saw and other nets
+crossed. The router also reports no conflict between two fixed shapes, such as a held wire and a cell's pin. L37
+copies the patches from a DEF of the block, and the repair rounds leave to the router every trunk net whose wire
+below Metal4 lies within 1 um of a cell that the round added, resized or moved.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - L34
+     - L37
+   * - trunk routes
+     - 107 of 108 trunk nets clean, the shared tap net left to the full route
+     - 108 of 108 clean in the first; the second found nothing to do
+   * - detailed route: violations after 8 iterations
+     - 11
+     - 9
+   * - trunk nets held in the detailed route, the first round, the second round
+     - none
+     - 108 (1,159 patches), 104, 107
+   * - trunk segments below Metal4: after the detailed route, the first round, the second round
+     - 2, 8, 8
+     - 0, 0, 0
+   * - first round: setup before (ns), nets split, nets routed again, diodes
+     - -0.574, 1, 858, 70 on 45 nets
+     - -0.540, 2, 793, 63 on 39 nets
+   * - second round: setup before (ns), nets routed again, diodes
+     - -0.071, 223, 4
+     - +0.007, 100, 7 on 3 nets
+   * - largest legalization move, first and second round (um)
+     - 47.8, 57.3
+     - 46.5, 41.6
+   * - final, flow's timing (ns)
+     - +0.075, hold +0.051
+     - +0.036, hold +0.049
+
+L37's sign-off run gives SIGNOFF FAIL with 29 passed, on its fault check alone: with the trunk report clean, the
+``reserved_track_pin`` entry showed, but the phrase it looked for, ``reserved Metal4 tracks``, is also in the report's
+heading, so the command could not tell the fault apart. The entry now looks for ``shapes on reserved Metal4 tracks``,
+which only the failing line prints; the fault check alone then passed all four entries. That run was recorded. The
+whole run again on the committed configuration, 22 minutes beside the top's flow, gives SIGNOFF PASS, 31 passed:
+setup +0.0362 ns and hold +0.0543 ns, every slew and capacitance pin, clocks (port registers within 0.267 ns of
+their mean arrival of 1.837 ns at the slow corner, clock pins at 54 ps of slew at the typical corner), IR drop
+0.207% on VDD (2.49 mV) and 0.186% on VSS against the lane's 2.0%, DRC, LVS, antennas, the four fault entries and the
+record. The lane's own checks on L37: the manufacturability report passes (108 trunk nets, 6,679 um on Metal4 and
+12,606 um on Metal5, below Metal4 only pin stubs of 4.4 um on Metal2 and 104.6 um on Metal3 within 2 um of a cell on
+their net, and no shape on a reserved Metal4 track), and so does the clock insertion check (all sinks 1.119 to
+1.965 ns without derate, mean 1.836 ns).
+
+.. image:: images/lane_route_L37.png

@@ -503,3 +503,25 @@ macros.
      - 0 after detailed routing, 0 after each repair round
      - 783,385 cell area in the sign-off run
      - `Node routing <node-routing.rst>`_
+   * - L36
+     - lane
+     - L34's placement and tree routed again with the trunk nets held in every later route: final views and GDS;
+       sign-off stopped after 7 shorts in LVS, not recorded
+     - +0.056 extracted
+     - 0.0
+     - +0.052 extracted
+     - as L34
+     - 9 after detailed routing, 0 after each repair round
+     - 655,641 design area
+     - `Lane routing <lane-routing.rst>`_
+   * - L37
+     - lane
+     - as L36, with the trunk nets' patches held too and trunks beside changed cells left to the router: final views
+       and GDS
+     - +0.036 extracted, +0.0362 in the sign-off run
+     - 0.0
+     - +0.049 extracted, +0.0543 in the sign-off run
+     - as L34
+     - 9 after detailed routing, 0 after each repair round
+     - 655,544 design area
+     - `Lane routing <lane-routing.rst>`_

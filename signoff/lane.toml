@@ -91,7 +91,7 @@ needs = ["build/lane/4_place.odb"]
 name = "reserved_track_pin"
 build = "openroad -python -no_splash -exit tests/faults/reserved_track_pin.py"
 command = "make checks-lane-manufacturability"
-says = "reserved Metal4 tracks"
+says = "shapes on reserved Metal4 tracks"
 needs = ["build/lane/6_final.odb"]
 
 [[fault]]

@@ -8,20 +8,20 @@ times, and a top level (`node`) with the crossbars, the uplink alignment buffer,
 configuration registers. It uses 14 SRAMs: per lane one 256x16 slot map and two 512x64 delay-line banks, and two
 256x64 alignment-buffer banks in the top.
 
-![node after routing and the repair rounds, run N13](runs/images/node_route_N13.png)
+![node after routing and the repair rounds, run N14](runs/images/node_route_N14.png)
 
-The design is not signed off. The RTL is frozen, and so is the outline. Both levels have been taken to GDS with no
-router violation. The lane of run L34 gives SIGNOFF OPEN in its recorded run, with 29 checks passed: setup (+0.075 ns),
-hold, slew, capacitance, clocks, antennas, routing, IR drop, DRC and LVS pass, and only the fault check is open,
-because two of its entries wait for a clean trunk report (8 clock trunk segments below Metal4). The top of run N13,
-built from its floorplan on L34's views, gives SIGNOFF OPEN in its recorded run with 29 checks passed. It meets
-setup (+0.064 ns) and hold, passes the macros and clocks checks, DRC and LVS with the lanes as black boxes, and times
-flat through the lanes with no miss in either mode. It stays open on one capacitance pin (303.5 fF against 300), on six of its free scan ports without a
-buffer (fixed in the flow for its next run from placement) and on levels, which waits for the lane. Its own trunk
-report finds 31 segments below Metal4 at the top, and its ring and carrier port registers are clocked at 3.39 to
-4.16 ns against the plan's window of 4.4 to 4.85 ns. signoff/pending lists every known miss with its figure; the
-run records of this pass are Closure, fifth pass, Lane routing (L34 and L35) and Node routing (N12 and N13), in
-runs/.
+The design is not signed off at the top. The RTL is frozen, and so is the outline. The lane of run L37 gives SIGNOFF
+PASS in its sign-off run (31 passed): setup (+0.036 ns), hold (+0.054 ns), slew, capacitance, clocks, antennas, routing, IR drop,
+DRC, LVS and all four fault entries pass, and its manufacturability report passes with every clock trunk on Metal4
+and Metal5. The flow now holds the trunk nets as fixed shapes through the full route and the repair rounds, which
+had taken them down to Metal2 and Metal3 before. The top of run N14, built from placement on the earlier L34 lane's
+views, gives 29 passed checks in its recorded run: setup (+0.098 ns), hold (+0.043 ns), every electrical item, the
+macros and clocks checks, DRC and LVS with the lanes as black boxes, IR and the fault entries pass. It is open on
+levels, since its lanes are L34's, which did not pass their own run. The top built on L37's views (N16) was still in
+the flow when these figures were taken; its own trunk report, at 31 segments below Metal4 in N13, and the plan's
+port-register window (3.39 to 4.16 ns against 4.4 to 4.85 ns, N13) are open. signoff/pending lists every known miss
+with its figure; the run records of this pass are Closure, sixth pass, Lane routing (L36 and L37) and Node routing
+(N14), in runs/.
 
 ## Targets and results
 
@@ -31,23 +31,23 @@ estimated parasitics unless they say extracted; at the top they rest on the lane
 
 | target | required | measured | run |
 |---|---|---|---|
-| core clock, lane | 8.51 ns | WNS -0.228 ns placed, +0.099 ns after the tree, +0.058 ns on the global routes (stages up to the detailed route shared with L33), -0.071 ns after the first repair round and +0.075 ns after the second, on the extraction as sign-off scales it; in the sign-off run setup +0.075 ns and hold +0.061 ns | L34 |
-| core clock, top | as above, lanes timed through their Liberty view | WNS +0.339 ns placed, +0.180 ns after the tree, +0.231 ns on the global routes, -0.659 ns extracted before the repair rounds and +0.064 ns after them (hold +0.050 ns); flat through the L34 lanes +0.064 ns setup and +0.049 ns hold at the fast corner | N13 |
+| core clock, lane | 8.51 ns | WNS -0.228 ns placed, +0.099 ns after the tree, +0.058 ns on the global routes (stages up to the global route shared with L33 and L34), -0.540 ns extracted before the first repair round, +0.007 ns before the second and +0.036 ns after it; in the sign-off run setup +0.036 ns and hold +0.054 ns | L37 |
+| core clock, top | as above, lanes timed through their Liberty view | WNS +0.180 ns after the tree, +0.212 ns on the global routes, -0.862 ns extracted before the repair rounds and +0.098 ns after them (hold +0.050 ns), on the L34 lanes; in the sign-off run setup +0.098 ns and hold +0.043 ns; flat through the L34 lanes (N13) +0.064 ns setup and +0.049 ns hold at the fast corner | N14, N13 |
 | ring throughput | 30,000 Mb/s in all, 7,520 Mb/s on the slowest lane | 30,082 and 7,520 Mb/s | bench run workload |
 | lane-in to lane-out latency at D = 0 | 10 cycles or fewer | 8 cycles | bench run delay |
 | cells per lane at synthesis | about 17,000, GAIN_WIDTH 8 to 16 | 17,548 with GAIN_WIDTH 12 | L17 |
 | top's own cells at synthesis | about 14,000 | 37,272 (about 28,700 without buffers and ties) | N2 |
-| SRAM macros | 14 | 14 | L34, N13 |
+| SRAM macros | 14 | 14 | L37, N14 |
 | partition starting utilization | 52% | 51.7% at the floorplan | L22 |
 | outline | 3:1 rectangle, partitions in a row along the north edge | 4,360.8 x 1,455.3 um (2.997:1 on the row grid), lanes 1,020.0 x 861.84 um | N6 |
 | plain channels between partitions | 40 um at most | 38.4 um | N6 |
 | scan chains | 600 flops at most | lane 4 chains of 493 to 494; top 12 chains of up to 523, and the lanes' 16 | L22, N6 |
 | setup and hold uncertainty | 250 ps and 50 ps, hold also at the fast corner | in the SDC of both levels; hold repaired at both corners after the tree | L22, N6 |
 | global routing | no overflow before detailed routing | lane 260 tiles at the end of the stage (at most 7 in one tile); top none | L33, N12 |
-| detailed routing | no violation | lane 11 after 8 iterations and none after each repair round; top 3 after 4 iterations and none after each repair round | L34, N13 |
+| detailed routing | no violation | lane 9 after 8 iterations and none after each repair round; top none after 4 iterations and none after each repair round | L37, N14 |
 | clock insertion delay | 5.1 ns at most | 4.537 ns with derate (4.321 ns without) at the latest sink, flat through the L34 lanes; ring and carrier port registers at 3.391 to 4.159 ns without derate, outside the plan's window of 4.4 to 4.85 ns | N13 |
-| static IR drop | 3% per rail (2.0% lane, 1.0% top) | lane 0.208% (2.50 mV) at 39.5 mW of workload power; top 0.234% on VDD (2.80 mV) and 0.201% on VSS at 188.1 mW | L34, N13 |
-| manufacturability report | trunks on Metal4 and above, no shape on reserved Metal4 tracks | lane: no shape on reserved tracks, 8 clock trunk segments below Metal4 (67 um); node: no shape on reserved tracks, 31 trunk segments below Metal4 at the top (351.5 um) and the lanes' 8 each | L34, N13 |
+| static IR drop | 3% per rail (2.0% lane, 1.0% top) | lane 0.207% on VDD (2.49 mV) and 0.186% on VSS at 39.5 mW of workload power; top 0.232% on VDD (2.79 mV) and 0.202% on VSS at 188.1 mW | L37, N14 |
+| manufacturability report | trunks on Metal4 and above, no shape on reserved Metal4 tracks | lane: passes, no shape on reserved tracks, every trunk on Metal4 (6,679 um) and Metal5 (12,606 um) with only pin stubs below; node: no shape on reserved tracks, 31 trunk segments below Metal4 at the top (351.5 um) and the L34 lanes' 8 each | L37, N13 |
 
 The top came out at about twice its planned size, so the node is about 107,500 cells at synthesis rather than the
 planned 82,000 (the plan, Plan estimates).
@@ -61,15 +61,13 @@ modules and 20 of 20 in control logic at the lane, 29 of 30 by the node's bench 
 change nothing at the node; 30 of 30 and 17 of 20 at the node, whose three survivors are proved equivalent; coverage
 99.2% of lines and 99.1% of branches at the node, 99.7% and 99.6% at the lane), the constraints of both modes at both
 levels, the flow of both levels from synthesis to GDS with the clock trunks routed first, a reset tree at each level,
-two repair rounds after detailed routing, the hand-off views (`make handoff`), and the project's own sign-off
+two repair rounds after detailed routing with the trunks held, the lane signed off (L37), the hand-off views (`make handoff`), and the project's own sign-off
 scripts, each seen to fail on a planted bad input.
 
-Open: the clock trunk segments below Metal4 (8 in the lane, 31 at the top), which also keep two of the lane's fault
-entries from showing and so the node's levels check open; the top's one capacitance pin and six unbuffered free scan
-ports (N13; the flow now buffers them, from the top's next run from placement); the plan's port-register window,
-which sign-off's 0.5 ns bound around the mean arrival makes a matter of building the whole tree later with less
-spread; and the release. The list of open items is signoff/pending; the installed command reads one list, so bench
-misses go there too.
+Open: the top's clock trunk segments below Metal4 (31 in N13) and its levels check, which waits for a top built on
+the lane that passes (L37); the plan's port-register window, which sign-off's 0.5 ns bound around the mean arrival
+makes a matter of building the whole tree later with less spread; and the release. The list of open items is
+signoff/pending; the installed command reads one list, so bench misses go there too.
 
 ## Tools
 
