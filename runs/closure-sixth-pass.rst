@@ -4,7 +4,7 @@ Closure, sixth pass
 This pass rebuilt the top from placement on the L34 lane's views with its free scan ports buffered (N14), held the
 clock trunk nets through every route after the trunk route, and routed the lane again on L34's placement and tree
 (L36, then L37). The runs are described in Lane routing (L36 and L37) and Node routing (N14). The top built on L37's
-views (N16) was still in the flow when this record was written.
+views (N16) reached its final views and GDS, and has not been through sign-off.
 
 Where each class stands
 -----------------------
@@ -28,7 +28,8 @@ Where each class stands
        over the macros in the trunk routes; trunks beside cells that a repair round changes are left to the router
    * - clock trunks below Metal4, top
      - 31 segments (N13)
-     - not measured on N14; N16's second trunk route left 2 of the 33 nets that it took below Metal4
+     - 2 segments, 12.6 um of Metal2 (N16, not through sign-off); the second trunk route left 2 of the 33 nets
+       that it took below Metal4
      - the same flow, with a second trunk route for the nets that the first left low, since the first opens every
        trunk pin at once and let nets pass on Metal3 through a neighbouring buffer's opening
    * - top electrical

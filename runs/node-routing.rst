@@ -418,3 +418,46 @@ L36 lane's routes beside it) and was recorded: SIGNOFF FAIL, 29 passed. Setup +0
 IR, clocks and all four fault entries pass, and every slew, capacitance and port-buffer item of the electrical check
 passes, so that check failed only on its pending row, which is removed. levels stays open on the lane's own run. The project's own checks were not run on N14, since the top is built
 again on the lane's next routes.
+
+N16
+---
+
+N16 rebuilt the top from its floorplan on the views of the signed-off lane L37 (the lane's abstract changes with its
+routes, so the floorplan stage ran again), with the trunk nets held through the full route and the repair rounds and
+the second trunk route. It reached its final views and GDS at landing and has not been through sign-off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - N14 (L34 lanes)
+     - N16 (L37 lanes)
+   * - after the tree: setup, hold (ns)
+     - +0.180, +0.040
+     - +0.167, +0.048
+   * - global route: setup, hold (ns)
+     - +0.212, +0.032
+     - -0.059, +0.050
+   * - trunk routes: nets, left low or in a violation by the first, still low after the second
+     - 615, one trunk route, its low segments not measured
+     - 644, 33, 2
+   * - trunk segments below Metal4 after the detailed route
+     - not measured (N13: 29)
+     - 2
+   * - repair, first round: setup before (ns), nets split, nets routed again, diodes, trunk nets held
+     - -0.862, 14, 853, one antenna round
+     - -0.760, 11, 961, 41, 639 of 644
+   * - repair, second round: setup before (ns), nets routed again, trunk nets held
+     - +0.101, 75
+     - +0.002, 118, 644 of 644
+   * - final, flow's timing (ns)
+     - +0.098, hold +0.050
+     - +0.084, hold +0.049, no slew pin; one capacitance pin (360 fF against 300) before the second round, none
+       after it in the flow's report
+
+The manufacturability report on N16 finds no shape on a reserved Metal4 track and fails only on 2 trunk segments
+below Metal4 at the top, 12.6 um in all: two 6.3 um Metal2 runs on the bank delay chain (``clk_banks_delay6_net`` and
+``clk_banks_delay12_net``), left by the second trunk route. The top's trunk has 34,419 um on Metal4, 62,162 um on
+Metal5 and 66 um on TopMetal1; the four L37 lanes inside it are clean.
+
+.. image:: images/node_route_N16.png

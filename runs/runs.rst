@@ -525,3 +525,14 @@ macros.
      - 9 after detailed routing, 0 after each repair round
      - 655,544 design area
      - `Lane routing <lane-routing.rst>`_
+   * - N16
+     - node
+     - from the floorplan on the L37 lane views, trunks held: two repair rounds, final views and GDS; not through
+       sign-off
+     - +0.084 extracted
+     - 0.0
+     - +0.049 extracted
+     - none
+     - 0 after detailed routing, 0 after each repair round
+     - 4,487,003 design area
+     - `Node routing <node-routing.rst>`_

@@ -17,11 +17,12 @@ and Metal5. The flow now holds the trunk nets as fixed shapes through the full r
 had taken them down to Metal2 and Metal3 before. The top of run N14, built from placement on the earlier L34 lane's
 views, gives 29 passed checks in its recorded run: setup (+0.098 ns), hold (+0.043 ns), every electrical item, the
 macros and clocks checks, DRC and LVS with the lanes as black boxes, IR and the fault entries pass. It is open on
-levels, since its lanes are L34's, which did not pass their own run. The top built on L37's views (N16) was still in
-the flow when these figures were taken; its own trunk report, at 31 segments below Metal4 in N13, and the plan's
-port-register window (3.39 to 4.16 ns against 4.4 to 4.85 ns, N13) are open. signoff/pending lists every known miss
+levels, since its lanes are L34's, which did not pass their own run. The top built on L37's views (N16) reached its final
+views with setup +0.084 ns and hold +0.049 ns in the flow, but has not been through sign-off; its trunk report fails
+on 2 segments below Metal4 (12.6 um, against 31 in N13). The plan's port-register window (3.39 to 4.16 ns against
+4.4 to 4.85 ns, N13) is open. signoff/pending lists every known miss
 with its figure; the run records of this pass are Closure, sixth pass, Lane routing (L36 and L37) and Node routing
-(N14), in runs/.
+(N14 and N16), in runs/.
 
 ## Targets and results
 
@@ -47,7 +48,7 @@ estimated parasitics unless they say extracted; at the top they rest on the lane
 | detailed routing | no violation | lane 9 after 8 iterations and none after each repair round; top none after 4 iterations and none after each repair round | L37, N14 |
 | clock insertion delay | 5.1 ns at most | 4.537 ns with derate (4.321 ns without) at the latest sink, flat through the L34 lanes; ring and carrier port registers at 3.391 to 4.159 ns without derate, outside the plan's window of 4.4 to 4.85 ns | N13 |
 | static IR drop | 3% per rail (2.0% lane, 1.0% top) | lane 0.207% on VDD (2.49 mV) and 0.186% on VSS at 39.5 mW of workload power; top 0.232% on VDD (2.79 mV) and 0.202% on VSS at 188.1 mW | L37, N14 |
-| manufacturability report | trunks on Metal4 and above, no shape on reserved Metal4 tracks | lane: passes, no shape on reserved tracks, every trunk on Metal4 (6,679 um) and Metal5 (12,606 um) with only pin stubs below; node: no shape on reserved tracks, 31 trunk segments below Metal4 at the top (351.5 um) and the L34 lanes' 8 each | L37, N13 |
+| manufacturability report | trunks on Metal4 and above, no shape on reserved Metal4 tracks | lane: passes, no shape on reserved tracks, every trunk on Metal4 (6,679 um) and Metal5 (12,606 um) with only pin stubs below; node: no shape on reserved tracks, 2 trunk segments below Metal4 at the top (12.6 um of Metal2) and the L37 lanes clean | L37, N16 |
 
 The top came out at about twice its planned size, so the node is about 107,500 cells at synthesis rather than the
 planned 82,000 (the plan, Plan estimates).
@@ -64,8 +65,8 @@ levels, the flow of both levels from synthesis to GDS with the clock trunks rout
 two repair rounds after detailed routing with the trunks held, the lane signed off (L37), the hand-off views (`make handoff`), and the project's own sign-off
 scripts, each seen to fail on a planted bad input.
 
-Open: the top's clock trunk segments below Metal4 (31 in N13) and its levels check, which waits for a top built on
-the lane that passes (L37); the plan's port-register window, which sign-off's 0.5 ns bound around the mean arrival
+Open: the top's sign-off on the L37 lanes (N16 is built, not signed off), its 2 clock trunk segments below Metal4
+(N16) and its levels check; the plan's port-register window, which sign-off's 0.5 ns bound around the mean arrival
 makes a matter of building the whole tree later with less spread; and the release. The list of open items is
 signoff/pending; the installed command reads one list, so bench misses go there too.
 
