@@ -8,6 +8,8 @@ OPENROAD := openroad -no_init -no_splash -exit -threads $(THREADS)
 # detailed routing takes most of a run, so it gets more threads, pinned like the rest for repeatable results
 ROUTE_THREADS := 8
 OPENROAD_ROUTE := openroad -no_init -no_splash -exit -threads $(ROUTE_THREADS)
+# passes of the second trunk route, each in a session of its own (flow/clock_trunks.tcl, route_low_trunks)
+TRUNK_PASSES := 4
 OPENROAD_PYTHON := openroad -python -no_splash -exit -threads $(THREADS)
 YOSYS := yosys -q
 

@@ -369,11 +369,52 @@ proc thaw_trunks {nets} {
   }
 }
 
-# A second trunk route, in a session of its own, for the trunk nets that the first left in a violation or below
+# The openings of the given nets' pins, grown by growth
+proc pin_openings {net growth} {
+  set boxes {}
+  foreach iterm [$net getITerms] {
+    set box [$iterm getBBox]
+    lappend boxes [list [expr {[$box xMin] - $growth}] [expr {[$box yMin] - $growth}] \
+      [expr {[$box xMax] + $growth}] [expr {[$box yMax] + $growth}]]
+  }
+  return $boxes
+}
+
+# Of the given nets in their order, those whose pin openings lie at least gap from the openings of every net taken
+# before them. Taken together, the openings of neighbouring nets' pins join into channels below Metal4: in the second
+# trunk route of run N16, clk_banks_delay6_net and clk_banks_delay12_net ran 6.3 um on Metal2 from one delay buffer to
+# the next through the opening of clk_banks_delay15_net's driver, which sat in the row between them.
+proc apart_in_openings {nets growth gap} {
+  set taken {}
+  set boxes {}
+  foreach net $nets {
+    set mine [pin_openings $net $growth]
+    set near 0
+    foreach box $mine {
+      lassign $box x1 y1 x2 y2
+      foreach other $boxes {
+        lassign $other u1 v1 u2 v2
+        if {$x1 < $u2 + $gap && $u1 < $x2 + $gap && $y1 < $v2 + $gap && $v1 < $y2 + $gap} {
+          set near 1
+          break
+        }
+      }
+      if {$near} break
+    }
+    if {!$near} {
+      lappend taken $net
+      lappend boxes {*}$mine
+    }
+  }
+  return $taken
+}
+
+# A second trunk route, in sessions of its own, for the trunk nets that the first left in a violation or below
 # Metal4. The first route opens Metal1 to Metal3 around the pins of every trunk net at once, so that a net can pass on
 # Metal3 through the opening of a neighbouring cell's pin: at the top, 21 segments from 2.6 to 7.4 um joined
-# abutting trunk buffers so (run N13). Here only the pins of the nets routed again are open, and the other trunk nets
-# are held. A net still in a violation afterwards goes to the full route.
+# abutting trunk buffers so (run N13). Here each pass routes only nets whose pin openings lie apart, with only their
+# pins open, and holds the other trunk nets; the nets left over wait unrouted for the next pass, in a session of its
+# own. A net still in a violation or unrouted after the last pass goes to the full route.
 proc route_low_trunks {clock_pin drc_report iterations growth floor} {
   set block [ord::get_db_block]
   set retry {}
@@ -388,7 +429,10 @@ proc route_low_trunks {clock_pin drc_report iterations growth floor} {
       lappend held $net
     }
   }
-  puts "trunk nets routed again: [llength $retry] ([join [lmap net $retry {$net getName}]])"
+  set waiting [llength $retry]
+  set retry [apart_in_openings $retry $growth $growth]
+  puts "trunk nets routed again: [llength $retry] ([join [lmap net $retry {$net getName}]]); left unrouted for the\
+    next pass: [expr {$waiting - [llength $retry]}]"
   if {![llength $retry]} {
     return
   }
@@ -421,7 +465,7 @@ proc route_low_trunks {clock_pin drc_report iterations growth floor} {
     }
   }
   puts "trunk nets routed again: clean [expr {[llength $retry] - [dict size $violating]}], of them still below\
-    Metal4 $still_low; left to the full route: [join [dict keys $violating]]"
+    Metal4 $still_low; in a violation: [join [dict keys $violating]]"
   foreach {net guides} $saved {
     restore_guides $net $guides
   }

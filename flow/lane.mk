@@ -93,6 +93,7 @@ LANE_ROUTE_SETTINGS := \
   ROUTE_ITERATIONS=8 \
   ECO_ROUTE_ITERATIONS=8 \
   CLOCK_PIN=clk_core \
+  TRUNK_PASSES=$(TRUNK_PASSES) \
   FILL_CELLS="sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1"
 
 # repair rounds on the routed database
@@ -162,8 +163,10 @@ $(LANE_DIR)/6_1_global_route.odb: $(LANE_DIR)/6_1_global_route.stamp $(LANE_DIR)
 
 $(LANE_DIR)/6_2_detail_route.odb: $(LANE_DIR)/6_2_detail_route.stamp $(LANE_DIR)/6_1_global_route.odb
 	$(call run,env $(LANE_ENV) $(LANE_ROUTE_SETTINGS) $(OPENROAD_ROUTE) flow/route_trunks.tcl,$(LANE_DIR)/6_2_trunks.log)
-	$(call run,env $(LANE_ENV) $(LANE_ROUTE_SETTINGS) $(OPENROAD_ROUTE) flow/route_trunks_again.tcl,$(LANE_DIR)/6_2_trunks_again.log)
-	grep "trunk nets" $(LANE_DIR)/6_2_trunks.log $(LANE_DIR)/6_2_trunks_again.log
+	for pass in $$(seq 1 $(TRUNK_PASSES)); do \
+	  $(call run,env $(LANE_ENV) $(LANE_ROUTE_SETTINGS) TRUNK_PASS=$$pass $(OPENROAD_ROUTE) flow/route_trunks_again.tcl,$(LANE_DIR)/6_2_trunks_again_$$pass.log); \
+	done
+	grep "trunk nets" $(LANE_DIR)/6_2_trunks.log $(LANE_DIR)/6_2_trunks_again_*.log
 	$(call run,env $(LANE_ENV) $(LANE_ROUTE_SETTINGS) $(OPENROAD_ROUTE) flow/detail_route.tcl,$(LANE_DIR)/6_2_detail_route.log)
 	grep -E "Total wire length|Number of violations" $(LANE_DIR)/6_2_detail_route.log | tail -3
 

@@ -128,6 +128,7 @@ NODE_ROUTE_SETTINGS := \
   ROUTE_ITERATIONS=4 \
   ECO_ROUTE_ITERATIONS=6 \
   CLOCK_PIN=clk_core \
+  TRUNK_PASSES=$(TRUNK_PASSES) \
   PARTITION_MASTER=$(LANE_MASTER) \
   FILL_CELLS="sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1"
 
@@ -217,8 +218,10 @@ $(NODE_DIR)/6_2_detail_route.odb: $(NODE_DIR)/6_route.stamp $(NODE_DIR)/5_cts.od
 	$(call run,env $(NODE_ENV) $(NODE_ROUTE_SETTINGS) $(OPENROAD) flow/node_route.tcl,$(NODE_DIR)/6_1_route.log)
 	cat $(NODE_DIR)/6_1_global_route.rpt
 	$(call run,env $(NODE_ENV) $(NODE_ROUTE_SETTINGS) $(OPENROAD_ROUTE) flow/route_trunks.tcl,$(NODE_DIR)/6_2_trunks.log)
-	$(call run,env $(NODE_ENV) $(NODE_ROUTE_SETTINGS) $(OPENROAD_ROUTE) flow/route_trunks_again.tcl,$(NODE_DIR)/6_2_trunks_again.log)
-	grep "trunk nets" $(NODE_DIR)/6_2_trunks.log $(NODE_DIR)/6_2_trunks_again.log
+	for pass in $$(seq 1 $(TRUNK_PASSES)); do \
+	  $(call run,env $(NODE_ENV) $(NODE_ROUTE_SETTINGS) TRUNK_PASS=$$pass $(OPENROAD_ROUTE) flow/route_trunks_again.tcl,$(NODE_DIR)/6_2_trunks_again_$$pass.log); \
+	done
+	grep "trunk nets" $(NODE_DIR)/6_2_trunks.log $(NODE_DIR)/6_2_trunks_again_*.log
 	$(call run,env $(NODE_ENV) $(NODE_ROUTE_SETTINGS) $(OPENROAD_ROUTE) flow/detail_route.tcl,$(NODE_DIR)/6_2_route.log)
 	grep -E "Total wire length|Total number of violations" $(NODE_DIR)/6_2_route.log | tail -2
 
