@@ -461,3 +461,30 @@ below Metal4 at the top, 12.6 um in all: two 6.3 um Metal2 runs on the bank dela
 Metal5 and 66 um on TopMetal1; the four L37 lanes inside it are clean.
 
 .. image:: images/node_route_N16.png
+
+N16's sign-off run (``signoff run signoff/node.toml -j 6``, 40 minutes, 5.6 GB peak, beside the first N17 attempt and
+the release rebuild's lane) gives SIGNOFF FAIL with 30 checks passed and one failed: levels, only because the pending
+row on levels had nothing left under it ("nothing fails under the pending row node:levels: remove the row"). The
+item on the lane reads build/signoff/lane/report.json of L37, which says PASS. Every other check passes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - N16 in sign-off
+   * - setup, hold (ns)
+     - +0.084, +0.043
+   * - slew, capacitance, fanout at the slow corner
+     - 0 pins over; worst slew 2.45 ns against 2.507, worst capacitance 280 fF against 300, worst fanout 8 of 8
+   * - clocks
+     - port registers within 0.230 ns of their mean arrival of 3.820 ns (at most 0.5); clock-pin slew 147.74 ps at
+       the typical corner against 150
+   * - static IR drop
+     - 0.236% on VDD (2.83 mV) and 0.204% on VSS
+   * - DRC, LVS
+     - pass, with the lanes as black boxes on L37's own pass
+   * - cells over both levels
+     - 94,623
+
+The row node:levels is removed from signoff/pending. N16 is not kept as the top: its two bank delay-chain segments
+below Metal4 fail the manufacturability report, and N17 routes the trunks again with the passes described below.

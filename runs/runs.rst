@@ -527,8 +527,8 @@ macros.
      - `Lane routing <lane-routing.rst>`_
    * - N16
      - node
-     - from the floorplan on the L37 lane views, trunks held: two repair rounds, final views and GDS; not through
-       sign-off
+     - from the floorplan on the L37 lane views, trunks held: two repair rounds, final views and GDS; sign-off
+       fails only on the stale pending row on levels (30 passed), manufacturability fails on 2 trunk segments
      - +0.084 extracted
      - 0.0
      - +0.049 extracted
