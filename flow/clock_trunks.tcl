@@ -209,6 +209,33 @@ proc reported_nets {drc_report names} {
   return $violating
 }
 
+# The nets outside names that share a violation of the given report with a net in names, as a dict
+proc violation_partners {drc_report names} {
+  set partners [dict create]
+  set handle [open $drc_report]
+  foreach line [split [read $handle] "\n"] {
+    if {![regexp {^\s*srcs:(.*)$} $line -> sources]} continue
+    set nets {}
+    set named 0
+    foreach source [regexp -all -inline {\S+} $sources] {
+      if {[string match net:* $source]} {
+        lappend nets [string range $source 4 end]
+        if {[dict exists $names [string range $source 4 end]]} {
+          set named 1
+        }
+      }
+    }
+    if {!$named} continue
+    foreach net $nets {
+      if {![dict exists $names $net]} {
+        dict set partners $net 1
+      }
+    }
+  }
+  close $handle
+  return $partners
+}
+
 # Clock trunk nets are routed before any other net, with the guides of every other net set aside, so that the router
 # keeps them on the trunk layers of their own guides. Routed with every net at once, clk_north_tap_net left its guides
 # for a 139 um run on Metal3 along bank 0 (run L31). The guides go back afterwards. With the cells open rather than
@@ -414,8 +441,11 @@ proc apart_in_openings {nets growth gap} {
 # Metal3 through the opening of a neighbouring cell's pin: at the top, 21 segments from 2.6 to 7.4 um joined
 # abutting trunk buffers so (run N13). Here each pass routes only nets whose pin openings lie apart, with only their
 # pins open, and holds the other trunk nets; the nets left over wait unrouted for the next pass, in a session of its
-# own. A net still in a violation or unrouted after the last pass goes to the full route.
-proc route_low_trunks {clock_pin drc_report iterations growth floor} {
+# own. A held trunk net that shared a violation of the previous route with a net routed again is routed again too,
+# together with it and ahead of the rest: in run N17, clk_banks_delay13_net shorted on Metal4 against the held
+# clk_banks_delay4_net over a delay buffer's input in every pass, and as the first net of each pass kept its two
+# neighbours waiting. A net still in a violation or unrouted after the last pass goes to the full route.
+proc route_low_trunks {clock_pin previous_report drc_report iterations growth floor} {
   set block [ord::get_db_block]
   set retry {}
   set held {}
@@ -429,6 +459,37 @@ proc route_low_trunks {clock_pin drc_report iterations growth floor} {
       lappend held $net
     }
   }
+  set names [dict create]
+  foreach net $retry {
+    dict set names [$net getName] 1
+  }
+  set violating [reported_nets $previous_report $names]
+  set partners [violation_partners $previous_report $violating]
+  set first {}
+  set rest {}
+  foreach net $retry {
+    if {[dict exists $violating [$net getName]]} {
+      lappend first $net
+    } else {
+      lappend rest $net
+    }
+  }
+  set released {}
+  set kept {}
+  foreach net $held {
+    if {[dict exists $partners [$net getName]]} {
+      odb::dbWire_destroy [$net getWire]
+      lappend released $net
+    } else {
+      lappend kept $net
+    }
+  }
+  set held $kept
+  if {[llength $released]} {
+    puts "trunk nets released from hold beside a violation of the previous route: [llength $released]\
+      ([join [lmap net $released {$net getName}]])"
+  }
+  set retry [concat $first $released $rest]
   set waiting [llength $retry]
   set retry [apart_in_openings $retry $growth $growth]
   puts "trunk nets routed again: [llength $retry] ([join [lmap net $retry {$net getName}]]); left unrouted for the\
