@@ -35,7 +35,10 @@ ci-lane-place: lane-place
 ci-lane-early: lane-place
 	$(SIGNOFF) signoff/lane.toml --early build/lane/4_place.odb --out $(CI_DIR)/lane_early -j $(CI_CORES)
 
-ci-node-early: lane-abstract node-synth
+# the top's early run on the placed lane's views, written in a make of their own (flow/node.mk, node-final)
+ci-node-early: lane-place
+	$(MAKE) --no-print-directory lane-abstract LANE_SOURCE=4_place
+	$(MAKE) --no-print-directory node-synth LANE_SOURCE=4_place
 	$(SIGNOFF) signoff/node.toml --early build/node/1_synth.v --out $(CI_DIR)/node_early -j $(CI_CORES)
 
 ci-floorplan: lane-place

@@ -14,11 +14,16 @@ MACRO_LIBS_slow := $(MACRO_SLOW_LIBS)
 MACRO_LIBS_typ := $(SRAMS:%=$(SRAM_DIR)/lib/%_typ_1p20V_25C.lib)
 MACRO_LIBS_fast := $(SRAMS:%=$(SRAM_DIR)/lib/%_fast_1p32V_m55C.lib)
 
-# The abstract follows the furthest lane stage on disk: the routed lane with its extracted parasitics, else the lane
-# with its clock tree, else the placed lane. Only the first two carry the lane's own insertion delay.
+# The abstract is written from the routed lane with its extracted parasitics. LANE_SOURCE=5_cts or 4_place on make's
+# command line writes it from the lane with its clock tree or from the placed lane instead, for a top started early;
+# only the first two carry the lane's own insertion delay. The choice used to follow the furthest lane stage on disk
+# when make started, so that one make signoff from an empty build folder built the top on the placed lane's views
+# (Release rebuild, first attempt).
 LANE_SPEFS := $(LANE_DIR)/6_final_slow.spef $(LANE_DIR)/6_final_typ.spef $(LANE_DIR)/6_final_fast.spef
-LANE_ROUTED := $(if $(wildcard $(LANE_DIR)/6_final.odb),$(filter $(words $(LANE_SPEFS)),$(words $(wildcard $(LANE_SPEFS)))))
-LANE_SOURCE := $(if $(LANE_ROUTED),6_final,$(if $(wildcard $(LANE_DIR)/5_cts.odb),5_cts,4_place))
+LANE_SOURCE ?= 6_final
+LANE_ROUTED := $(filter 6_final,$(LANE_SOURCE))
+# the lane's final stage writes its database and parasitics beside the GDS that it is named by
+LANE_SOURCE_FILE := $(LANE_DIR)/$(if $(LANE_ROUTED),6_final.gds,$(LANE_SOURCE).odb)
 LANE_SPEF_slow := $(if $(LANE_ROUTED),$(CURDIR)/$(LANE_DIR)/6_final_slow.spef)
 LANE_SPEF_typ := $(if $(LANE_ROUTED),$(CURDIR)/$(LANE_DIR)/6_final_typ.spef)
 LANE_SPEF_fast := $(if $(LANE_ROUTED),$(CURDIR)/$(LANE_DIR)/6_final_fast.spef)
@@ -140,7 +145,7 @@ NODE_ENV := RESULT_DIR=$(CURDIR)/$(NODE_DIR) REPORT_DIR=$(CURDIR)/$(NODE_DIR) SC
   MACRO_LEFS="$(NODE_MACRO_LEFS)" MACRO_SLOW_LIBS="$(NODE_MACRO_LIBS)" MACRO_FAST_LIBS="$(NODE_MACRO_FAST_LIBS)" \
   LANE_CLOCK_REPORT=$(CURDIR)/$(ABSTRACT_DIR)/lane_slow_clock.rpt
 
-ABSTRACT_STAMP := $(call stamp,$(ABSTRACT_DIR)/abstract.stamp,flow/common.tcl flow/rc.tcl flow/abstract.tcl $(LANE_SDC_FILES) $(wildcard $(LANE_DIR)/$(LANE_SOURCE).odb) $(if $(LANE_ROUTED),$(LANE_SPEFS)),$(LANE_SOURCE) $(STDCELL_LIB_typ) $(STDCELL_LIB_fast) $(MACRO_LIBS_typ) $(MACRO_LIBS_fast))
+ABSTRACT_STAMP := $(call stamp,$(ABSTRACT_DIR)/abstract.stamp,flow/common.tcl flow/rc.tcl flow/abstract.tcl $(LANE_SDC_FILES) $(wildcard $(LANE_DIR)/$(LANE_SOURCE).odb) $(if $(LANE_ROUTED),$(wildcard $(LANE_SPEFS))),$(LANE_SOURCE) $(STDCELL_LIB_typ) $(STDCELL_LIB_fast) $(MACRO_LIBS_typ) $(MACRO_LIBS_fast))
 # The lane views change with every lane stage. The top's netlist follows only the lane's outline and pins (the
 # antenna figures of the pins follow the lane's netlist, so they are left out there). The floorplan reads the whole
 # LEF into the database, obstructions and antenna figures included, and every later stage works on that copy, so
@@ -167,14 +172,18 @@ node-place: $(NODE_DIR)/4_place.odb
 node-cts: $(NODE_DIR)/5_cts.odb
 node-route: $(NODE_DIR)/6_2_detail_route.odb
 node-eco: $(NODE_DIR)/6_4_eco.odb
-node-final: $(NODE_DIR)/6_final.gds
+# The top's stamps read the lane's views when make starts, so the views are brought up to date by a make of their own
+# before the top's stages run in another.
+node-final: $(LANE_SOURCE_FILE)
+	$(MAKE) --no-print-directory lane-abstract
+	$(MAKE) --no-print-directory $(NODE_DIR)/6_final.gds
 
-$(LANE_DIR)/lane.lef: $(ABSTRACT_DIR)/abstract.stamp $(LANE_DIR)/$(LANE_SOURCE).odb
+$(LANE_DIR)/lane.lef: $(ABSTRACT_DIR)/abstract.stamp $(LANE_SOURCE_FILE)
 	$(call run,env $(ABSTRACT_ENV) ABSTRACT_VIEW=lef LANE_VIEW=$(CURDIR)/$@ $(OPENROAD) flow/abstract.tcl,$(ABSTRACT_DIR)/lef.log)
 	cat $(ABSTRACT_DIR)/lane_lef.rpt
 
 # each corner in a session of its own, so that no view takes another corner's delays
-$(LANE_DIR)/lane_%.lib: $(ABSTRACT_DIR)/abstract.stamp $(LANE_DIR)/$(LANE_SOURCE).odb $(LANE_SDC_FILES)
+$(LANE_DIR)/lane_%.lib: $(ABSTRACT_DIR)/abstract.stamp $(LANE_SOURCE_FILE) $(LANE_SDC_FILES)
 	$(call run,env $(ABSTRACT_ENV) ABSTRACT_VIEW=$* LANE_VIEW=$(CURDIR)/$@ CORNER_STDCELL_LIB=$(STDCELL_LIB_$*) \
 	  CORNER_MACRO_LIBS="$(MACRO_LIBS_$*)" LANE_SPEF=$(LANE_SPEF_$*) $(OPENROAD) flow/abstract.tcl,$(ABSTRACT_DIR)/lib_$*.log)
 	cat $(ABSTRACT_DIR)/lane_$*_clock.rpt
