@@ -9,8 +9,9 @@ OPENROAD := openroad -no_init -no_splash -exit -threads $(THREADS)
 ROUTE_THREADS := 8
 OPENROAD_ROUTE := openroad -no_init -no_splash -exit -threads $(ROUTE_THREADS)
 # passes of the second trunk route at most, each in a session of its own, until one finds no net to route
-# (flow/clock_trunks.tcl, route_low_trunks); at the top, four passes left 4 of 33 nets over in run N17
-TRUNK_PASSES := 12
+# (flow/clock_trunks.tcl, route_low_trunks); at the top, four passes left 4 of 33 nets over in run N17, and twelve
+# left 2 over for the full route there
+TRUNK_PASSES := 20
 OPENROAD_PYTHON := openroad -python -no_splash -exit -threads $(THREADS)
 YOSYS := yosys -q
 

@@ -167,12 +167,16 @@ proc set_aside_guides {block keep} {
 # bank's edge and shorted against them), and Metal5 too: the lane's shared tap net ran on Metal5 over bank 1, free of
 # the rails' via pads, changed tracks there on Metal4 and shorted against a bank supply pin in both trunk routes and
 # the full route (run L36). No trunk net reaches a macro pin. Returns the blockages.
-proc close_below_trunks {block iterms growth} {
+proc close_below_trunks {block iterms growth {wide {}} {wide_growth 0}} {
   set holes {}
   foreach iterm $iterms {
     set box [$iterm getBBox]
-    lappend holes [list [expr {[$box xMin] - $growth}] [expr {[$box yMin] - $growth}] \
-      [expr {[$box xMax] + $growth}] [expr {[$box yMax] + $growth}]]
+    set grown $growth
+    if {[dict exists $wide [[$iterm getNet] getName]]} {
+      set grown $wide_growth
+    }
+    lappend holes [list [expr {[$box xMin] - $grown}] [expr {[$box yMin] - $grown}] \
+      [expr {[$box xMax] + $grown}] [expr {[$box yMax] + $grown}]]
   }
   set blockages {}
   foreach rect [rect_complement [$block getDieArea] $holes] {
@@ -209,31 +213,32 @@ proc reported_nets {drc_report names} {
   return $violating
 }
 
-# The nets outside names that share a violation of the given report with a net in names, as a dict
-proc violation_partners {drc_report names} {
-  set partners [dict create]
+# For each net in names that the given report lists, the other nets that share its violations, as a dict of lists
+proc violation_pairs {drc_report names} {
+  set pairs [dict create]
   set handle [open $drc_report]
   foreach line [split [read $handle] "\n"] {
     if {![regexp {^\s*srcs:(.*)$} $line -> sources]} continue
     set nets {}
-    set named 0
     foreach source [regexp -all -inline {\S+} $sources] {
       if {[string match net:* $source]} {
         lappend nets [string range $source 4 end]
-        if {[dict exists $names [string range $source 4 end]]} {
-          set named 1
-        }
       }
     }
-    if {!$named} continue
     foreach net $nets {
-      if {![dict exists $names $net]} {
-        dict set partners $net 1
+      if {![dict exists $names $net]} continue
+      if {![dict exists $pairs $net]} {
+        dict set pairs $net {}
+      }
+      foreach other $nets {
+        if {$other ne $net} {
+          dict lappend pairs $net $other
+        }
       }
     }
   }
   close $handle
-  return $partners
+  return $pairs
 }
 
 # Clock trunk nets are routed before any other net, with the guides of every other net set aside, so that the router
@@ -411,11 +416,11 @@ proc pin_openings {net growth} {
 # before them. Taken together, the openings of neighbouring nets' pins join into channels below Metal4: in the second
 # trunk route of run N16, clk_banks_delay6_net and clk_banks_delay12_net ran 6.3 um on Metal2 from one delay buffer to
 # the next through the opening of clk_banks_delay15_net's driver, which sat in the row between them.
-proc apart_in_openings {nets growth gap} {
+proc apart_in_openings {nets growth gap {wide {}} {wide_growth 0}} {
   set taken {}
   set boxes {}
   foreach net $nets {
-    set mine [pin_openings $net $growth]
+    set mine [pin_openings $net [expr {[dict exists $wide [$net getName]] ? $wide_growth : $growth}]]
     set near 0
     foreach box $mine {
       lassign $box x1 y1 x2 y2
@@ -444,7 +449,10 @@ proc apart_in_openings {nets growth gap} {
 # own. A held trunk net that shared a violation of the previous route with a net routed again is routed again too,
 # together with it and ahead of the rest: in run N17, clk_banks_delay13_net shorted on Metal4 against the held
 # clk_banks_delay4_net over a delay buffer's input in every pass, and as the first net of each pass kept its two
-# neighbours waiting. A net still in a violation or unrouted after the last pass goes to the full route.
+# neighbours waiting. A net whose violation of the previous route involved no other trunk net goes last, with
+# openings twice as wide: in N17, clk_banks_delay14_net failed on Metal3 spacing to the edge of its opening in five
+# passes and kept clk_banks_delay15_net waiting, and the full route took both along Metal3 for 9.1 and 5.8 um. A net
+# still in a violation or unrouted after the last pass goes to the full route.
 proc route_low_trunks {clock_pin previous_report drc_report iterations growth floor} {
   set block [ord::get_db_block]
   set retry {}
@@ -463,15 +471,33 @@ proc route_low_trunks {clock_pin previous_report drc_report iterations growth fl
   foreach net $retry {
     dict set names [$net getName] 1
   }
-  set violating [reported_nets $previous_report $names]
-  set partners [violation_partners $previous_report $violating]
+  set held_names [dict create]
+  foreach net $held {
+    dict set held_names [$net getName] $net
+  }
+  set pairs [violation_pairs $previous_report $names]
   set first {}
   set rest {}
+  set cramped {}
+  set wide [dict create]
+  set partners [dict create]
   foreach net $retry {
-    if {[dict exists $violating [$net getName]]} {
-      lappend first $net
-    } else {
+    if {![dict exists $pairs [$net getName]]} {
       lappend rest $net
+      continue
+    }
+    set others [lmap other [dict get $pairs [$net getName]] {
+      if {![dict exists $held_names $other]} continue
+      set other
+    }]
+    if {[llength $others]} {
+      lappend first $net
+      foreach other $others {
+        dict set partners $other 1
+      }
+    } else {
+      lappend cramped $net
+      dict set wide [$net getName] 1
     }
   }
   set released {}
@@ -489,9 +515,14 @@ proc route_low_trunks {clock_pin previous_report drc_report iterations growth fl
     puts "trunk nets released from hold beside a violation of the previous route: [llength $released]\
       ([join [lmap net $released {$net getName}]])"
   }
-  set retry [concat $first $released $rest]
+  if {[llength $cramped]} {
+    puts "trunk nets in a violation of the previous route with no trunk net, routed last with openings of\
+      [expr {2 * $growth / double([[ord::get_db_block] getDbUnitsPerMicron])}] um: [llength $cramped]\
+      ([join [lmap net $cramped {$net getName}]])"
+  }
+  set retry [concat $first $released $rest $cramped]
   set waiting [llength $retry]
-  set retry [apart_in_openings $retry $growth $growth]
+  set retry [apart_in_openings $retry $growth $growth $wide [expr {2 * $growth}]]
   puts "trunk nets routed again: [llength $retry] ([join [lmap net $retry {$net getName}]]); left unrouted for the\
     next pass: [expr {$waiting - [llength $retry]}]"
   if {![llength $retry]} {
@@ -505,7 +536,7 @@ proc route_low_trunks {clock_pin previous_report drc_report iterations growth fl
     lappend iterms {*}[$net getITerms]
   }
   set saved [set_aside_guides $block $names]
-  set blockages [close_below_trunks $block $iterms $growth]
+  set blockages [close_below_trunks $block $iterms $growth $wide [expr {2 * $growth}]]
   detailed_route -output_drc $drc_report -droute_end_iter $iterations -verbose 1
   foreach blockage $blockages {
     odb::dbObstruction_destroy $blockage
