@@ -488,3 +488,69 @@ item on the lane reads build/signoff/lane/report.json of L37, which says PASS. E
 
 The row node:levels is removed from signoff/pending. N16 is not kept as the top: its two bank delay-chain segments
 below Metal4 fail the manufacturability report, and N17 routes the trunks again with the passes described below.
+
+N17
+---
+
+N17 took N16's clock tree database (the same floorplan, placement and tree on L37's views) through the routing stage
+again with the second trunk route run in passes, each in a session of its own. In N16 the second trunk route had
+opened the pins of all 33 nets that it routed again at once, and the openings of neighbouring bank delay buffers
+joined into a Metal2 channel: ``clk_banks_delay6_net`` and ``clk_banks_delay12_net`` ran 6.3 um on Metal2 from one
+buffer to the next through the opening of ``clk_banks_delay15_net``'s driver in the row between them. A pass now
+routes only nets whose pin openings lie at least 1 um apart, holds the rest, and leaves the others waiting for the
+next pass.
+
+Three attempts were made on the way:
+
+- Four passes (commit 8a9e734) routed 22, 5 and 2 nets and left 4 of the 33 waiting; the attempt was stopped after
+  its fourth pass, since the nets left over would have gone to the full route with every pin open.
+- Up to twelve passes (commit 34ff09a): ``clk_banks_delay13_net`` shorted on Metal4 against the held
+  ``clk_banks_delay4_net`` over a delay buffer's input in every pass from the sixth, and, first in each pass, kept
+  its two neighbours waiting. Stopped; a held net that shares a violation of the previous pass with a net routed
+  again is now routed again with it (commit bac1806). On the stopped attempt's database that pass routed both clean
+  on Metal4 and Metal5.
+- The run that completed as N17 (commit bac1806): twelve passes routed every trunk net but two.
+  ``clk_banks_delay14_net`` failed in each of the last five on Metal3 spacing to the edge of its own pin opening, and
+  as the first net of each pass it kept ``clk_banks_delay15_net`` waiting. The full route then took both along
+  Metal3, 9.12 and 5.76 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - N16
+     - N17
+   * - trunk routes: nets left low or in a violation by the first route, passes of the second, nets left to the
+       full route
+     - 33, one pass, 2 left low
+     - 33, 12 passes, 2 left unrouted
+   * - detailed route: violations
+     - 0
+     - 0
+   * - repair, first round: setup and hold before (ns), nets split, nets routed again, trunk nets held
+     - -0.760, 11, 961, 639 of 644
+     - -0.861 and -0.022, 9, 898, 640 of 644
+   * - repair, second round: setup before (ns), nets routed again, trunk nets held
+     - +0.002, 118, 644 of 644
+     - +0.032, 71, 644 of 644
+   * - final, flow's timing (ns)
+     - +0.084, hold +0.049
+     - +0.121, hold +0.051
+   * - manufacturability report, top
+     - 2 segments below Metal4 (12.6 um), none on reserved tracks
+     - 2 segments below Metal4 (14.9 um: ``clk_banks_delay14_net`` and ``clk_banks_delay15_net`` on Metal3), none
+       on reserved tracks; Metal4 34,425 um, Metal5 62,150 um, TopMetal1 66 um
+
+The flow's report after the second repair round still lists two slew pins at -0.00 ns (2.51 ns against 2.51) and one
+capacitance pin over the limit by 10 fF (``lane_insert_sample[253]$_DFF_PN0_/Q``, 310 fF against 300), which the
+sign-off run judges below.
+
+On N17's trunk database after the twelfth pass, a net whose violation of the previous pass involved no other trunk
+net now goes last in the next pass, with its pin openings 2 um wide (commit 79627de). Four more passes then routed
+every trunk net clean on Metal4 and Metal5: the first took ``clk_banks_delay15_net`` ahead of
+``clk_banks_delay14_net``; the second tried ``clk_banks_delay14_net`` with 1 um openings, since the first had not
+routed it, and it shorted against the held ``clk_banks_delay6_net``; the third routed it with that net released, and
+the fourth routed ``clk_banks_delay6_net``. The wide openings themselves played no part there. N18 takes the same
+clock tree database through routing with this change.
+
+.. image:: images/node_route_N17.png

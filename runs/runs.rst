@@ -536,3 +536,25 @@ macros.
      - 0 after detailed routing, 0 after each repair round
      - 4,487,003 design area
      - `Node routing <node-routing.rst>`_
+   * - N17
+     - node
+     - N16's tree database routed again with the second trunk route in passes (twelve): two repair rounds, final
+       views and GDS; manufacturability fails on 2 trunk segments
+     - +0.121 extracted
+     - 0.0
+     - +0.051 extracted
+     - none
+     - 0 after detailed routing
+     - 4,486,825 design area
+     - `Node routing <node-routing.rst>`_
+   * - R1
+     - both
+     - release rebuild from an empty build folder, first attempt: the lane bit for bit as L37; the top built on the
+       placed lane's views, stopped in its global route
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - `Release rebuild <release-rebuild.rst>`_

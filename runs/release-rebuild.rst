@@ -1,0 +1,41 @@
+Release rebuild
+===============
+
+The release is to come from one ``make signoff`` in a clean checkout with an empty build folder. The rebuild runs in a
+checkout of its own beside the working one, with its build folder under /var/cache, so that it shares nothing with the
+working build.
+
+First attempt
+-------------
+
+Started at commit 8a9e734 and restarted twice as the second trunk route changed (commits 34ff09a and bac1806, each
+from an empty build folder again). The third start, at bac1806, was stopped in the top's global route.
+
+The lane came out bit for bit as L37: the clock tree database ``5_cts.odb``, the detailed route
+``6_2_detail_route.odb`` and the final database ``6_final.odb`` have the same SHA-256 sums as L37's. The synthesis
+netlist, the floorplan report, the grid report and the scan stitching report equal L34's, whose placement L37 reused.
+So the lane repeats from an empty build folder at the pinned thread counts, and the change to the scan stitching
+script since L34 leaves the lane alone. The GDS and the SPEF files differ in their sums, which was not looked into
+further (the databases they are written from are equal).
+
+The top did not repeat N16. Its synthesis netlist equals N16's, but its placement stage found 332 slew and 125
+capacitance violations in its repair where N16's found 333 and 133, and the scan chains and the placement differ from
+there on. The lane's views explain it: the rebuilt ``lane_slow.lib`` gave a clock-to-output of 0.54 ns at the slow
+corner where L37's gives 2.30 ns, and an area of 640,300 um2 where L37's gives 814,084 um2. They had been written from
+the placed lane, without its clock tree or parasitics. The node's makefile chose the lane stage for the views from
+the files on disk when make started, and in an empty build folder that is the placed lane; the routed lane built
+later in the same make did not change the choice.
+
+Fix (commit 70bcbf7): the views are written from the routed lane unless ``LANE_SOURCE`` names an earlier stage on
+make's command line, and ``node-final`` brings them up to date in a make of its own before the top's stages run in
+another, because the top's stamps read the views when make starts. CI's early top run names the placed lane. A dry
+run of ``make signoff`` in an empty build folder now writes every view from ``6_final.odb`` with the lane's
+extracted parasitics.
+
+Second attempt
+--------------
+
+Started at commit 70bcbf7 in an empty build folder, at a lower scheduling priority than the working runs beside it. It
+had not finished at landing: a whole rebuild takes about 1.5 hours for the lane, about 2.5 hours for the top with its
+trunk passes, and about 1.3 hours for the sign-off steps, more than was left of the session. The release waits for
+a rebuild that runs to its end.
