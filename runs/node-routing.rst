@@ -545,6 +545,34 @@ The flow's report after the second repair round still lists two slew pins at -0.
 capacitance pin over the limit by 10 fF (``lane_insert_sample[253]$_DFF_PN0_/Q``, 310 fF against 300), which the
 sign-off run judges below.
 
+N17's sign-off run (``signoff run signoff/node.toml -j 6 --record``, 38 minutes, 5.7 GB peak, beside N18's route)
+gives SIGNOFF PASS, 31 checks passed, with the L37 lanes as black boxes on their own pass; its figures are recorded
+in runs/signoff.csv.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - N17 in sign-off
+   * - setup, hold (ns)
+     - +0.121, +0.045
+   * - slew, capacitance, fanout at the slow corner
+     - 0 pins over; worst slew 0.506 ns against 0.595 at an SRAM input, worst capacitance 279.6 fF against 300,
+       worst fanout 8 of 8
+   * - clocks
+     - port registers within 0.235 ns of their mean arrival of 3.812 ns (at most 0.5); clock-pin slew 139.67 ps at
+       the typical corner against 150
+   * - static IR drop
+     - 0.235% on VDD (2.82 mV) and 0.203% on VSS
+   * - DRC, LVS, levels, faults
+     - pass
+   * - cells over both levels
+     - 94,623
+
+The flow's two pins at the slew limit and its capacitance pin 10 fF over do not appear in sign-off, which extracts
+the routes itself. The project's clock insertion check on N17 fails on the plan's port-register window, as before:
+ring and carrier port registers at 3.387 to 4.011 ns without derate, latest sink 4.327 ns with derate.
+
 On N17's trunk database after the twelfth pass, a net whose violation of the previous pass involved no other trunk
 net now goes last in the next pass, with its pin openings 2 um wide (commit 79627de). Four more passes then routed
 every trunk net clean on Metal4 and Metal5: the first took ``clk_banks_delay15_net`` ahead of

@@ -539,10 +539,10 @@ macros.
    * - N17
      - node
      - N16's tree database routed again with the second trunk route in passes (twelve): two repair rounds, final
-       views and GDS; manufacturability fails on 2 trunk segments
-     - +0.121 extracted
+       views and GDS; SIGNOFF PASS (31 passed); manufacturability fails on 2 trunk segments
+     - +0.121 extracted, +0.1213 in the sign-off run
      - 0.0
-     - +0.051 extracted
+     - +0.051 extracted, +0.0454 in the sign-off run
      - none
      - 0 after detailed routing
      - 4,486,825 design area

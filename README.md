@@ -8,21 +8,22 @@ times, and a top level (`node`) with the crossbars, the uplink alignment buffer,
 configuration registers. It uses 14 SRAMs: per lane one 256x16 slot map and two 512x64 delay-line banks, and two
 256x64 alignment-buffer banks in the top.
 
-![node after routing and the repair rounds, run N14](runs/images/node_route_N14.png)
+![node after routing and the repair rounds, run N17](runs/images/node_route_N17_small.png)
 
-The design is not signed off at the top. The RTL is frozen, and so is the outline. The lane of run L37 gives SIGNOFF
-PASS in its sign-off run (31 passed): setup (+0.036 ns), hold (+0.054 ns), slew, capacitance, clocks, antennas, routing, IR drop,
-DRC, LVS and all four fault entries pass, and its manufacturability report passes with every clock trunk on Metal4
-and Metal5. The flow now holds the trunk nets as fixed shapes through the full route and the repair rounds, which
-had taken them down to Metal2 and Metal3 before. The top of run N14, built from placement on the earlier L34 lane's
-views, gives 29 passed checks in its recorded run: setup (+0.098 ns), hold (+0.043 ns), every electrical item, the
-macros and clocks checks, DRC and LVS with the lanes as black boxes, IR and the fault entries pass. It is open on
-levels, since its lanes are L34's, which did not pass their own run. The top built on L37's views (N16) reached its final
-views with setup +0.084 ns and hold +0.049 ns in the flow, but has not been through sign-off; its trunk report fails
-on 2 segments below Metal4 (12.6 um, against 31 in N13). The plan's port-register window (3.39 to 4.16 ns against
-4.4 to 4.85 ns, N13) is open. signoff/pending lists every known miss
-with its figure; the run records of this pass are Closure, sixth pass, Lane routing (L36 and L37) and Node routing
-(N14 and N16), in runs/.
+Status at this commit: both levels give SIGNOFF PASS in their recorded sign-off runs, the lane in run L37 (31 passed:
+setup +0.036 ns, hold +0.054 ns) and the top in run N17, built on L37's views (31 passed: setup +0.121 ns, hold
++0.045 ns, IR drop 0.235%, DRC and LVS with the lanes as black boxes, levels). The design is not released:
+
+- The top's manufacturability report fails on 2 clock trunk segments below Metal4 (14.9 um of Metal3 on the bank
+  delay chain, N17); the lane's passes. A change to the trunk route's passes routes every top trunk net on Metal4 and
+  Metal5 on N17's trunk database; run N18 takes it through the flow and has not been through sign-off.
+- The ring and carrier port registers arrive at 3.387 to 4.011 ns (N17) against the plan's window of 4.4 to 4.85 ns,
+  so the project's clock insertion check fails.
+- The release rebuild from an empty build folder has not run to its end. Its first attempt repeated the lane bit for
+  bit but built the top on the placed lane's views, which the flow now prevents.
+
+signoff/pending lists these items with their figures; the run records are in runs/ (Node routing, N16 to N18, and
+Release rebuild).
 
 ## Targets and results
 
@@ -33,22 +34,22 @@ estimated parasitics unless they say extracted; at the top they rest on the lane
 | target | required | measured | run |
 |---|---|---|---|
 | core clock, lane | 8.51 ns | WNS -0.228 ns placed, +0.099 ns after the tree, +0.058 ns on the global routes (stages up to the global route shared with L33 and L34), -0.540 ns extracted before the first repair round, +0.007 ns before the second and +0.036 ns after it; in the sign-off run setup +0.036 ns and hold +0.054 ns | L37 |
-| core clock, top | as above, lanes timed through their Liberty view | WNS +0.180 ns after the tree, +0.212 ns on the global routes, -0.862 ns extracted before the repair rounds and +0.098 ns after them (hold +0.050 ns), on the L34 lanes; in the sign-off run setup +0.098 ns and hold +0.043 ns; flat through the L34 lanes (N13) +0.064 ns setup and +0.049 ns hold at the fast corner | N14, N13 |
+| core clock, top | as above, lanes timed through their Liberty view | WNS +0.167 ns after the tree and -0.059 ns on the global routes (N16, whose tree N17 reuses), -0.861 ns extracted before the repair rounds, +0.032 ns before the second and +0.121 ns after it (hold +0.051 ns); in the sign-off run setup +0.121 ns and hold +0.045 ns | N17 |
 | ring throughput | 30,000 Mb/s in all, 7,520 Mb/s on the slowest lane | 30,082 and 7,520 Mb/s | bench run workload |
 | lane-in to lane-out latency at D = 0 | 10 cycles or fewer | 8 cycles | bench run delay |
 | cells per lane at synthesis | about 17,000, GAIN_WIDTH 8 to 16 | 17,548 with GAIN_WIDTH 12 | L17 |
 | top's own cells at synthesis | about 14,000 | 37,272 (about 28,700 without buffers and ties) | N2 |
-| SRAM macros | 14 | 14 | L37, N14 |
+| SRAM macros | 14 | 14 | L37, N17 |
 | partition starting utilization | 52% | 51.7% at the floorplan | L22 |
 | outline | 3:1 rectangle, partitions in a row along the north edge | 4,360.8 x 1,455.3 um (2.997:1 on the row grid), lanes 1,020.0 x 861.84 um | N6 |
 | plain channels between partitions | 40 um at most | 38.4 um | N6 |
 | scan chains | 600 flops at most | lane 4 chains of 493 to 494; top 12 chains of up to 523, and the lanes' 16 | L22, N6 |
 | setup and hold uncertainty | 250 ps and 50 ps, hold also at the fast corner | in the SDC of both levels; hold repaired at both corners after the tree | L22, N6 |
 | global routing | no overflow before detailed routing | lane 260 tiles at the end of the stage (at most 7 in one tile); top none | L33, N12 |
-| detailed routing | no violation | lane 9 after 8 iterations and none after each repair round; top none after 4 iterations and none after each repair round | L37, N14 |
-| clock insertion delay | 5.1 ns at most | 4.537 ns with derate (4.321 ns without) at the latest sink, flat through the L34 lanes; ring and carrier port registers at 3.391 to 4.159 ns without derate, outside the plan's window of 4.4 to 4.85 ns | N13 |
-| static IR drop | 3% per rail (2.0% lane, 1.0% top) | lane 0.207% on VDD (2.49 mV) and 0.186% on VSS at 39.5 mW of workload power; top 0.232% on VDD (2.79 mV) and 0.202% on VSS at 188.1 mW | L37, N14 |
-| manufacturability report | trunks on Metal4 and above, no shape on reserved Metal4 tracks | lane: passes, no shape on reserved tracks, every trunk on Metal4 (6,679 um) and Metal5 (12,606 um) with only pin stubs below; node: no shape on reserved tracks, 2 trunk segments below Metal4 at the top (12.6 um of Metal2) and the L37 lanes clean | L37, N16 |
+| detailed routing | no violation | lane 9 after 8 iterations and none after each repair round; top none after 4 iterations and none after each repair round | L37, N17 |
+| clock insertion delay | 5.1 ns at most | 4.327 ns with derate (4.121 ns without) at the latest sink, flat through the L37 lanes; ring and carrier port registers at 3.387 to 4.011 ns without derate, outside the plan's window of 4.4 to 4.85 ns | N17 |
+| static IR drop | 3% per rail (2.0% lane, 1.0% top) | lane 0.207% on VDD (2.49 mV) and 0.186% on VSS at 39.5 mW of workload power; top 0.235% on VDD (2.82 mV) and 0.203% on VSS at 189.1 mW | L37, N17 |
+| manufacturability report | trunks on Metal4 and above, no shape on reserved Metal4 tracks | lane: passes, no shape on reserved tracks, every trunk on Metal4 (6,679 um) and Metal5 (12,606 um) with only pin stubs below; node: no shape on reserved tracks, 2 trunk segments below Metal4 at the top (14.9 um of Metal3) and the L37 lanes clean | L37, N17 |
 
 The top came out at about twice its planned size, so the node is about 107,500 cells at synthesis rather than the
 planned 82,000 (the plan, Plan estimates).
@@ -62,12 +63,12 @@ modules and 20 of 20 in control logic at the lane, 29 of 30 by the node's bench 
 change nothing at the node; 30 of 30 and 17 of 20 at the node, whose three survivors are proved equivalent; coverage
 99.2% of lines and 99.1% of branches at the node, 99.7% and 99.6% at the lane), the constraints of both modes at both
 levels, the flow of both levels from synthesis to GDS with the clock trunks routed first, a reset tree at each level,
-two repair rounds after detailed routing with the trunks held, the lane signed off (L37), the hand-off views (`make handoff`), and the project's own sign-off
-scripts, each seen to fail on a planted bad input.
+two repair rounds after detailed routing with the trunks held, the lane (L37) and the top (N17) signed off, the
+hand-off views (`make handoff`), and the project's own sign-off scripts, each seen to fail on a planted bad input.
 
-Open: the top's sign-off on the L37 lanes (N16 is built, not signed off), its 2 clock trunk segments below Metal4
-(N16) and its levels check; the plan's port-register window, which sign-off's 0.5 ns bound around the mean arrival
-makes a matter of building the whole tree later with less spread; and the release. The list of open items is
+Open: the top's 2 clock trunk segments below Metal4 (N17), for which N18 is under way; the plan's port-register
+window, which sign-off's 0.5 ns bound around the mean arrival makes a matter of building the whole tree later with
+less spread; the hand-off views of the signed-off runs; and the release rebuild. The list of open items is
 signoff/pending; the installed command reads one list, so bench misses go there too.
 
 ## Tools
