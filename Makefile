@@ -42,6 +42,15 @@ define run
 $1 >$2 2>&1 || { tail -n 40 $2; echo "failed, see $2"; exit 1; }
 endef
 
+# the passes of the second trunk route: $1 the environment of the stage, $2 its folder
+define trunk_passes
+rm -f $2/6_2_trunks_again_*.log
+for pass in $$(seq 1 $(TRUNK_PASSES)); do \
+  $(call run,env $1 TRUNK_PASS=$$pass $(OPENROAD_ROUTE) flow/route_trunks_again.tcl,$2/6_2_trunks_again_$$pass.log); \
+  if grep -q "^trunk nets routed again: 0 (" $2/6_2_trunks_again_$$pass.log; then break; fi; \
+done
+endef
+
 include flow/lane.mk
 include flow/node.mk
 include flow/sim.mk

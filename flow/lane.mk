@@ -163,11 +163,7 @@ $(LANE_DIR)/6_1_global_route.odb: $(LANE_DIR)/6_1_global_route.stamp $(LANE_DIR)
 
 $(LANE_DIR)/6_2_detail_route.odb: $(LANE_DIR)/6_2_detail_route.stamp $(LANE_DIR)/6_1_global_route.odb
 	$(call run,env $(LANE_ENV) $(LANE_ROUTE_SETTINGS) $(OPENROAD_ROUTE) flow/route_trunks.tcl,$(LANE_DIR)/6_2_trunks.log)
-	rm -f $(LANE_DIR)/6_2_trunks_again_*.log
-	for pass in $$(seq 1 $(TRUNK_PASSES)); do \
-	  $(call run,env $(LANE_ENV) $(LANE_ROUTE_SETTINGS) TRUNK_PASS=$$pass $(OPENROAD_ROUTE) flow/route_trunks_again.tcl,$(LANE_DIR)/6_2_trunks_again_$$pass.log); \
-	  if grep -q "^trunk nets routed again: 0 (" $(LANE_DIR)/6_2_trunks_again_$$pass.log; then break; fi; \
-	done
+	$(call trunk_passes,$(LANE_ENV) $(LANE_ROUTE_SETTINGS),$(LANE_DIR))
 	grep "trunk nets" $(LANE_DIR)/6_2_trunks.log $(LANE_DIR)/6_2_trunks_again_*.log
 	$(call run,env $(LANE_ENV) $(LANE_ROUTE_SETTINGS) $(OPENROAD_ROUTE) flow/detail_route.tcl,$(LANE_DIR)/6_2_detail_route.log)
 	grep -E "Total wire length|Number of violations" $(LANE_DIR)/6_2_detail_route.log | tail -3

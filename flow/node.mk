@@ -227,11 +227,7 @@ $(NODE_DIR)/6_2_detail_route.odb: $(NODE_DIR)/6_route.stamp $(NODE_DIR)/5_cts.od
 	$(call run,env $(NODE_ENV) $(NODE_ROUTE_SETTINGS) $(OPENROAD) flow/node_route.tcl,$(NODE_DIR)/6_1_route.log)
 	cat $(NODE_DIR)/6_1_global_route.rpt
 	$(call run,env $(NODE_ENV) $(NODE_ROUTE_SETTINGS) $(OPENROAD_ROUTE) flow/route_trunks.tcl,$(NODE_DIR)/6_2_trunks.log)
-	rm -f $(NODE_DIR)/6_2_trunks_again_*.log
-	for pass in $$(seq 1 $(TRUNK_PASSES)); do \
-	  $(call run,env $(NODE_ENV) $(NODE_ROUTE_SETTINGS) TRUNK_PASS=$$pass $(OPENROAD_ROUTE) flow/route_trunks_again.tcl,$(NODE_DIR)/6_2_trunks_again_$$pass.log); \
-	  if grep -q "^trunk nets routed again: 0 (" $(NODE_DIR)/6_2_trunks_again_$$pass.log; then break; fi; \
-	done
+	$(call trunk_passes,$(NODE_ENV) $(NODE_ROUTE_SETTINGS),$(NODE_DIR))
 	grep "trunk nets" $(NODE_DIR)/6_2_trunks.log $(NODE_DIR)/6_2_trunks_again_*.log
 	$(call run,env $(NODE_ENV) $(NODE_ROUTE_SETTINGS) $(OPENROAD_ROUTE) flow/detail_route.tcl,$(NODE_DIR)/6_2_route.log)
 	grep -E "Total wire length|Total number of violations" $(NODE_DIR)/6_2_route.log | tail -2
