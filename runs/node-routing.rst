@@ -582,3 +582,24 @@ the fourth routed ``clk_banks_delay6_net``. The wide openings themselves played 
 clock tree database through routing with this change.
 
 .. image:: images/node_route_N17.png
+
+N18
+---
+
+N18 takes N16's clock tree database (the one that N17 used) through the routing stage with the trunk passes of
+commit 79627de. Eleven passes routed every trunk net that the first trunk route had left low or in a violation, and
+the twelfth found none left:
+
+- the first pass took ``u_align_buffer.gen_carrier[2].u_carrier.gen_head[2].entry_clk``, in a violation of the
+  first trunk route with no other trunk net, last and with 2 um openings, and routed 22 nets;
+- the sixth released the held ``clk_banks_delay4_net``, against which ``clk_banks_delay13_net`` had shorted in the
+  fifth, and routed both;
+- the eighth took ``clk_banks_delay15_net`` ahead of ``clk_banks_delay14_net``, which had failed in the seventh with
+  no other trunk net; the ninth tried ``clk_banks_delay14_net`` again with 1 um openings and it met the held
+  ``clk_banks_delay6_net``; the tenth released that net and routed ``clk_banks_delay14_net``, and the eleventh routed
+  ``clk_banks_delay6_net``.
+
+The full route then ended with no violation, and the manufacturability report on the detailed route passes at the
+top: no trunk segment below Metal4 outside pin stubs (Metal4 34,428 um, Metal5 62,165 um, TopMetal1 66 um), the L37
+lanes clean, and no shape on a reserved track. The repair rounds were running at landing; N18 has no final views
+and has not been through sign-off.

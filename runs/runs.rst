@@ -558,3 +558,14 @@ macros.
      - not recorded
      - not recorded
      - `Release rebuild <release-rebuild.rst>`_
+   * - N18
+     - node
+     - N16's tree database routed again with the trunk passes of commit 79627de: every trunk net on Metal4 and above
+       after detailed routing; repair rounds running at landing
+     - not recorded
+     - not recorded
+     - not recorded
+     - none
+     - 0 after detailed routing
+     - not recorded
+     - `Node routing <node-routing.rst>`_

@@ -15,8 +15,9 @@ setup +0.036 ns, hold +0.054 ns) and the top in run N17, built on L37's views (3
 +0.045 ns, IR drop 0.235%, DRC and LVS with the lanes as black boxes, levels). The design is not released:
 
 - The top's manufacturability report fails on 2 clock trunk segments below Metal4 (14.9 um of Metal3 on the bank
-  delay chain, N17); the lane's passes. A change to the trunk route's passes routes every top trunk net on Metal4 and
-  Metal5 on N17's trunk database; run N18 takes it through the flow and has not been through sign-off.
+  delay chain, N17); the lane's passes. With a change to the trunk route's passes, run N18 (N17's tree) has every top
+  trunk net on Metal4 and above after detailed routing, where its manufacturability report passes; its repair rounds
+  were running at this commit, and it has not been through sign-off.
 - The ring and carrier port registers arrive at 3.387 to 4.011 ns (N17) against the plan's window of 4.4 to 4.85 ns,
   so the project's clock insertion check fails.
 - The release rebuild from an empty build folder has not run to its end. Its first attempt repeated the lane bit for
