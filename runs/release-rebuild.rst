@@ -36,7 +36,7 @@ Second attempt
 --------------
 
 Started at commit 70bcbf7 in an empty build folder, at a lower scheduling priority than the working runs beside it,
-and stopped in the lane's placement a quarter of an hour later, to leave the cores to N18 (Node routing, N18), since
+and stopped in the lane's global route a quarter of an hour later, to leave the cores to N18 (Node routing, N18), since
 a whole rebuild could not end within the session: it takes about 1.5 hours for the lane, about 2.5 hours for the top
 with its trunk passes, and about 1.3 hours for the sign-off steps. The release waits for a rebuild that runs to its
 end.
