@@ -601,5 +601,8 @@ the twelfth found none left:
 
 The full route then ended with no violation, and the manufacturability report on the detailed route passes at the
 top: no trunk segment below Metal4 outside pin stubs (Metal4 34,428 um, Metal5 62,165 um, TopMetal1 66 um), the L37
-lanes clean, and no shape on a reserved track. The repair rounds were running at landing; N18 has no final views
-and has not been through sign-off.
+lanes clean, and no shape on a reserved track. The two repair rounds held every trunk net (639 and 644 of 644; the
+first saw setup -0.756 ns and hold -0.021 ns before it, the second +0.070 and +0.007 ns) and the final stage gives
+setup +0.069 ns and hold +0.047 ns in the flow. The manufacturability report on N18's final database passes at the
+top: no trunk segment below Metal4 outside pin stubs, no shape on a reserved track, the L37 lanes clean. N18 has not
+been through sign-off; its GDS was being written at landing.

@@ -560,11 +560,11 @@ macros.
      - `Release rebuild <release-rebuild.rst>`_
    * - N18
      - node
-     - N16's tree database routed again with the trunk passes of commit 79627de: every trunk net on Metal4 and above
-       after detailed routing; repair rounds running at landing
-     - not recorded
-     - not recorded
-     - not recorded
+     - N16's tree database routed again with the trunk passes of commit 79627de: two repair rounds, final views;
+       manufacturability passes; not through sign-off
+     - +0.069 extracted
+     - 0.0
+     - +0.047 extracted
      - none
      - 0 after detailed routing
      - not recorded

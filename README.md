@@ -15,9 +15,9 @@ setup +0.036 ns, hold +0.054 ns) and the top in run N17, built on L37's views (3
 +0.045 ns, IR drop 0.235%, DRC and LVS with the lanes as black boxes, levels). The design is not released:
 
 - The top's manufacturability report fails on 2 clock trunk segments below Metal4 (14.9 um of Metal3 on the bank
-  delay chain, N17); the lane's passes. With a change to the trunk route's passes, run N18 (N17's tree) has every top
-  trunk net on Metal4 and above after detailed routing, where its manufacturability report passes; its repair rounds
-  were running at this commit, and it has not been through sign-off.
+  delay chain, N17); the lane's passes. With a change to the trunk route's passes, run N18 (N17's tree) passes the
+  manufacturability report on its final database, with setup +0.069 ns and hold +0.047 ns in the flow, but has not
+  been through sign-off.
 - The ring and carrier port registers arrive at 3.387 to 4.011 ns (N17) against the plan's window of 4.4 to 4.85 ns,
   so the project's clock insertion check fails.
 - The release rebuild from an empty build folder has not run to its end. Its first attempt repeated the lane bit for
@@ -67,7 +67,7 @@ levels, the flow of both levels from synthesis to GDS with the clock trunks rout
 two repair rounds after detailed routing with the trunks held, the lane (L37) and the top (N17) signed off, the
 hand-off views (`make handoff`), and the project's own sign-off scripts, each seen to fail on a planted bad input.
 
-Open: the top's 2 clock trunk segments below Metal4 (N17), for which N18 is under way; the plan's port-register
+Open: the top's 2 clock trunk segments below Metal4 (N17), which N18 clears in the flow, not yet through sign-off; the plan's port-register
 window, which sign-off's 0.5 ns bound around the mean arrival makes a matter of building the whole tree later with
 less spread; the hand-off views of the signed-off runs; and the release rebuild. The list of open items is
 signoff/pending; the installed command reads one list, so bench misses go there too.
