@@ -605,4 +605,4 @@ lanes clean, and no shape on a reserved track. The two repair rounds held every 
 first saw setup -0.756 ns and hold -0.021 ns before it, the second +0.070 and +0.007 ns) and the final stage gives
 setup +0.069 ns and hold +0.047 ns in the flow. The manufacturability report on N18's final database passes at the
 top: no trunk segment below Metal4 outside pin stubs, no shape on a reserved track, the L37 lanes clean. N18 has not
-been through sign-off; its GDS was being written at landing.
+been through sign-off; its GDS is written.
