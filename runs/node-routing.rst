@@ -604,5 +604,35 @@ top: no trunk segment below Metal4 outside pin stubs (Metal4 34,428 um, Metal5 6
 lanes clean, and no shape on a reserved track. The two repair rounds held every trunk net (639 and 644 of 644; the
 first saw setup -0.756 ns and hold -0.021 ns before it, the second +0.070 and +0.007 ns) and the final stage gives
 setup +0.069 ns and hold +0.047 ns in the flow. The manufacturability report on N18's final database passes at the
-top: no trunk segment below Metal4 outside pin stubs, no shape on a reserved track, the L37 lanes clean. N18 has not
-been through sign-off; its GDS is written.
+top: no trunk segment below Metal4 outside pin stubs, no shape on a reserved track, the L37 lanes clean.
+
+N18's sign-off run (``signoff run signoff/node.toml -j 6 --record``, beside the release rebuild's lane) gives SIGNOFF
+PASS, 31 checks passed, on the L37 lanes, and its figures replace N17's in runs/signoff.csv.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - N17 in sign-off
+     - N18 in sign-off
+   * - setup, hold (ns)
+     - +0.121, +0.045
+     - +0.069, +0.044
+   * - clocks
+     - port registers within 0.235 ns of their mean arrival of 3.812 ns; clock-pin slew 139.67 ps at the typical
+       corner
+     - port registers within 0.228 ns of their mean arrival of 3.819 ns; clock-pin slew 147.79 ps at the typical
+       corner (at most 150)
+   * - static IR drop
+     - 0.235% on VDD (2.82 mV) and 0.203% on VSS
+     - 0.236% on VDD (2.83 mV) and 0.204% on VSS
+   * - manufacturability report at the top
+     - 2 trunk segments below Metal4 (14.9 um)
+     - passes
+   * - DRC, LVS, levels, faults
+     - pass
+     - pass
+
+N18 is the recorded top. Its clock-pin slew at the typical corner is 2.2 ps under sign-off's bound. The project's
+clock insertion check fails on it as on N17: ring and carrier port registers at 3.350 to 4.010 ns without derate,
+latest sink 4.363 ns with derate.

@@ -560,12 +560,12 @@ macros.
      - `Release rebuild <release-rebuild.rst>`_
    * - N18
      - node
-     - N16's tree database routed again with the trunk passes of commit 79627de: two repair rounds, final views;
-       manufacturability passes; not through sign-off
-     - +0.069 extracted
+     - N16's tree database routed again with the trunk passes of commit 79627de: two repair rounds, final views
+       and GDS; manufacturability passes; SIGNOFF PASS (31 passed)
+     - +0.069 extracted, +0.0693 in the sign-off run
      - 0.0
-     - +0.047 extracted
+     - +0.047 extracted, +0.0437 in the sign-off run
      - none
      - 0 after detailed routing
-     - not recorded
+     - 784,245 cell area in the sign-off run
      - `Node routing <node-routing.rst>`_

@@ -18,16 +18,16 @@ lane,wire_length_um,1.39211e+06
 node,bench_cycles,79072
 node,bench_lane_min_mbps,7520
 node,bench_ring_mbps,30082
-node,cell_area_um2,784156
+node,cell_area_um2,784245
 node,core_area_um2,6.29941e+06
 node,die_area_um2,6.34627e+06
-node,excepted_endpoints,12166
+node,excepted_endpoints,12162
 node,exceptions,11
-node,hold_slack_ns,0.04543
+node,hold_slack_ns,0.043688
 node,max_delays_ns,8.51
 node,period_ns,8.51
-node,power_mw,189.075
-node,setup_slack_ns,0.121342
+node,power_mw,189.088
+node,setup_slack_ns,0.069292
 node,synth_cells,37266
-node,timed_endpoints,37934
-node,wire_length_um,4.44869e+06
+node,timed_endpoints,37932
+node,wire_length_um,4.44769e+06

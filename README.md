@@ -8,22 +8,19 @@ times, and a top level (`node`) with the crossbars, the uplink alignment buffer,
 configuration registers. It uses 14 SRAMs: per lane one 256x16 slot map and two 512x64 delay-line banks, and two
 256x64 alignment-buffer banks in the top.
 
-![node after routing and the repair rounds, run N17](runs/images/node_route_N17_small.png)
+![node after routing and the repair rounds, run N18](runs/images/node_route_N18_small.png)
 
 Status at this commit: both levels give SIGNOFF PASS in their recorded sign-off runs, the lane in run L37 (31 passed:
-setup +0.036 ns, hold +0.054 ns) and the top in run N17, built on L37's views (31 passed: setup +0.121 ns, hold
-+0.045 ns, IR drop 0.235%, DRC and LVS with the lanes as black boxes, levels). The design is not released:
+setup +0.036 ns, hold +0.054 ns) and the top in run N18, built on L37's views (31 passed: setup +0.069 ns, hold
++0.044 ns, IR drop 0.236%, DRC and LVS with the lanes as black boxes, levels). The manufacturability report passes at
+both levels. The design is not released:
 
-- The top's manufacturability report fails on 2 clock trunk segments below Metal4 (14.9 um of Metal3 on the bank
-  delay chain, N17); the lane's passes. With a change to the trunk route's passes, run N18 (N17's tree) passes the
-  manufacturability report on its final database, with setup +0.069 ns and hold +0.047 ns in the flow, but has not
-  been through sign-off.
-- The ring and carrier port registers arrive at 3.387 to 4.011 ns (N17) against the plan's window of 4.4 to 4.85 ns,
+- The ring and carrier port registers arrive at 3.350 to 4.010 ns (N18) against the plan's window of 4.4 to 4.85 ns,
   so the project's clock insertion check fails.
 - The release rebuild from an empty build folder has not run to its end. Its first attempt repeated the lane bit for
   bit but built the top on the placed lane's views, which the flow now prevents.
 
-signoff/pending lists these items with their figures; the run records are in runs/ (Node routing, N16 to N18, and
+signoff/pending lists the open item with its figures; the run records are in runs/ (Node routing, N16 to N18, and
 Release rebuild).
 
 ## Targets and results
@@ -35,22 +32,22 @@ estimated parasitics unless they say extracted; at the top they rest on the lane
 | target | required | measured | run |
 |---|---|---|---|
 | core clock, lane | 8.51 ns | WNS -0.228 ns placed, +0.099 ns after the tree, +0.058 ns on the global routes (stages up to the global route shared with L33 and L34), -0.540 ns extracted before the first repair round, +0.007 ns before the second and +0.036 ns after it; in the sign-off run setup +0.036 ns and hold +0.054 ns | L37 |
-| core clock, top | as above, lanes timed through their Liberty view | WNS +0.167 ns after the tree and -0.059 ns on the global routes (N16, whose tree N17 reuses), -0.861 ns extracted before the repair rounds, +0.032 ns before the second and +0.121 ns after it (hold +0.051 ns); in the sign-off run setup +0.121 ns and hold +0.045 ns | N17 |
+| core clock, top | as above, lanes timed through their Liberty view | WNS +0.167 ns after the tree and -0.059 ns on the global routes (N16, whose tree N18 reuses), -0.756 ns extracted before the repair rounds, +0.070 ns before the second and +0.069 ns after it (hold +0.047 ns); in the sign-off run setup +0.069 ns and hold +0.044 ns | N18 |
 | ring throughput | 30,000 Mb/s in all, 7,520 Mb/s on the slowest lane | 30,082 and 7,520 Mb/s | bench run workload |
 | lane-in to lane-out latency at D = 0 | 10 cycles or fewer | 8 cycles | bench run delay |
 | cells per lane at synthesis | about 17,000, GAIN_WIDTH 8 to 16 | 17,548 with GAIN_WIDTH 12 | L17 |
 | top's own cells at synthesis | about 14,000 | 37,272 (about 28,700 without buffers and ties) | N2 |
-| SRAM macros | 14 | 14 | L37, N17 |
+| SRAM macros | 14 | 14 | L37, N18 |
 | partition starting utilization | 52% | 51.7% at the floorplan | L22 |
 | outline | 3:1 rectangle, partitions in a row along the north edge | 4,360.8 x 1,455.3 um (2.997:1 on the row grid), lanes 1,020.0 x 861.84 um | N6 |
 | plain channels between partitions | 40 um at most | 38.4 um | N6 |
 | scan chains | 600 flops at most | lane 4 chains of 493 to 494; top 12 chains of up to 523, and the lanes' 16 | L22, N6 |
 | setup and hold uncertainty | 250 ps and 50 ps, hold also at the fast corner | in the SDC of both levels; hold repaired at both corners after the tree | L22, N6 |
 | global routing | no overflow before detailed routing | lane 260 tiles at the end of the stage (at most 7 in one tile); top none | L33, N12 |
-| detailed routing | no violation | lane 9 after 8 iterations and none after each repair round; top none after 4 iterations and none after each repair round | L37, N17 |
-| clock insertion delay | 5.1 ns at most | 4.327 ns with derate (4.121 ns without) at the latest sink, flat through the L37 lanes; ring and carrier port registers at 3.387 to 4.011 ns without derate, outside the plan's window of 4.4 to 4.85 ns | N17 |
-| static IR drop | 3% per rail (2.0% lane, 1.0% top) | lane 0.207% on VDD (2.49 mV) and 0.186% on VSS at 39.5 mW of workload power; top 0.235% on VDD (2.82 mV) and 0.203% on VSS at 189.1 mW | L37, N17 |
-| manufacturability report | trunks on Metal4 and above, no shape on reserved Metal4 tracks | lane: passes, no shape on reserved tracks, every trunk on Metal4 (6,679 um) and Metal5 (12,606 um) with only pin stubs below; node: no shape on reserved tracks, 2 trunk segments below Metal4 at the top (14.9 um of Metal3) and the L37 lanes clean | L37, N17 |
+| detailed routing | no violation | lane 9 after 8 iterations and none after each repair round; top none after 4 iterations and none after each repair round | L37, N18 |
+| clock insertion delay | 5.1 ns at most | 4.363 ns with derate (4.155 ns without) at the latest sink, flat through the L37 lanes; ring and carrier port registers at 3.350 to 4.010 ns without derate, outside the plan's window of 4.4 to 4.85 ns | N18 |
+| static IR drop | 3% per rail (2.0% lane, 1.0% top) | lane 0.207% on VDD (2.49 mV) and 0.186% on VSS at 39.5 mW of workload power; top 0.236% on VDD (2.83 mV) and 0.204% on VSS at 189.1 mW | L37, N18 |
+| manufacturability report | trunks on Metal4 and above, no shape on reserved Metal4 tracks | lane: passes, no shape on reserved tracks, every trunk on Metal4 (6,679 um) and Metal5 (12,606 um) with only pin stubs below; node: passes, no shape on reserved tracks, every top trunk on Metal4 (34,428 um), Metal5 (62,165 um) and TopMetal1 (66 um) with only pin stubs below, the L37 lanes clean | L37, N18 |
 
 The top came out at about twice its planned size, so the node is about 107,500 cells at synthesis rather than the
 planned 82,000 (the plan, Plan estimates).
@@ -64,11 +61,10 @@ modules and 20 of 20 in control logic at the lane, 29 of 30 by the node's bench 
 change nothing at the node; 30 of 30 and 17 of 20 at the node, whose three survivors are proved equivalent; coverage
 99.2% of lines and 99.1% of branches at the node, 99.7% and 99.6% at the lane), the constraints of both modes at both
 levels, the flow of both levels from synthesis to GDS with the clock trunks routed first, a reset tree at each level,
-two repair rounds after detailed routing with the trunks held, the lane (L37) and the top (N17) signed off, the
+two repair rounds after detailed routing with the trunks held, the lane (L37) and the top (N18) signed off, the
 hand-off views (`make handoff`), and the project's own sign-off scripts, each seen to fail on a planted bad input.
 
-Open: the top's 2 clock trunk segments below Metal4 (N17), which N18 clears in the flow, not yet through sign-off; the plan's port-register
-window, which sign-off's 0.5 ns bound around the mean arrival makes a matter of building the whole tree later with
+Open: the plan's port-register window, which sign-off's 0.5 ns bound around the mean arrival makes a matter of building the whole tree later with
 less spread; the hand-off views of the signed-off runs; and the release rebuild. The list of open items is
 signoff/pending; the installed command reads one list, so bench misses go there too.
 
