@@ -160,7 +160,7 @@ NODE_PLACE_STAMP := $(call stamp,$(NODE_DIR)/4_place.stamp,flow/common.tcl flow/
 NODE_CTS_STAMP := $(call stamp,$(NODE_DIR)/5_cts.stamp,flow/common.tcl flow/rc.tcl flow/corners.tcl flow/node_cts.tcl flow/node_antennas.tcl $(NODE_SDC_FILES) $(wildcard $(LANE_VIEWS) $(ABSTRACT_DIR)/lane_slow_clock.rpt),$(NODE_CTS_SETTINGS))
 NODE_ROUTE_STAMP := $(call stamp,$(NODE_DIR)/6_route.stamp,flow/common.tcl flow/rc.tcl flow/corners.tcl flow/node_route.tcl flow/route_trunks.tcl flow/route_trunks_again.tcl flow/clock_trunks.tcl flow/detail_route.tcl,$(NODE_ROUTE_SETTINGS))
 NODE_ECO_STAMP := $(call stamp,$(NODE_DIR)/6_3_eco.stamp,flow/common.tcl flow/rc.tcl flow/corners.tcl flow/doors.tcl flow/eco_extract.tcl flow/eco.tcl,$(NODE_ROUTE_SETTINGS) $(NODE_ECO_SETTINGS))
-NODE_FINAL_STAMP := $(call stamp,$(NODE_DIR)/6_final.stamp,flow/common.tcl flow/rc.tcl flow/corners.tcl flow/final.tcl flow/node_stream.py,$(NODE_ROUTE_SETTINGS))
+NODE_FINAL_STAMP := $(call stamp,$(NODE_DIR)/6_final.stamp,flow/common.tcl flow/rc.tcl flow/corners.tcl flow/final.tcl flow/stream.py,$(NODE_ROUTE_SETTINGS))
 
 .PHONY: lane-abstract node node-synth node-floorplan node-pdn node-place node-cts node-route node-eco node-final node-clean
 lane-abstract: $(LANE_VIEWS)
@@ -252,8 +252,8 @@ $(NODE_DIR)/6_final.odb: $(NODE_DIR)/6_final.stamp $(NODE_DIR)/6_4_eco.odb
 
 # the node's GDS holds the routed lane under its own cell name
 $(NODE_DIR)/6_final.gds: $(NODE_DIR)/6_final.odb $(LANE_DIR)/6_final.gds
-	$(call run,env $(NODE_ENV) DESIGN_TOP=node LANE_MASTER=$(LANE_MASTER) MACRO_GDS="$(MACRO_GDS)" \
-	  LANE_GDS=$(CURDIR)/$(LANE_DIR)/6_final.gds $(PYTHON_KLAYOUT) flow/node_stream.py,$(NODE_DIR)/6_6_stream.log)
+	$(call run,env $(NODE_ENV) DESIGN_TOP=node PARTITION_MASTER=$(LANE_MASTER) MACRO_GDS="$(MACRO_GDS)" \
+	  PARTITION_GDS=$(CURDIR)/$(LANE_DIR)/6_final.gds $(PYTHON_KLAYOUT) flow/stream.py,$(NODE_DIR)/6_6_stream.log)
 	tail -n 1 $(NODE_DIR)/6_6_stream.log
 
 node-clean:

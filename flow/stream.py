@@ -1,13 +1,20 @@
 import os
 import sys
+import tempfile
 
 import klayout.db as db
 
-# DEF of the routed block with every LEF that it uses, then the kit's and the macros' GDS in place of the LEF cells
 top = os.environ["DESIGN_TOP"]
+partition = os.environ.get("PARTITION_MASTER", "")
+partition_gds = os.environ.get("PARTITION_GDS", "")
 lefs = [os.path.join(os.environ["PLATFORM_DIR"], "lef", "sg13g2_tech.lef"),
         os.path.join(os.environ["PLATFORM_DIR"], "lef", "sg13g2_stdcell.lef")] + os.environ["MACRO_LEFS"].split()
-gds_files = [os.path.join(os.environ["PLATFORM_DIR"], "gds", "sg13g2_stdcell.gds")] + os.environ["MACRO_GDS"].split()
+library_gds = [os.path.join(os.environ["PLATFORM_DIR"], "gds", "sg13g2_stdcell.gds")] + os.environ["MACRO_GDS"].split()
+if bool(partition) != bool(partition_gds):
+    sys.exit("error: PARTITION_MASTER and PARTITION_GDS go together")
+for path in library_gds + ([partition_gds] if partition_gds else []):
+    if not os.path.exists(path):
+        sys.exit(f"error: {path} is missing")
 
 technology = db.Technology()
 technology.load(os.path.join(os.environ["PLATFORM_DIR"], "sg13g2.lyt"))
@@ -16,16 +23,38 @@ options.lefdef_config.lef_files = lefs
 options.lefdef_config.read_lef_with_def = False
 options.lefdef_config.map_file = os.path.join(os.environ["PLATFORM_DIR"], "sg13g2.map")
 
+# routed block from its DEF, the library cells emptied for their GDS
 layout = db.Layout()
 layout.read(os.path.join(os.environ["RESULT_DIR"], "6_final.def"), options)
 top_index = layout.cell(top).cell_index()
 for cell in layout.each_cell():
     if cell.cell_index() != top_index and not cell.name.startswith("VIA_"):
         cell.clear()
-for path in gds_files:
-    if not os.path.exists(path):
-        sys.exit(f"error: {path} is missing")
+library_cells = set()
+for path in library_gds:
+    before = {cell.name for cell in layout.each_cell()}
     layout.read(path)
+    library_cells |= {cell.name for cell in layout.each_cell()} - before
+    library_cells |= before - {top}
+
+# A partition's GDS brings its own copies of the kit cells and its own via cells. The via cells are renamed, because
+# the block's vias of the same name can differ, and the rest overwrite their identical or empty namesakes.
+renamed = 0
+if partition:
+    partition_layout = db.Layout()
+    partition_layout.read(partition_gds)
+    if partition_layout.cell(partition) is None:
+        sys.exit(f"error: {partition_gds} has no cell {partition}")
+    for cell in partition_layout.each_cell():
+        if cell.name != partition and (cell.name.startswith("VIA_") or cell.name not in library_cells):
+            cell.name = f"{partition}_{cell.name}"
+            renamed += 1
+    with tempfile.TemporaryDirectory(dir=os.environ["RESULT_DIR"]) as scratch:
+        renamed_gds = os.path.join(scratch, f"{partition}.gds")
+        partition_layout.write(renamed_gds)
+        merge = db.LoadLayoutOptions()
+        merge.cell_conflict_resolution = db.LoadLayoutOptions.OverwriteCell
+        layout.read(renamed_gds, merge)
 
 # keep only the block's own tree
 output = db.Layout()
@@ -39,6 +68,11 @@ for cell in output.each_cell():
     if cell.name != top and cell.parent_cells() == 0:
         print(f"error: cell {cell.name} is an orphan")
         errors += 1
+if partition:
+    partition_cell = output.cell(partition)
+    if partition_cell is None or partition_cell.is_empty():
+        print(f"error: the partition cell {partition} is missing or empty")
+        errors += 1
 output.write(os.path.join(os.environ["RESULT_DIR"], "6_final.gds"))
-print(f"cells {output.cells()} errors {errors}")
+print(f"cells {output.cells()} partition_cells_renamed {renamed} errors {errors}")
 sys.exit(1 if errors else 0)
