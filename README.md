@@ -64,9 +64,11 @@ levels, the flow of both levels from synthesis to GDS with the clock trunks rout
 two repair rounds after detailed routing with the trunks held, the lane (L37) and the top (N18) signed off, the
 hand-off views (`make handoff`), and the project's own sign-off scripts, each seen to fail on a planted bad input.
 
-Open: the plan's port-register window, which sign-off's 0.5 ns bound around the mean arrival makes a matter of building the whole tree later with
-less spread; the hand-off views of the signed-off runs; and the release rebuild. The list of open items is
-signoff/pending; the installed command reads one list, so bench misses go there too.
+The hand-off views were written from L37 and N18 (`make handoff`), with both manufacturability reports passing.
+
+Open: the plan's port-register window, which sign-off's 0.5 ns bound around the mean arrival makes a matter of
+building the whole tree later with less spread, and the release rebuild. The list of open items is signoff/pending;
+the installed command reads one list, so bench misses go there too.
 
 ## Tools
 
