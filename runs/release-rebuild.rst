@@ -15,8 +15,8 @@ The lane came out bit for bit as L37: the clock tree database ``5_cts.odb``, the
 ``6_2_detail_route.odb`` and the final database ``6_final.odb`` have the same SHA-256 sums as L37's. The synthesis
 netlist, the floorplan report, the grid report and the scan stitching report equal L34's, whose placement L37 reused.
 So the lane repeats from an empty build folder at the pinned thread counts, and the change to the scan stitching
-script since L34 leaves the lane alone. The GDS and the SPEF files differ in their sums, which was not looked into
-further (the databases they are written from are equal).
+script since L34 leaves the lane alone. The GDS and the SPEF files differ in their sums; the third attempt below
+found why.
 
 The top did not repeat N16. Its synthesis netlist equals N16's, but its placement stage found 332 slew and 125
 capacitance violations in its repair where N16's found 333 and 133, and the scan chains and the placement differ from
@@ -40,3 +40,15 @@ and stopped in the lane's global route a quarter of an hour later, to leave the 
 a whole rebuild could not end within the session: it takes about 1.5 hours for the lane, about 2.5 hours for the top
 with its trunk passes, and about 1.3 hours for the sign-off steps. The release waits for a rebuild that runs to its
 end.
+
+Third attempt
+-------------
+
+Started at commit 765703d in a fresh clone with an empty build folder, with ``make signoff`` run once, beside N18's
+sign-off run and the clock window's third attempt (Clock window).
+
+The lane took 75 minutes to its GDS and came out as L37 again. The databases (``5_cts.odb``,
+``6_2_detail_route.odb``, ``6_final.odb``), the DEF, the netlist, the LEF and the Liberty views have L37's SHA-256
+sums. The three SPEF files differ from L37's only in their ``*DATE`` line, and KLayout's ``LayoutDiff`` finds the GDS
+equal to L37's; the GDS files differ only in the time stamps that each cell record carries. The top's synthesis
+netlist, floorplan, grid, placement and clock tree databases have the sums of N16's, which N18 reused.
