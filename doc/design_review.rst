@@ -96,7 +96,8 @@ Plan review
      - medium
      - Tree built to 4.85 ns without derate, 2.6 ns in a partition and 2.2 ns on the top, port registers at 4.4 to
        4.85 ns. Not met yet: the port registers also must lie within 0.5 ns of the mean arrival for sign-off, which
-       needs the whole tree built later with less spread (the plan, Clock tree).
+       needs the whole tree built later with less spread (the plan, Clock tree); three attempts are recorded (L32,
+       N11, and L38 with N19).
      - insertion-delay script on flat timing at the slow corner with OCV, to each flop and SRAM clock pin, which fails
        on a port register outside the window (N10: 3.16 to 4.10 ns)
    * - R11

@@ -745,12 +745,13 @@ balanced to 5.1 ns. SRAM clock pins are tapped about 0.7 ns ahead of the flop le
 
 The port registers are not in that window yet. Two bounds meet there. Sign-off counts the port budgets from the
 mean clock arrival at the registers, and holds every register on a port path within 0.5 ns of that mean at every
-corner, with clock-pin slew at most 150 ps at the typical corner. The built trees have a mean of about 4.0 ns at the
-top and a spread of about 1.4 ns, and the latest sink must stay under the cap with derate. Delay stages that moved
-only the port registers into the window (runs L32 and N11) put them 0.94 ns past the mean and gave their clock pins
-230 ps of slew, so they were taken out again. Meeting both needs the whole tree built later with its spread under
-1 ns, so that the mean lies near 4.4 ns; until then the port registers sit within 0.5 ns of the mean, and the clock
-insertion check fails on the window.
+corner, with clock-pin slew at most 150 ps at the typical corner. With every sink under the cap, 4.857 ns without
+derate, the latest sink may lie at most 0.457 ns after the earliest port register. Delay stages that moved only the
+port registers into the window (runs L32 and N11) put them 0.94 ns past the mean and gave their clock pins 230 ps of
+slew, so they were taken out again. Balancing the lane's three band trees against each other and building the whole
+tree late (runs L38 and N19) brought that spread to 0.448 ns at the top's tree stage, but it is not in the flow (see
+the Clock window run record). Until it is, the port registers sit within 0.5 ns of the mean, and the clock insertion
+check fails on the window.
 
 The early tap serves both sides of the macro. A 512x64 read takes about 6.5 ns at the slow corner (6.42 to 6.73 ns over
 slew and load in the kit Liberty), and its inputs need about 0.85 ns of hold (1.05 ns for the data inputs). Read data is

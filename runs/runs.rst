@@ -569,3 +569,25 @@ macros.
      - 0 after detailed routing
      - 784,245 cell area in the sign-off run
      - `Node routing <node-routing.rst>`_
+   * - L38
+     - lane
+     - L37's placement with the lane's bands balanced after the tree (clock window, third attempt): routing, two
+       repair rounds, final views and GDS; manufacturability passes; not signed off
+     - -0.176 extracted
+     - -0.398 extracted
+     - +0.050 extracted
+     - not recorded
+     - 57 after detailed routing, 0 after the repair rounds
+     - not recorded
+     - `Clock window <clock-window.rst>`_
+   * - N19
+     - node
+     - N18's placement with the lane branch built by hand, a port-register tap and the whole tree built late, on
+       L38's views (clock window, third attempt): clock tree; routing started
+     - +0.433 after the tree
+     - 0.0
+     - +0.038 after the tree
+     - not recorded
+     - not recorded
+     - not recorded
+     - `Clock window <clock-window.rst>`_
