@@ -16,7 +16,8 @@ setup +0.036 ns, hold +0.054 ns) and the top in run N18, built on L37's views (3
 both levels. The design is not released:
 
 - The ring and carrier port registers arrive at 3.350 to 4.010 ns (N18) against the plan's window of 4.4 to 4.85 ns,
-  so the project's clock insertion check fails.
+  so the project's clock insertion check fails. Three attempts are recorded; the third (L38, N19) met the window's
+  spread at the top's clock tree stage but left the lane's setup at -0.176 ns and is not in the flow.
 - The release rebuild from an empty build folder has not run to its end. Its first attempt repeated the lane bit for
   bit but built the top on the placed lane's views, which the flow now prevents.
 
@@ -67,7 +68,7 @@ hand-off views (`make handoff`), and the project's own sign-off scripts, each se
 The hand-off views were written from L37 and N18 (`make handoff`), with both manufacturability reports passing.
 
 Open: the plan's port-register window, which sign-off's 0.5 ns bound around the mean arrival makes a matter of
-building the whole tree later with less spread, and the release rebuild. The list of open items is signoff/pending;
+building the whole tree later with less spread (runs, Clock window), and the release rebuild. The list of open items is signoff/pending;
 the installed command reads one list, so bench misses go there too.
 
 ## Tools
