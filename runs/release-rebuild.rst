@@ -52,3 +52,44 @@ The lane took 75 minutes to its GDS and came out as L37 again. The databases (``
 sums. The three SPEF files differ from L37's only in their ``*DATE`` line, and KLayout's ``LayoutDiff`` finds the GDS
 equal to L37's; the GDS files differ only in the time stamps that each cell record carries. The top's synthesis
 netlist, floorplan, grid, placement and clock tree databases have the sums of N16's, which N18 reused.
+
+The lane's GDS was written 72 minutes after the start and the top's 134 minutes later. From the first repair round
+on, the top's databases, DEF and netlist have N18's sums as well, its SPEF files differ from N18's only in the date
+line, and its GDS equals N18's as a layout. So one ``make signoff`` from an empty build folder builds the signed-off
+L37 and N18.
+
+While the top was routed, the checkout was moved forward to commit 3474dff, which differs from 765703d only in run
+records, the README, runs/signoff.csv and the pending list: N18 had been signed off and recorded in the meantime, and
+765703d still recorded N17's figures, against which the sign-off command's record check would have failed. No flow,
+design, constraint or sign-off configuration file differs between the two commits. The sign-off steps then ran at
+3474dff.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - result
+   * - sign-off, lane
+     - SIGNOFF PASS, 30 passed; lock, frozen, rebuilt and levels not applicable (the checkout has no locked limits
+       beside it, so the lock is not compared); record passes, 18 of 18 figures equal to L37's
+   * - sign-off, node
+     - SIGNOFF PASS, 31 passed; lock, frozen and rebuilt not applicable; record passes, 18 of 18 figures equal to
+       N18's: setup +0.0693 ns, hold +0.0437 ns, IR drop 0.236%
+   * - hand-off views (``make handoff``, run beside the sign-off steps)
+     - every view written, both manufacturability reports pass; the LEF, Liberty and netlist files have the sums of
+       the views written from L37 and N18 in the working build
+   * - scan shift simulations, four-state reset simulation
+     - pass at both levels
+   * - manufacturability reports, TopMetal2 spacing
+     - pass at both levels (the lane has no TopMetal2, as its layer plan gives)
+   * - flat timing, both modes at the slow and fast corners
+     - pass
+   * - clock insertion, lane
+     - passes
+   * - clock insertion, node
+     - fails on the plan's port-register window: ring and carrier port registers at 3.350 to 4.010 ns without
+       derate, latest sink 4.363 ns with derate, as in N18 (the open row, Clock window)
+
+The whole ``make signoff`` took 4 hours 32 minutes and ended with ``14 passed, 1 failed``, the failure being the
+node's clock insertion check above. Nothing else is open, but with that row open ``signoff run --release`` was not
+run. This rebuild is run R2, and its figures are those of L37 and N18.
