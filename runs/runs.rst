@@ -558,17 +558,6 @@ macros.
      - not recorded
      - not recorded
      - `Release rebuild <release-rebuild.rst>`_
-   * - R2
-     - both
-     - release rebuild from an empty build folder at commit 765703d, sign-off steps at 3474dff: both levels to GDS,
-       L37 and N18 repeated; SIGNOFF PASS at both levels, own checks 14 of 15 (node clock insertion fails)
-     - +0.036 lane, +0.069 node, in the sign-off runs
-     - 0.0
-     - +0.054 lane, +0.044 node, in the sign-off runs
-     - as L37 and N18
-     - as L37 and N18
-     - as L37 and N18
-     - `Release rebuild <release-rebuild.rst>`_
    * - N18
      - node
      - N16's tree database routed again with the trunk passes of commit 79627de: two repair rounds, final views
@@ -602,3 +591,14 @@ macros.
      - not recorded
      - not recorded
      - `Clock window <clock-window.rst>`_
+   * - R2
+     - both
+     - release rebuild from an empty build folder at commit 765703d, sign-off steps at 3474dff: both levels to GDS,
+       L37 and N18 repeated; SIGNOFF PASS at both levels, own checks 14 of 15 (node clock insertion fails)
+     - +0.036 lane, +0.069 node, in the sign-off runs
+     - 0.0
+     - +0.054 lane, +0.044 node, in the sign-off runs
+     - as L37 and N18
+     - as L37 and N18
+     - as L37 and N18
+     - `Release rebuild <release-rebuild.rst>`_
