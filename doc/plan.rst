@@ -749,8 +749,8 @@ corner, with clock-pin slew at most 150 ps at the typical corner. With every sin
 derate, the latest sink may lie at most 0.457 ns after the earliest port register. Delay stages that moved only the
 port registers into the window (runs L32 and N11) put them 0.94 ns past the mean and gave their clock pins 230 ps of
 slew, so they were taken out again. Balancing the lane's three band trees against each other and building the whole
-tree late (runs L38 and N19) brought that spread to 0.448 ns at the top's tree stage, but it is not in the flow (see
-the Clock window run record). Until it is, the port registers sit within 0.5 ns of the mean, and the clock insertion
+tree late (runs L38 and N19) brought that spread to 0.403 ns after routing, but it is not in the flow (see the Clock
+window run record). Until it is, the port registers sit within 0.5 ns of the mean, and the clock insertion
 check fails on the window.
 
 The early tap serves both sides of the macro. A 512x64 read takes about 6.5 ns at the slow corner (6.42 to 6.73 ns over

@@ -108,16 +108,47 @@ path runs from the shared to the south band (``u_frame_tracker.word_marker`` to 
      - 0.448 ns (ports 4.050 to 4.475 ns, latest sink 4.498 ns, without derate)
 
 At the tree stage the spread fits the 0.457 ns that the window and the cap leave, by 9 ps. The absolute figures of
-the flat check on the placement estimate run low: on N18 they were 0.56 to 0.63 ns under the routed ones. Whether the
-spread holds after routing, and where the whole tree then lands against the window, N19's route will show.
+the flat check on the placement estimate run low: on N18 they were 0.56 to 0.63 ns under the routed ones.
+
+N19 was then routed beside the release rebuild, with the trunk passes of the flow (six passes, the last of which
+found nothing left) and both repair rounds: no router violation, setup -0.984 ns extracted before the first round and
++0.135 ns in the flow at the end, hold +0.050 ns. Its manufacturability report passes at the top with the L38 lanes.
+The project's clock insertion check on the final views, flat through the L38 lanes with the extracted parasitics of
+both levels:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure, without derate unless given
+     - N18
+     - N19
+   * - lane clock pins
+     - 1.704 to 2.082 ns
+     - 2.981 to 3.025 ns
+   * - ring and carrier port registers
+     - 3.350 to 4.010 ns
+     - 4.484 to 4.887 ns
+   * - latest sink
+     - 4.155 ns, 4.363 ns with derate
+     - 4.887 ns, 5.131 ns with derate (``carrier0_dl_valid``, a port register on the top's port tap)
+   * - latest sink less earliest port register
+     - 0.805 ns
+     - 0.403 ns
+   * - port registers from the mean arrival of all sinks, with derate
+     - 0.449 ns
+     - 0.235 ns
+
+The spread holds after routing: 0.403 ns against the 0.457 ns allowed, with the lane pins within 44 ps of each other.
+The whole tree landed 31 to 37 ps too late, over the cap and past the window's upper edge by those amounts, because
+the port tap ended 0.046 ns past its target at the tree stage and its latest register sets the top's latest sink. A
+latest target about 0.07 ns lower would centre the port registers in the window with the cap met.
 
 What was left open
 ------------------
 
-- The lane's setup (-0.176 ns) and its trunk route of ``clk_north_tap_net`` were not repaired; L38 was not signed
-  off.
-- N19 is not routed in this record, and no part of the attempt is in the flow. The release rebuild runs the flow of
-  N18.
-- The margins at the tree stage are a few picoseconds against the window, the cap and the spread alike. A build
-  that holds them after routing needs the top's own tree tighter (its registers span 0.64 ns on the same estimate)
-  or the window's lower edge reached with the top's port registers later than the rest of the top.
+- The lane's setup (-0.176 ns) was not repaired, nor the trunk passes' failure on ``clk_north_tap_net``, which the
+  full route then laid on the trunk layers; L38 was not signed off, and N19, built on it, was not signed off either.
+- No part of the attempt is in the flow. The release rebuild ran the flow of N18.
+- The margins are small. The spread leaves 54 ps against the window and the cap together, so the latest target has
+  to land within about 25 ps of its aim after routing; the top's own tree spans 0.64 ns on its placement estimate,
+  and a tighter one would leave more.

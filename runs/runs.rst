@@ -583,12 +583,13 @@ macros.
    * - N19
      - node
      - N18's placement with the lane branch built by hand, a port-register tap and the whole tree built late, on
-       L38's views (clock window, third attempt): clock tree; routing started
-     - +0.433 after the tree
+       L38's views (clock window, third attempt): routing, two repair rounds, final views; manufacturability passes;
+       not signed off
+     - +0.135 extracted
      - 0.0
-     - +0.038 after the tree
-     - not recorded
-     - not recorded
+     - +0.050 extracted
+     - none
+     - 0 after detailed routing
      - not recorded
      - `Clock window <clock-window.rst>`_
    * - R2

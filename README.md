@@ -24,9 +24,9 @@ records. The rebuild repeated the lane of run L37 and the top of run N18 bit for
 - Not met: the node's clock insertion check. The ring and carrier port registers arrive at 3.350 to 4.010 ns against
   the plan's window of 4.4 to 4.85 ns, so `make signoff` ends with 14 passed and 1 failed, and `signoff run
   --release` was not run. This is the one open row of signoff/pending (clock-window-node). Three attempts are
-  recorded (runs, Clock window); the third (L38, N19) brought the latest sink to within 0.398 ns of the earliest
-  port register after the top's detailed route, inside the 0.457 ns that the window and the cap leave, but left the
-  lane's setup at -0.176 ns, and it is not in the flow.
+  recorded (runs, Clock window); the third (L38, N19) brought the latest sink to within 0.403 ns of the earliest
+  port register after routing, inside the 0.457 ns that the window and the cap leave, with the whole tree 31 to
+  37 ps later than the window and the cap allow, but left the lane's setup at -0.176 ns, and it is not in the flow.
 
 ## Targets and results
 
