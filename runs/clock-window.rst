@@ -143,6 +143,8 @@ The whole tree landed 31 to 37 ps too late, over the cap and past the window's u
 the port tap ended 0.046 ns past its target at the tree stage and its latest register sets the top's latest sink. A
 latest target about 0.07 ns lower would centre the port registers in the window with the cap met.
 
+.. image:: images/node_route_N19.png
+
 What was left open
 ------------------
 
