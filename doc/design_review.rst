@@ -7,6 +7,12 @@ hazards of the design itself. Each row below is a case that fails under the plan
 plan carries each fix, and the Interface specification carries those that are seen at the ports and registers. The last
 column names the test or run that shows the case is closed.
 
+Release 1.0 is the lane of run L37 and the top of run N18, which the release rebuild R2 repeated from an empty build
+folder. It closes every row but R10, which stays open on the clock window of the port registers (the plan, Clock
+tree, and the Clock window run record). The bench runs named below, except ``timeout`` in row R2, belong to the
+sign-off bench of both levels, so each of them passes in the SIGNOFF PASS runs of L37 and N18 and again in R2
+(Release rebuild, third attempt). The ``timeout`` run is outside sign-off, and no run record gives its result.
+
 Plan review
 -----------
 
@@ -27,7 +33,7 @@ Plan review
      - Absolute law D' = T - R - 8, measured only on headers that left after the last change, one update per round
        trip.
      - bench run ``equalizer``: looped lanes with their own outside delays, where D reaches T - R - 8 at the first
-       update and holds
+       update and holds. It passes in the release rebuild R2 at both levels.
    * - R2
      - A timestamp cleared by ``frame_sync`` gives a modular R near 15.6 million for a header in flight across the
        pulse, so D' clamps to 0 and the lane jumps by up to 1,023 words at each pulse. A header that never returns
@@ -37,7 +43,8 @@ Plan review
      - bench runs ``equalizer`` and ``workload`` (no update from headers that never return), and the run
        ``timeout`` outside the bench set (``make sim-equalizer-timeout``): on an open loop two timed headers each
        time out 2^20 cycles after leaving and are counted in ``EQ_TIMEOUTS``, and measuring goes on to an update
-       once the loop is closed again
+       once the loop is closed again. The bench runs pass in the release rebuild R2 at both levels. The ``timeout``
+       run is not part of sign-off, and no run record gives its result.
    * - R3
      - Output markers taken from the position counter leave 5 words off for two frames when, at D = 600, an upstream
        step of 5 words arrives, so downstream nodes treat samples as headers. An unlocked lane also dropped its output
@@ -45,29 +52,30 @@ Plan review
      - high
      - Event queue of eight entries with the write address of each header and valid change, so marker and valid follow
        the data.
-     - bench runs ``tracking`` and ``delay``: upstream frames of 261 and 251 words at D = 600 and a one-cycle valid glitch, checked at the
-       tracker of the next lane
+     - bench runs ``tracking`` and ``delay``: upstream frames of 261 and 251 words at D = 600 and a one-cycle valid
+       glitch, checked at the tracker of the next lane. Both pass in the release rebuild R2 at both levels.
    * - R4
      - Odd delays cannot be served. At D = 1 the words 2k+1 and 2k+2 come from two pairs, but the two-word buffer holds
        only one read.
      - high
      - Hold register behind the DOUT capture flops, selected in the odd phase.
-     - bench run ``delay``: D = 0, 1, 2, 3, 511, 512, 1,022 and 1,023 and odd steps of D at frame boundaries
+     - bench run ``delay``: D = 0, 1, 2, 3, 511, 512, 1,022 and 1,023 and odd steps of D at frame boundaries. It
+       passes in the release rebuild R2 at both levels.
    * - R5
      - The uplink latency is not fixed. Writes run until the pulse, so start depth 32 can start with 128 samples queued,
        and a lane unlocked for 600 cycles leaves its carrier 75 samples late for good.
      - high
      - Arming empties the buffer, writes start at ``frame_sync`` and reads at the start depth. Underrun, overrun and
        loss of lock of a requesting lane re-arm the carrier and are counted.
-     - bench run ``uplink``: arming at several phases to ``frame_sync`` and the unlock of an inserting lane, with a fixed
-       uplink latency checked
+     - bench run ``uplink``: arming at several phases to ``frame_sync`` and the unlock of an inserting lane, with a
+       fixed uplink latency checked. It passes in the release rebuild R2 at both levels.
    * - R6
      - The regenerated CRC hides upstream errors. A bit error in word 37 of frame N leaves with a good CRC in header
        N+1.
      - medium
      - Outgoing CRC XOR the received syndrome.
      - bench runs ``tracking`` (a bit error in word 37, counted downstream) and ``model`` (a frame received with a
-       bit error keeps its syndrome)
+       bit error keeps its syndrome). Both pass in the release rebuild R2 at both levels.
    * - R7
      - The SRAM array supply floats. ``VDDARRAY!`` stripes run from 45.5 um to the far edge of each macro, and straps
        along the pin edge never reach them. At the top, TopMetal1 runs parallel to them.
@@ -75,21 +83,31 @@ Plan review
      - Metal5 straps over the whole macro height, ``VDDARRAY!`` joined to ``VDD``, TopMetal2 with stacked vias over
        the top SRAMs.
      - sign-off grid and LVS at both levels, and the placement-stage floorplan check in CI, which fails on an
-       unconnected macro supply pin
+       unconnected macro supply pin. Closed in L37 and N18, whose sign-off runs pass the grid, IR drop and LVS checks
+       with 0.207% of IR drop on ``VDD`` in the lane and 0.236% at the top (Lane routing, L36 and L37, and Node
+       routing, N18). Both levels give SIGNOFF PASS again in the release rebuild R2.
    * - R8
      - The top band is too small. With 950 um partitions in a 1,233 um die, the strip above the top SRAMs holds about
        248,000 um2, and heads, crossbars, collectors and boundary registers fill about 95% of it.
      - high
      - Wider partitions and a die of about 4,015 by 1,338 um, counted again at the first synthesis before the outline is
        frozen.
-     - top global placement, run N1
+     - top global placement, run N1, whose 349.1 um band overflowed 296,367 tiles in the estimate. Closed in N6 on
+       the frozen die of 4,360.8 x 1,455.3 um, where the band under the lanes is 553.2 um high, the top's cells fill
+       25.9% of the core less macros after placement and the estimate has no overflow (Node placement, N3 to N6).
+       N18 routes the band with no router violation (Node routing, N18).
    * - R9
      - The lane corridor is too narrow. At 75.5 um with halos it has 133 free Metal4 tracks over 80 um, against at
        least 132 nets and clock, reset and scan beside each bank.
      - medium
-     - Corridor sized from the net count, about 150 um, Metal4 below 70% of its free tracks, repeaters and pipeline
-       registers only.
-     - lane global-route estimate, runs L3 and L5 (about 250 nets pass bank 0; still open)
+     - Corridor sized from the net count, with Metal4 below 70% of its free tracks. The planned 150 um became
+       225.6 um for the 250 nets measured beside bank 0 (the plan, Partition). The corridor also takes cells beside
+       the banks, and every net that passes a bank gets a repeater at the door of each band that it joins.
+     - lane global-route estimate, runs L3 and L5, which found about 250 nets beside bank 0. Closed at routing. In
+       L31 no signal wire crosses the banks (Lane routing, L29 to L31), and L37 has 9 router violations after
+       detailed routing and none after each repair round (Lane routing, L36 and L37). More nets pass than the
+       corridor was sized for, 288 across a line through bank 0 and 315 through bank 1 (Lane routing, L25), and the
+       global route of L37 ends with 260 overflowing tiles, as in L34 (Runs).
    * - R10
      - The insertion budget has no OCV margin. 2.8 + 2.3 ns equals the 5.1 ns cap, and a port register built to 5.1 ns
        reads 5.36 ns with the 5% late derate.
@@ -99,14 +117,18 @@ Plan review
        needs the whole tree built later with less spread (the plan, Clock tree); three attempts are recorded (L32,
        N11, and L38 with N19).
      - insertion-delay script on flat timing at the slow corner with OCV, to each flop and SRAM clock pin, which fails
-       on a port register outside the window (N10: 3.16 to 4.10 ns)
+       on a port register outside the window. Open. In N18 and in the release rebuild R2 the ring and carrier port
+       registers arrive at 3.350 to 4.010 ns without derate, with the latest sink at 4.363 ns with derate (Node
+       routing, N18, and Release rebuild, third attempt).
    * - R11
      - The reserved tracks do not line up. A 920 um step is 383.3 Metal4 pitches, so lanes sit 0.4 to 2.0 um off the
        grid, the platform sets a 0.42 um Metal4 pitch, and full Via4 arrays land on the reserved track inside each
        2.81 um SRAM stripe.
      - medium
      - Metal4 grid set at both levels (0.48 um, offset 0), widths and steps in multiples of 2.4 um, via arrays clipped.
-     - manufacturability report on each routed database, with the top read together with its partitions
+     - manufacturability report on each routed database, with the top read together with its partitions. Closed in
+       L37 and N18, where the report passes with no shape on a reserved Metal4 track and the L37 lanes clean inside
+       the top (Lane routing, L36 and L37, and Node routing, N18). Both reports pass again in the release rebuild R2.
 
 Second review
 -------------
@@ -130,8 +152,8 @@ the section named in the fix.
      - high
      - A decrease of k = 256 f + m skips f whole frames and shortens the frame by m. Skipped queue entries are
        discarded and the last skipped valid state applies (Ring lanes, Delay line).
-     - bench run ``delay``: decreases of 256 words and more (900 to 100, 1,023 to 0) with a valid change in the skipped
-       span
+     - bench run ``delay``: decreases of 256 words and more (900 to 100, 1,023 to 0) with a valid change in the
+       skipped span. It passes in the release rebuild R2 at both levels.
    * - S2
      - Carriers 0 and 1 use words 1, 9, ... 249 and 6, 14, ... 254 of a lane. An upstream cut of 4 words discards one
        request of each, and they stay one sample apart for good with no underrun, overrun or loss of lock to re-arm
@@ -140,7 +162,7 @@ the section named in the fix.
      - A re-alignment re-arms the carriers that the lane requested, and a carrier enters running only at a word-0
        insert request once its fill reaches the start depth (Carrier ports).
      - bench run ``uplink``: a re-alignment on a lane that inserts two carriers, with their alignment checked after the
-       re-arm
+       re-arm. It passes in the release rebuild R2 at both levels.
    * - S3
      - At power-up the slot map holds random data, and the lane acts on it as soon as it locks, about 4.4 us after
        reset. Drop and replace wipe about 127 of 510 positions a frame under a good outgoing CRC, and a full load of
@@ -148,8 +170,9 @@ the section named in the fix.
      - high
      - Per-lane ``ENABLE`` bit, cleared by reset. While it is 0, words pass with no drop and no insert request (Ring
        lanes, Tracking).
-     - bench run ``collisions``: ring traffic before the slot map is loaded, which must pass unchanged, also on the gate-level
-       runs that start the SRAMs from random contents
+     - bench run ``collisions``: ring traffic before the slot map is loaded, which must pass unchanged, also on the
+       gate-level runs that start the SRAMs from random contents. The run and its gate-level runs pass in the release
+       rebuild R2 at both levels.
    * - S4
      - Two nodes on one lane loop with equalization enabled and the same target each see the delay of the other in R.
        Both correct a 100-cycle error, overshoot by 100 and swing at each round trip, and with three nodes the error
@@ -157,8 +180,9 @@ the section named in the fix.
      - high
      - ``EQ_ENABLE`` cleared by reset, and one equalizing node per lane loop while the others hold their D (Ring lanes,
        Tracking, and Register port, Top registers).
-     - register reset check of ``EQ_ENABLE``, and bench run ``equalizer``: a looped lane on which another node holds its D,
-       changed only by register, while this node equalizes
+     - register reset check of ``EQ_ENABLE``, and bench run ``equalizer``: a looped lane on which another node holds
+       its D, changed only by register, while this node equalizes. Both are in the ``equalizer`` run, which passes in
+       the release rebuild R2 at both levels.
    * - S5
      - An upstream step from D = 0 to 1,023 gives a 1,279-word frame with no markers at 256, 512, 768 and 1,024. The
        outcome is not defined, and if missing markers do not count, the lane treats filler as samples and never
@@ -166,8 +190,8 @@ the section named in the fix.
      - high
      - After word 255, words pass unchanged until the next marker, and lock is lost at position 1,280 without one (Ring
        lanes, Tracking).
-     - bench run ``tracking``: a 1,279-word frame, which keeps lock with one slip, and a marker gap of 1,280 words, which
-       loses it
+     - bench run ``tracking``: a 1,279-word frame, which keeps lock with one slip, and a marker gap of 1,280 words,
+       which loses it. It passes in the release rebuild R2 at both levels.
    * - S6
      - The CRC does not cover the frame number. A returned header 0x0100 with bit 2 flipped reads as 0x0104, gives
        R = 976 instead of 2,000 and moves the lane delay by up to 1,023 words, with a second jump back at the next
@@ -175,7 +199,8 @@ the section named in the fix.
      - medium
      - A returned header N is accepted only if the next header follows 256 words later with frame number N+1
        (Equalizer).
-     - bench run ``equalizer``: a returned header with a corrupted frame number, counted in ``EQ_REJECTS`` with D unchanged
+     - bench run ``equalizer``: a returned header with a corrupted frame number, counted in ``EQ_REJECTS`` with D
+       unchanged. It passes in the release rebuild R2 at both levels.
 
 RTL freeze review
 -----------------
@@ -199,53 +224,65 @@ and the die that follows at 3:1) was reviewed in the same way against the requir
      - None to the outline: moving the banks up 30 um would take the north band back to 82 um, where the crossings
        overflowed 2,812 tiles against 1,591 at 112 um. The band legalizes with routability-driven placement, and its
        routing is judged at detailed routing.
-     - runs L16, L17 and L21 (legal, 660 overflowing tiles in the estimate)
+     - runs L16, L17 and L21 (legal, 660 overflowing tiles in the estimate on L18's placement, which L21 took to
+       routing). Closed at detailed routing in L37, with 9 router violations after eight iterations and none after
+       each repair round (Lane routing, L36 and L37).
    * - F2
      - The corridor was sized from the crossings beside bank 0 only. Beside bank 1 the estimate, with the CRC insert
        in the south band, is about 225 nets, 84% of the free Metal4 tracks if it scales as bank 0 did.
      - medium
      - Crossings counted at placement: 171 beside bank 0 (north to bank band and north to south) and 136 beside
        bank 1 (north to south and bank band to south), both below the 250 that the corridor carries at 70%.
-     - run L18, corridor report
+     - run L18, corridor report (Lane placement, L18 and L19). Closed at routing in L37, as row R9 gives.
    * - F3
      - The insertion budget of 4.85 ns was not derived again for the wider die, whose trunk to the outer lanes is 11%
        longer. Scaled by length it reads about 5.35 ns with derate.
      - high
      - The built tree is measured instead of scaled. At the clock tree stage the top reached its registers and the
        lanes' registers at about 3.1 ns, and the latest sink at 3.64 ns with derate, but flat across the routed levels
-       the latest top sink reads 5.319 ns with derate. Open, listed.
-     - clock insertion check on the routed databases (runs L22, N6)
+       the latest top sink read 5.319 ns with derate. That sink lay behind a clone of a clock gate joined to a leaf
+       net 2.1 mm away, and a clone now joins the nearest leaf net of its own tree (Node routing, N6 after routing).
+     - clock insertion check on the routed databases (runs L22, N6). Closed in N18 and the release rebuild R2, where
+       the latest sink reads 4.363 ns with derate (4.155 ns without), flat through the L37 lanes (Node routing, N18,
+       and Clock window). The same check fails there only on the port-register window of row R10.
    * - F4
      - The die ends are 81.6 and 84.0 um, so the die centre and the partition clock pins are 2.4 um off the
        symmetric tree that the plan gives.
      - medium
-     - Open: the 2.4 um lie within one Metal4 track step and move each trunk branch by as much. Listed with the
-       clock figures.
-     - clock insertion check
+     - None. The 2.4 um lie within one Metal4 track step and move each trunk branch by as much (the plan, Clock
+       tree).
+     - clock insertion check. Closed without a fix in N18, whose sign-off clock check passes with the port registers
+       within 0.228 ns of their mean arrival (Node routing, N18). No run measures the 2.4 um apart. The lane branch
+       of N19, built by hand as the plan's H-tree, puts the four lane clock pins within 44 ps of each other after
+       routing (Clock window).
    * - F5
      - The top SRAMs were placed about the old die centre, so the ``clk_core`` pin at the new centre would sit under the
        east SRAM.
      - medium
      - The SRAM pair is placed about the new centre (x = 1,359.8 to 3,001.1 um), with a 72.3 um gap for the trunk.
-     - node floorplan
+     - node floorplan. Closed in N18, with the SRAMs at x = 1,359.84 and 2,216.64 um and the ``clk_core`` pin at
+       x = 2,180.64 um between them (Integration notes, Outline and Pin orders). N18's top trunk passes the
+       manufacturability report (Node routing, N18).
    * - F6
      - The top band was given as lying under a 38.4 um channel and a 10 um halo, which does not add up with the lanes
        at y = 567.0 um.
      - medium
      - The band ends at the 10 um halo under the partitions (Floorplan).
-     - document fix
+     - document fix in the plan, Floorplan, where the top band runs from y = 3.78 to 557.0 um, up to the 10 um halo
+       under the lanes at y = 567.0 um
    * - F7
      - The lane ring budget counts 31 um to the die edge, now 26.5 um.
      - low
-     - Figure corrected; the 0.3 ns allowance stands.
-     - document fix
+     - Figure corrected, and the 0.3 ns allowance stands.
+     - document fix in the plan, Partition boundary timing, which counts the 26.5 um
    * - F8
      - The claim that 12 bits is nearest to the 17,000-cell estimate does not follow from two flow syntheses.
      - low
-     - Worded as the planned width, within 3% of the estimate.
-     - document fix
+     - Worded as the planned width. The flow's synthesis gives 17,548 cells at 12 bits (run L17), 3.2% above the
+       estimate.
+     - document fix in the plan, Plan estimates
    * - F9
      - The padding row and the band weight sentence do not describe the figures that they give.
      - low
      - Both reworded.
-     - document fix
+     - document fix in the plan, Partition and Plan estimates
