@@ -11,7 +11,7 @@ CI_STEPS := ci-model ci-node-function ci-lane-function ci-coverage ci-lane-place
 
 .PHONY: ci $(CI_STEPS)
 ci:
-	@mkdir -p $(CI_DIR)
+	+@mkdir -p $(CI_DIR)
 	@rm -f $(CI_DIR)/passed $(CI_DIR)/failed
 	@touch $(CI_DIR)/passed $(CI_DIR)/failed
 	@for step in $(CI_STEPS); do \
@@ -35,7 +35,7 @@ ci-lane-place: lane-place
 ci-lane-early: lane-place
 	$(SIGNOFF) signoff/lane.toml --early build/lane/4_place.odb --out $(CI_DIR)/lane_early -j $(CI_CORES)
 
-# the top's early run on the placed lane's views, written in a make of their own (flow/node.mk, node-final)
+# the top's early run on every view of the placed lane
 ci-node-early: lane-place
 	$(MAKE) --no-print-directory lane-abstract LANE_SOURCE=4_place
 	$(MAKE) --no-print-directory node-synth LANE_SOURCE=4_place

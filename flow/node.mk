@@ -145,19 +145,12 @@ NODE_ENV := RESULT_DIR=$(CURDIR)/$(NODE_DIR) REPORT_DIR=$(CURDIR)/$(NODE_DIR) SC
   MACRO_LEFS="$(NODE_MACRO_LEFS)" MACRO_SLOW_LIBS="$(NODE_MACRO_LIBS)" MACRO_FAST_LIBS="$(NODE_MACRO_FAST_LIBS)" \
   LANE_CLOCK_REPORT=$(CURDIR)/$(ABSTRACT_DIR)/lane_slow_clock.rpt
 
-ABSTRACT_STAMP := $(call stamp,$(ABSTRACT_DIR)/abstract.stamp,flow/common.tcl flow/rc.tcl flow/abstract.tcl $(LANE_SDC_FILES) $(wildcard $(LANE_DIR)/$(LANE_SOURCE).odb) $(if $(LANE_ROUTED),$(wildcard $(LANE_SPEFS))),$(LANE_SOURCE) $(STDCELL_LIB_typ) $(STDCELL_LIB_fast) $(MACRO_LIBS_typ) $(MACRO_LIBS_fast))
-# The lane views change with every lane stage. The top's netlist follows only the lane's outline and pins (the
-# antenna figures of the pins follow the lane's netlist, so they are left out there). The floorplan reads the whole
-# LEF into the database, obstructions and antenna figures included, and every later stage works on that copy, so
-# the floorplan follows the whole LEF: N9, built from N8's floorplan on the L31 views, kept L28's Metal4
-# obstructions. The clock tree and everything after it follow the timing views too.
-LANE_LEF_HASH := $(shell sha256sum <$(LANE_DIR)/lane.lef 2>/dev/null | cut -c1-16)
-LANE_FOOTPRINT := $(shell awk '/^  SIZE/ || /^  PIN/,/^  END/' $(LANE_DIR)/lane.lef 2>/dev/null | grep -v ANTENNA | sha256sum | cut -c1-16)
-NODE_SYNTH_STAMP := $(call stamp,$(NODE_DIR)/1_synth.stamp,flow/synth.tcl flow/abc.script flow/node_chains.py $(NODE_RTL),$(NODE_SYNTH_SETTINGS) $(LANE_FOOTPRINT))
-NODE_FLOORPLAN_STAMP := $(call stamp,$(NODE_DIR)/2_floorplan.stamp,flow/common.tcl flow/rc.tcl flow/node_floorplan.tcl flow/tracks.tcl flow/macros.py flow/pins.py flow/scan.py flow/pins/node.pins,$(NODE_FLOORPLAN_SETTINGS) $(LANE_LEF_HASH))
+ABSTRACT_STAMP := $(call stamp,$(ABSTRACT_DIR)/abstract.stamp,flow/common.tcl flow/rc.tcl flow/abstract.tcl $(LANE_SDC_FILES),$(LANE_SOURCE) $(STDCELL_LIB_typ) $(STDCELL_LIB_fast) $(MACRO_LIBS_typ) $(MACRO_LIBS_fast))
+NODE_SYNTH_STAMP := $(call stamp,$(NODE_DIR)/1_synth.stamp,flow/synth.tcl flow/abc.script flow/node_chains.py $(NODE_RTL),$(NODE_SYNTH_SETTINGS))
+NODE_FLOORPLAN_STAMP := $(call stamp,$(NODE_DIR)/2_floorplan.stamp,flow/common.tcl flow/rc.tcl flow/node_floorplan.tcl flow/tracks.tcl flow/macros.py flow/pins.py flow/scan.py flow/pins/node.pins,$(NODE_FLOORPLAN_SETTINGS))
 NODE_PDN_STAMP := $(call stamp,$(NODE_DIR)/3_pdn.stamp,flow/common.tcl flow/rc.tcl flow/node_pdn.tcl flow/node_pdn_lanes.py flow/pdn_clip.py flow/node_tm2_spacing.py flow/pdn_check.tcl,$(NODE_PDN_SETTINGS))
 NODE_PLACE_STAMP := $(call stamp,$(NODE_DIR)/4_place.stamp,flow/common.tcl flow/rc.tcl flow/node_place_global.tcl flow/node_chains.py flow/stitch.py flow/place_detail.tcl flow/reset_tree.tcl flow/node_route_estimate.tcl flow/node_image.tcl $(NODE_SDC_FILES),$(NODE_PLACE_SETTINGS))
-NODE_CTS_STAMP := $(call stamp,$(NODE_DIR)/5_cts.stamp,flow/common.tcl flow/rc.tcl flow/corners.tcl flow/node_cts.tcl flow/node_antennas.tcl $(NODE_SDC_FILES) $(wildcard $(LANE_VIEWS) $(ABSTRACT_DIR)/lane_slow_clock.rpt),$(NODE_CTS_SETTINGS))
+NODE_CTS_STAMP := $(call stamp,$(NODE_DIR)/5_cts.stamp,flow/common.tcl flow/rc.tcl flow/corners.tcl flow/node_cts.tcl flow/node_antennas.tcl $(NODE_SDC_FILES),$(NODE_CTS_SETTINGS))
 NODE_ROUTE_STAMP := $(call stamp,$(NODE_DIR)/6_route.stamp,flow/common.tcl flow/rc.tcl flow/corners.tcl flow/node_route.tcl flow/route_trunks.tcl flow/route_trunks_again.tcl flow/clock_trunks.tcl flow/detail_route.tcl,$(NODE_ROUTE_SETTINGS))
 NODE_ECO_STAMP := $(call stamp,$(NODE_DIR)/6_3_eco.stamp,flow/common.tcl flow/rc.tcl flow/corners.tcl flow/doors.tcl flow/eco_extract.tcl flow/eco.tcl,$(NODE_ROUTE_SETTINGS) $(NODE_ECO_SETTINGS))
 NODE_FINAL_STAMP := $(call stamp,$(NODE_DIR)/6_final.stamp,flow/common.tcl flow/rc.tcl flow/corners.tcl flow/final.tcl flow/stream.py,$(NODE_ROUTE_SETTINGS))
@@ -172,29 +165,56 @@ node-place: $(NODE_DIR)/4_place.odb
 node-cts: $(NODE_DIR)/5_cts.odb
 node-route: $(NODE_DIR)/6_2_detail_route.odb
 node-eco: $(NODE_DIR)/6_4_eco.odb
-# The top's stamps read the lane's views when make starts, so the views are brought up to date by a make of their own
-# before the top's stages run in another.
-node-final: $(LANE_SOURCE_FILE)
-	$(MAKE) --no-print-directory lane-abstract
-	$(MAKE) --no-print-directory $(NODE_DIR)/6_final.gds
+node-final: $(NODE_DIR)/6_final.gds
 
-$(LANE_DIR)/lane.lef: $(ABSTRACT_DIR)/abstract.stamp $(LANE_SOURCE_FILE)
+# Files that the flow writes are hashed by these rules once they are up to date, because a clean build has none when
+# make starts. The rules run on every make, make -n included, and rewrite a stamp only when its hash changes, so the
+# stages after a stamp follow the content and not the date. A dry run can find the file missing and then leaves the
+# stamp alone.
+define output_stamp
+if [ -e $< ]; then hash=$$( ($1) | sha256sum | cut -c1-16) && \
+  if [ "$$(cat $@ 2>/dev/null)" != "$$hash" ]; then echo "$$hash" >$@; fi; fi
+endef
+
+.PHONY: FORCE
+
+# lane database and parasitics
+$(ABSTRACT_DIR)/lane_source.stamp: $(LANE_SOURCE_FILE) FORCE
+	+@$(call output_stamp,cat $(LANE_DIR)/$(LANE_SOURCE).odb $(if $(LANE_ROUTED),$(LANE_SPEFS)))
+
+$(LANE_DIR)/lane.lef: $(ABSTRACT_DIR)/abstract.stamp $(ABSTRACT_DIR)/lane_source.stamp $(LANE_SOURCE_FILE)
 	$(call run,env $(ABSTRACT_ENV) ABSTRACT_VIEW=lef LANE_VIEW=$(CURDIR)/$@ $(OPENROAD) flow/abstract.tcl,$(ABSTRACT_DIR)/lef.log)
 	cat $(ABSTRACT_DIR)/lane_lef.rpt
 
 # each corner in a session of its own, so that no view takes another corner's delays
-$(LANE_DIR)/lane_%.lib: $(ABSTRACT_DIR)/abstract.stamp $(LANE_SOURCE_FILE) $(LANE_SDC_FILES)
+$(LANE_DIR)/lane_%.lib: $(ABSTRACT_DIR)/abstract.stamp $(ABSTRACT_DIR)/lane_source.stamp $(LANE_SOURCE_FILE) $(LANE_SDC_FILES)
 	$(call run,env $(ABSTRACT_ENV) ABSTRACT_VIEW=$* LANE_VIEW=$(CURDIR)/$@ CORNER_STDCELL_LIB=$(STDCELL_LIB_$*) \
 	  CORNER_MACRO_LIBS="$(MACRO_LIBS_$*)" LANE_SPEF=$(LANE_SPEF_$*) $(OPENROAD) flow/abstract.tcl,$(ABSTRACT_DIR)/lib_$*.log)
 	cat $(ABSTRACT_DIR)/lane_$*_clock.rpt
 
-$(NODE_DIR)/1_synth.v: $(NODE_DIR)/1_synth.stamp | $(LANE_DIR)/lane_slow.lib $(LANE_DIR)/lane.lef
+# The lane views change with every lane stage. The top's netlist follows only the lane's outline and pins (the
+# antenna figures of the pins follow the lane's netlist, so they are left out there). The floorplan reads the whole
+# LEF into the database, obstructions and antenna figures included, and every later stage works on that copy, so
+# the floorplan follows the whole LEF: N9, built from N8's floorplan on the L31 views, kept L28's Metal4
+# obstructions. The clock tree and everything after it follow the timing views too.
+LANE_FOOTPRINT := awk '/^  SIZE/ || /^  PIN/,/^  END/' $(LANE_DIR)/lane.lef | grep -v ANTENNA
+
+$(NODE_DIR)/lane_footprint.stamp: $(LANE_DIR)/lane.lef FORCE
+	+@$(call output_stamp,$(LANE_FOOTPRINT))
+
+$(NODE_DIR)/lane_lef.stamp: $(LANE_DIR)/lane.lef FORCE
+	+@$(call output_stamp,cat $<)
+
+$(NODE_DIR)/lane_views.stamp: $(LANE_VIEWS) FORCE
+	+@$(call output_stamp,cat $(LANE_VIEWS) $(ABSTRACT_DIR)/lane_slow_clock.rpt)
+
+$(NODE_DIR)/1_synth.v: $(NODE_DIR)/1_synth.stamp $(NODE_DIR)/lane_footprint.stamp | $(LANE_DIR)/lane_slow.lib $(LANE_DIR)/lane.lef
 	mkdir -p build/nodeflow
 	$(call run,env $(NODE_ENV) $(NODE_SYNTH_SETTINGS) RTL_FILES="$(NODE_RTL)" $(YOSYS) -c flow/synth.tcl,$(NODE_DIR)/1_1_synth.log)
 	$(call run,env $(NODE_ENV) $(NODE_SYNTH_SETTINGS) PACKAGE=$(filter %node_pkg.sv,$(NODE_RTL)) $(OPENROAD_PYTHON) flow/node_chains.py,$(NODE_DIR)/1_2_chains.log)
 	cat $(NODE_DIR)/1_synth.rpt
 
-$(NODE_DIR)/2_floorplan.odb: $(NODE_DIR)/2_floorplan.stamp $(NODE_DIR)/1_synth.v | $(LANE_DIR)/lane.lef
+$(NODE_DIR)/2_floorplan.odb: $(NODE_DIR)/2_floorplan.stamp $(NODE_DIR)/lane_lef.stamp $(NODE_DIR)/1_synth.v | $(LANE_DIR)/lane.lef
 	$(call run,env $(NODE_ENV) $(NODE_FLOORPLAN_SETTINGS) $(OPENROAD) flow/node_floorplan.tcl,$(NODE_DIR)/2_1_floorplan.log)
 	$(call run,env $(NODE_ENV) $(NODE_FLOORPLAN_SETTINGS) $(OPENROAD_PYTHON) flow/macros.py,$(NODE_DIR)/2_2_macros.log)
 	$(call run,env $(NODE_ENV) $(NODE_FLOORPLAN_SETTINGS) $(OPENROAD_PYTHON) flow/pins.py,$(NODE_DIR)/2_3_pins.log)
@@ -218,7 +238,7 @@ $(NODE_DIR)/4_place.odb: $(NODE_DIR)/4_place.stamp $(NODE_DIR)/3_pdn.odb $(NODE_
 	cat $(NODE_DIR)/4_2_stitch.rpt $(NODE_DIR)/4_place.rpt
 	grep -A12 "Final congestion report" $(NODE_DIR)/4_5_route_estimate.log
 
-$(NODE_DIR)/5_cts.odb: $(NODE_DIR)/5_cts.stamp $(NODE_DIR)/4_place.odb $(LANE_VIEWS) $(NODE_SDC_FILES)
+$(NODE_DIR)/5_cts.odb: $(NODE_DIR)/5_cts.stamp $(NODE_DIR)/lane_views.stamp $(NODE_DIR)/4_place.odb $(LANE_VIEWS) $(NODE_SDC_FILES)
 	$(call run,env $(NODE_ENV) $(NODE_CTS_SETTINGS) $(OPENROAD) flow/node_cts.tcl,$(NODE_DIR)/5_1_cts.log)
 	$(call run,env $(NODE_ENV) $(NODE_CTS_SETTINGS) $(OPENROAD) flow/node_antennas.tcl,$(NODE_DIR)/5_2_antennas.log)
 	cat $(NODE_DIR)/5_cts.rpt

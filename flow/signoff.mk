@@ -6,7 +6,7 @@ SIGNOFF_STEPS := signoff-lane signoff-node scan-shift-lane scan-shift-node four-
 
 .PHONY: signoff signoff-lane signoff-node
 signoff: lane-final node-final
-	@mkdir -p $(SIGNOFF_DIR)
+	+@mkdir -p $(SIGNOFF_DIR)
 	@rm -f $(SIGNOFF_DIR)/passed $(SIGNOFF_DIR)/failed
 	@touch $(SIGNOFF_DIR)/passed $(SIGNOFF_DIR)/failed
 	@for step in $(SIGNOFF_STEPS); do \

@@ -90,7 +90,7 @@ Python 3 with pytest, the IHP SG13G2 kit in `$PDK_ROOT` and the OpenROAD flow pl
 | `make ci` | the test command: model tests, the sign-off function checks and coverage of both levels, the lane flow through placement, the early sign-off runs of both levels and the floorplan check; the last line gives the totals |
 | `make lane` | the lane to GDS (synthesis, floorplan, power grid, placement, clock tree, global and detailed routing, the repair stage after routing, final views), in build/lane |
 | `make lane-abstract` | the lane's LEF and one Liberty view per corner, each written in a session of its own from the routed lane; `LANE_SOURCE=4_place` or `5_cts` writes them from an earlier lane stage |
-| `make node` | the top to GDS, in build/node, after the lane and its views, which it brings up to date in a make of their own |
+| `make node` | the top to GDS, in build/node, after the lane and its views |
 | `make signoff` | both levels to GDS, then the sign-off command at both levels and the project's own checks; the last line gives the totals |
 | `make handoff` | the hand-off views of both levels (GDS, LEF, Liberty at three corners, netlists, SPEF, SDC, routed databases), a manifest and the manufacturability reports, in build/handoff; it fails while a manufacturability report fails |
 | `make checks` | the project's own layout checks: manufacturability report, TopMetal2 spacing, clock insertion, flat timing |
