@@ -441,6 +441,43 @@ proc apart_in_openings {nets growth gap {wide {}} {wide_growth 0}} {
   return $taken
 }
 
+# A trunk net left in a violation is routed again inside the box of its pins when that box clears every macro. Its
+# global route can cross a macro on Metal5, which the trunk routes close there, and the passes then repeat the same
+# violation: clk_north_tap_net's route dipped 52 um into bank 0 to get past the north band's busy rows and shorted
+# against the bank's supply pins in every pass of run L38. Returns 1 when the guides were replaced.
+proc box_guides {net growth} {
+  set block [ord::get_db_block]
+  set x1 inf
+  set y1 inf
+  set x2 -inf
+  set y2 -inf
+  foreach iterm [$net getITerms] {
+    set box [$iterm getBBox]
+    set x1 [expr {min($x1, [$box xMin] - $growth)}]
+    set y1 [expr {min($y1, [$box yMin] - $growth)}]
+    set x2 [expr {max($x2, [$box xMax] + $growth)}]
+    set y2 [expr {max($y2, [$box yMax] + $growth)}]
+  }
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    if {$x1 < [$box xMax] && [$box xMin] < $x2 && $y1 < [$box yMax] && [$box yMin] < $y2} {
+      return 0
+    }
+  }
+  set tech [ord::get_db_tech]
+  set top [[$tech findLayer [lindex [split $::env(CLOCK_LAYERS) -] 1]] getRoutingLevel]
+  $net clearGuides
+  for {set level 1} {$level <= $top} {incr level} {
+    set layer [$tech findRoutingLayer $level]
+    set above [$tech findRoutingLayer [expr {min($level + 1, $top)}]]
+    set guide [odb::dbGuide_create $net $layer $above [odb::new_Rect [expr {int($x1)}] [expr {int($y1)}] [expr {int($x2)}] [expr {int($y2)}]] 0]
+    $guide setIsConnectedToTerm 1
+  }
+  puts "trunk net [$net getName] routed inside the box of its pins"
+  return 1
+}
+
 # A second trunk route, in sessions of its own, for the trunk nets that the first left in a violation or below
 # Metal4. The first route opens Metal1 to Metal3 around the pins of every trunk net at once, so that a net can pass on
 # Metal3 through the opening of a neighbouring cell's pin: at the top, 21 segments from 2.6 to 7.4 um joined
@@ -535,6 +572,14 @@ proc route_low_trunks {clock_pin previous_report drc_report iterations growth fl
     dict set names [$net getName] 1
     lappend iterms {*}[$net getITerms]
   }
+  set global_guides [dict create]
+  foreach net $retry {
+    if {![dict exists $pairs [$net getName]]} continue
+    set guides [guide_list $net]
+    if {[box_guides $net $growth]} {
+      dict set global_guides [$net getName] $guides
+    }
+  }
   set saved [set_aside_guides $block $names]
   set blockages [close_below_trunks $block $iterms $growth $wide [expr {2 * $growth}]]
   detailed_route -output_drc $drc_report -droute_end_iter $iterations -verbose 1
@@ -554,6 +599,13 @@ proc route_low_trunks {clock_pin previous_report drc_report iterations growth fl
       if {[llength [low_segments $net $floor [expr {2 * $growth}]]]} {
         incr still_low
       }
+    }
+  }
+  dict for {name guides} $global_guides {
+    if {[dict exists $violating $name]} {
+      set net [$block findNet $name]
+      $net clearGuides
+      restore_guides $net $guides
     }
   }
   puts "trunk nets routed again: clean [expr {[llength $retry] - [dict size $violating]}], of them still below\

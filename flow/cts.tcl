@@ -113,6 +113,70 @@ foreach inst [$block getInsts] {
 detailed_placement
 estimate_parasitics -placement
 
+# Each band's tree is built apart, and the north band's shallower tree reached its registers, the ring port
+# registers among them, 0.3 ns ahead of the other bands (run N18). An early band gets buffers ahead of its tap up to
+# the latest band's mean arrival, and the band that holds the ring port registers up to PORT_BAND_LEAD past it. A
+# lead of 0.10 ns came to 0.147 ns on the stage's rounding and cost 0.63 ns of setup on the global routes (run L39a),
+# since the north band launches paths to the south band.
+proc band_arrival {band} {
+  set total 0.0
+  set count 0
+  foreach iterm [dict get $::band_sinks $band] {
+    if {[[[$iterm getInst] getMaster] isBlock]} continue
+    set pin [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    set total [expr {$total + [get_property $pin arrival_max_rise]}]
+    incr count
+  }
+  return [expr {$total / $count}]
+}
+
+# The stages stand in a row west of the tap. Stacked on the tap they crowded its pins, and the global route took the
+# tap's net over bank 0, which no trunk pass could then route (run L38).
+proc delay_band {band target} {
+  set tap [$::block findInst clk_${band}_tap]
+  lassign [$tap getLocation] tap_x tap_y
+  set count 0
+  set before [band_arrival $band]
+  set stage 0.12
+  for {set round 0} {$round < 4} {incr round} {
+    set missing [expr {round(($target - [band_arrival $band]) / $stage)}]
+    if {$missing <= 0} break
+    if {$round == 0} {
+      set missing 1
+    }
+    for {set index 0} {$index < $missing} {incr index} {
+      set input [$tap findITerm A]
+      set net [$input getNet]
+      $input disconnect
+      set x [expr {[microns $tap_x] - 16.0 * ($count + 1)}]
+      $input connect [add_buffer clk_${band}_delay$count $::env(DELAY_BUFFER) $net $x [microns $tap_y]]
+      incr count
+    }
+    detailed_placement
+    estimate_parasitics -placement
+    set stage [expr {max(0.02, ([band_arrival $band] - $before) / $count)}]
+  }
+  puts [format "%s band: %d delay stages, mean arrival %.3f ns against %.3f ns" $band $count [band_arrival $band] $target]
+}
+
+set_propagated_clock [all_clocks]
+set band_before [dict map {band sinks} $band_sinks {band_arrival $band}]
+puts "band arrivals before balancing: $band_before"
+set band_target [tcl::mathfunc::max {*}[dict values $band_before]]
+dict for {band arrival} $band_before {
+  set target $band_target
+  if {$band eq $::env(PORT_BAND)} {
+    set target [expr {$band_target + $::env(PORT_BAND_LEAD)}]
+  }
+  if {$target - $arrival > 0.06} {
+    delay_band $band $target
+  }
+}
+detailed_placement
+estimate_parasitics -placement
+set band_after [dict map {band sinks} $band_sinks {format %.3f [band_arrival $band]}]
+puts "band arrivals after balancing: $band_after"
+
 # port budgets follow the built tree
 set ::clock_tree_built 1
 read_constraints
@@ -142,6 +206,7 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 set handle [open $report a]
+puts $handle "band_arrivals_ns $band_after"
 puts $handle "clock_buffers $clock_buffers"
 puts $handle "cells [llength [[ord::get_db_block] getInsts]]"
 close $handle

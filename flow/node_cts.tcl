@@ -69,22 +69,168 @@ proc move_pins {pins net} {
   }
 }
 
+# The top registers on ring and carrier port paths face the PCS and the DFE and are built to the plan's window with
+# the lanes' ring registers, so they get a tap of their own.
+set window_ports [get_ports {ring* carrier*}]
+set port_registers {}
+foreach pin [concat \
+    [get_fanout -from [get_ports -filter "direction==input" {ring* carrier*}] -endpoints_only -flat] \
+    [get_fanin -to [get_ports -filter "direction==output" {ring* carrier*}] -startpoints_only -flat]] {
+  if {[catch {get_cells -of_objects $pin} cell] || ![llength $cell]} continue
+  dict set port_registers [string map {\\ {}} [get_full_name $cell]] 1
+}
+# a clock gate whose gated clock reaches a port register goes with them
+proc on_port_path {iterm} {
+  set inst [$iterm getInst]
+  if {[dict exists $::port_registers [string map {\\ {}} [$inst getName]]]} {
+    return 1
+  }
+  set gated [$inst findITerm GCLK]
+  if {$gated eq "NULL" || [$gated getNet] eq "NULL"} {
+    return 0
+  }
+  foreach sink [[$gated getNet] getITerms] {
+    if {[dict exists $::port_registers [string map {\\ {}} [[$sink getInst] getName]]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+set port_pins {}
+set other_pins {}
+foreach iterm $top_pins {
+  if {[on_port_path $iterm]} {
+    lappend port_pins $iterm
+  } else {
+    lappend other_pins $iterm
+  }
+}
+set top_pins $other_pins
+
+# One tap for every port register left them 0.40 ns apart after routing, since the registers lie 2.2 mm apart along
+# the south edge and the drop crossbar's clock gates add a stage of their own (run N19). The port registers are split
+# by side, clock gates apart from registers, and each group gets a tap at its centre and a delay of its own.
+set port_groups [dict create]
+foreach iterm $port_pins {
+  lassign [$iterm getAvgXY] found x y
+  set x [microns $x]
+  if {$x < $centre_x - $::env(PORT_GROUP_SPAN)} {
+    set side west
+  } elseif {$x > $centre_x + $::env(PORT_GROUP_SPAN)} {
+    set side east
+  } else {
+    set side middle
+  }
+  set kind [expr {[[$iterm getInst] findITerm GCLK] ne "NULL" ? "gates" : "registers"}]
+  dict lappend port_groups ports_${side}_$kind $iterm
+}
+
+# registers of each group, those behind its clock gates included
+set group_pin_names [dict create]
+dict for {group pins} $port_groups {
+  set names {}
+  foreach iterm $pins {
+    set gated [[$iterm getInst] findITerm GCLK]
+    if {$gated eq "NULL"} {
+      lappend names [pin_names [list $iterm]]
+    } else {
+      lappend names {*}[pin_names [sinks_of [$gated getNet]]]
+    }
+  }
+  dict set group_pin_names $group [join $names]
+}
+
+set port_centres [dict create]
+dict for {group pins} $port_groups {
+  set port_x 0.0
+  set port_y 0.0
+  foreach iterm $pins {
+    lassign [$iterm getAvgXY] found x y
+    set port_x [expr {$port_x + [microns $x]}]
+    set port_y [expr {$port_y + [microns $y]}]
+  }
+  dict set port_centres $group [list [expr {$port_x / [llength $pins]}] [expr {$port_y / [llength $pins]}]]
+  puts [format "port group %s: %d clock pins, %d registers, centred at %.1f %.1f um" $group [llength $pins] \
+    [llength [dict get $group_pin_names $group]] {*}[dict get $port_centres $group]]
+}
+
 set trunk $::env(TRUNK_BUFFER)
 set pin_box [[lindex [[$block findBTerm clk_core] getBPins] 0] getBBox]
 set pin_x [microns [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]]
 set trunk_net [add_buffer clk_root $trunk $clock_net $pin_x [expr {[microns [$core yMin]] + 8.0}]]
 set tap_nets [dict create]
-foreach {group pins y} [list \
-    lanes $lane_pins [expr {$lane_y - 24.0}] \
-    banks $bank_pins [expr {$bank_y + 16.0}] \
-    top $top_pins [expr {($bank_y + $lane_y) / 2}]] {
-  set net [add_buffer clk_${group}_tap $trunk $trunk_net $centre_x $y]
+foreach {group pins x y} [list \
+    lanes {} $centre_x [expr {$lane_y - 24.0}] \
+    banks $bank_pins $centre_x [expr {$bank_y + 16.0}] \
+    top $top_pins $centre_x [expr {($bank_y + $lane_y) / 2}]] {
+  set net [add_buffer clk_${group}_tap $trunk $trunk_net $x $y]
   move_pins $pins $net
   dict set tap_nets $group $net
 }
 
-# tree roots: each tap net, every gated clock below them, and clk_reg with its gates
-set roots [lmap net [dict values $tap_nets] {$net getName}]
+# The lane branch is built by hand. The tree builder placed its branch points inside the lanes, the placer moved them
+# to the channel and the north edge, and the branch ran 0.9 mm up and back again to pins on the lanes' south edge
+# (run N18), which the estimate before routing did not foresee. Here two equal legs along the row under the lanes
+# reach a buffer midway between each pair of lane pins, which feeds both pins through equal legs, so that every
+# lane pin sees the same cells and the same wire.
+set lane_by_x [lsort -real -index 0 [lmap iterm $lane_pins {
+  lassign [$iterm getAvgXY] found x y
+  list [microns $x] $iterm
+}]]
+if {[llength $lane_by_x] % 2} {
+  error "the lane branch pairs the lane clock pins, and there are [llength $lane_by_x]"
+}
+set branch_y [expr {$lane_y - 24.0}]
+set spacing $::env(LANE_BRANCH_SPACING)
+set pairs {}
+set pair_span 0.0
+set leg_span 0.0
+for {set index 0} {$index < [llength $lane_by_x]} {incr index 2} {
+  lassign [lindex $lane_by_x $index] first_x first_pin
+  lassign [lindex $lane_by_x [expr {$index + 1}]] second_x second_pin
+  set middle [expr {($first_x + $second_x) / 2}]
+  lappend pairs [list $middle [list $first_x $first_pin $second_x $second_pin]]
+  set pair_span [expr {max($pair_span, abs($middle - $centre_x))}]
+  set leg_span [expr {max($leg_span, ($second_x - $first_x) / 2)}]
+}
+set pair_stages [expr {int(ceil($pair_span / $spacing))}]
+set leg_stages [expr {int(ceil($leg_span / $spacing))}]
+
+proc leg {name source from_x to_x y stages} {
+  set net $source
+  for {set stage 1} {$stage <= $stages} {incr stage} {
+    set x [expr {$from_x + ($to_x - $from_x) * $stage / $stages}]
+    set net [add_buffer ${name}_$stage $::trunk $net $x $y]
+  }
+  return $net
+}
+
+# each port group's tap hangs on a leg from the root with repeaters as on the lane branch
+dict for {group pins} $port_groups {
+  lassign [dict get $port_centres $group] x y
+  set stages [expr {int(ceil(abs($x - $pin_x) / $spacing))}]
+  set feed [leg clk_${group}_feed $trunk_net $pin_x $x $y $stages]
+  set net [add_buffer clk_${group}_tap $trunk $feed $x $y]
+  move_pins $pins $net
+  dict set tap_nets $group $net
+}
+
+set lane_tap_net [dict get $tap_nets lanes]
+set pair_index 0
+foreach pair $pairs {
+  lassign $pair middle pins
+  set pair_net [leg clk_lanes_pair$pair_index $lane_tap_net $centre_x $middle $branch_y $pair_stages]
+  foreach {pin_x iterm} $pins {
+    set name clk_lanes_[[$iterm getInst] getName]
+    move_pins [list $iterm] [leg $name $pair_net $middle $pin_x $branch_y $leg_stages]
+  }
+  incr pair_index
+}
+puts "lane branch: [llength $pairs] pairs, $pair_stages stages to each pair and $leg_stages to each lane pin"
+
+# tree roots: each tap net but the lanes', every gated clock below them, and clk_reg with its gates
+set roots [lmap net [dict values [dict remove $tap_nets lanes]] {$net getName}]
 lappend roots [[[$block findBTerm clk_reg] getNet] getName]
 foreach inst [$block getInsts] {
   set gated [$inst findITerm GCLK]
@@ -200,41 +346,101 @@ set lane_pin_names [pin_names $lane_pins]
 set bank_pin_names [pin_names $bank_pins]
 set delay_master $::env(DELAY_BUFFER)
 
-# One stage is measured, then the rest of the chain goes in at once, with one correction.
-proc delay_tap {group target} {
-  set tap [[ord::get_db_block] findInst clk_${group}_tap]
-  lassign [$tap getLocation] x y
+# One stage is measured, then the rest of the chain goes in at once, with corrections. The chain is legalized before
+# each measure, since stages stacked on one spot spread out and their wires add about 0.1 ns over a long chain.
+proc delay_ahead {name label target measure} {
+  set inst [$::block findInst $name]
+  lassign [$inst getLocation] x y
   set count 0
-  set before [current_arrival $group]
+  set before [{*}$measure]
   set stage $::stage_delay
-  for {set round 0} {$round < 3} {incr round} {
-    set missing [expr {round(($target - [current_arrival $group]) / $stage)}]
+  for {set round 0} {$round < 4} {incr round} {
+    set missing [expr {round(($target - [{*}$measure]) / $stage)}]
     if {$missing <= 0} break
     if {$round == 0} {
       set missing 1
     }
     for {set index 0} {$index < $missing} {incr index} {
-      set input [$tap findITerm A]
+      set input [$inst findITerm A]
       set net [$input getNet]
       $input disconnect
-      $input connect [add_buffer clk_${group}_delay$count $::delay_master $net [microns $x] [microns $y]]
+      $input connect [add_buffer ${label}_delay$count $::delay_master $net [microns $x] [microns $y]]
       incr count
     }
+    detailed_placement
     estimate_parasitics -placement
-    set stage [expr {max(0.02, ([current_arrival $group] - $before) / $count)}]
+    set stage [expr {max(0.02, ([{*}$measure] - $before) / $count)}]
   }
-  puts [format "%s branch: %d delay stages of %.3f ns, arrival %.3f ns against %.3f ns" $group $count $stage \
-    [current_arrival $group] $target]
+
+  # A stage is about 0.13 ns, so the stage that drives the branch is sized to land nearest the target. N19's port tap
+  # ended 0.046 ns late on the rounding alone.
+  set driver [[[$inst findITerm A] getNet] getFirstOutput]
+  if {$driver ne "NULL" && [regexp {_delay\d+$} [[$driver getInst] getName]]} {
+    set last [$driver getInst]
+    set best [$last getMaster]
+    set best_error [expr {abs([{*}$measure] - $target)}]
+    foreach master [concat $::delay_master $::env(DELAY_TRIM_BUFFERS)] {
+      $last swapMaster [[ord::get_db] findMaster $master]
+      estimate_parasitics -placement
+      set error [expr {abs([{*}$measure] - $target)}]
+      if {$error < $best_error} {
+        set best [$last getMaster]
+        set best_error $error
+      }
+    }
+    $last swapMaster $best
+    estimate_parasitics -placement
+  }
+  puts [format "%s: %d delay stages of %.3f ns, arrival %.3f ns against %.3f ns" $label $count $stage \
+    [{*}$measure] $target]
   return $count
+}
+
+proc delay_tap {group target {pass {}}} {
+  return [delay_ahead clk_${group}_tap clk_${group}$pass $target [list current_arrival $group]]
 }
 
 proc current_arrival {group} {
   switch $group {
-    lanes {return [mean_arrival $::lane_pin_names]}
-    banks {return [mean_arrival $::bank_pin_names]}
-    top {return [mean_clock_arrival clk_core slow]}
+    lanes {return [lindex [group_figures $::lane_pin_names] 0]}
+    banks {return [lindex [group_figures $::bank_pin_names] 0]}
+    top {return [lindex [group_figures $::top_register_names] 0]}
+    default {return [lindex [group_figures [dict get $::group_pin_names $group]] 0]}
   }
 }
+
+# mean and latest arrival over register clock pins
+proc group_figures {names} {
+  sta::worst_slack_cmd max
+  set total 0.0
+  set latest 0.0
+  foreach name $names {
+    set time [get_property [sta::find_pin $name] arrival_max_rise]
+    set total [expr {$total + $time}]
+    set latest [expr {max($latest, $time)}]
+  }
+  return [list [expr {$total / [llength $names]}] $latest]
+}
+
+# The top's registers below its own tap, gated ones included, are every register clock pin but the lanes', the
+# banks' and the port registers'.
+set port_pin_names {}
+set top_register_names {}
+set lane_and_bank [dict create]
+foreach name [concat $lane_pin_names $bank_pin_names] {
+  dict set lane_and_bank $name 1
+}
+foreach pin [sta::all_registers -clock_pins] {
+  set name [get_full_name $pin]
+  if {[dict exists $lane_and_bank $name]} continue
+  if {[dict exists $port_registers [string map {\\ {}} [get_full_name [get_cells -of_objects $pin]]]]} {
+    lappend port_pin_names $name
+  } else {
+    lappend top_register_names $name
+  }
+}
+puts "register clock pins: [llength $port_pin_names] on port paths, [llength $top_register_names] other top registers"
+
 
 # The lane pins hang on one tap, and the tree builder left them 1.56 to 2.18 ns apart (run N9), so each early pin
 # gets buffers of its own ahead of it up to the latest. A stage is measured as it goes in and taken out again if it
@@ -270,21 +476,78 @@ foreach iterm $lane_pins {
 }
 puts [format "lane clock pins after balancing: %s ns" [join [lmap iterm $lane_pins {format %.3f [clock_arrival $iterm]}] " "]]
 
+# The whole tree is built as late as the cap allows, because the PCS and DFE neighbours are balanced to it. The
+# lane pins are set so that the lane's latest sink meets the latest target, the lane registers then lie at the pin
+# arrival plus the lane's insertion, and the top's registers and port registers are built to that figure unless
+# their own latest sink would pass the target. The banks are tapped ahead of it.
 set stage_delay 0.12
-puts [format "before balancing: lane pins %.3f ns, top registers %.3f ns, banks %.3f ns, lane insertion %.3f ns" \
-  [current_arrival lanes] [current_arrival top] [current_arrival banks] $lane_insertion]
-set lane_flops [expr {[current_arrival lanes] + $lane_insertion}]
-set top_flops [current_arrival top]
-set delays {lanes 0 top 0 banks 0}
-if {$lane_flops > $top_flops} {
-  dict set delays top [delay_tap top $lane_flops]
-} else {
-  dict set delays lanes [delay_tap lanes [expr {$top_flops - $lane_insertion}]]
+set latest_target $::env(CLOCK_LATEST_TARGET)
+puts [format "before balancing: lane pins %.3f ns, top registers %.3f ns, port registers %.3f ns, banks %.3f ns, lane insertion %.3f ns, lane latest %.3f ns" \
+  [current_arrival lanes] [current_arrival top] [lindex [group_figures $port_pin_names] 0] [current_arrival banks] $lane_insertion $lane_latest]
+set lane_target [expr {$latest_target - $lane_latest}]
+set flop_target [expr {$lane_target + $lane_insertion}]
+set targets [dict create lanes $lane_target banks [expr {$flop_target - $::env(SRAM_CLOCK_LEAD)}]]
+foreach {group names} [list top $top_register_names {*}$group_pin_names] {
+  lassign [group_figures $names] mean latest
+  dict set targets $group [expr {min($flop_target, $latest_target - ($latest - $mean))}]
 }
-set flop_target [expr {max([current_arrival lanes] + $lane_insertion, [current_arrival top])}]
-dict set delays banks [delay_tap banks [expr {$flop_target - $::env(SRAM_CLOCK_LEAD)}]]
+
+# The delay that every branch needs goes ahead of the root, where it is common to all registers and adds no skew
+# under the derate; each branch then takes the rest.
+set shared 1e9
+dict for {group target} $targets {
+  set shared [expr {min($shared, $target - [current_arrival $group])}]
+}
+set shared [expr {$shared - 0.2}]
+set delays {root 0}
+if {$shared > 0} {
+  dict set delays root [delay_ahead clk_root clk_root [expr {[current_arrival lanes] + $shared}] {current_arrival lanes}]
+}
+dict for {group target} $targets {
+  dict set delays $group [delay_tap $group $target]
+}
+
+# Each chain unloads the root a little, which moved the lane pins 0.03 ns early after their own chain was in
+# (tree-stage trial on the L38 views), so every branch is corrected once more.
+dict for {group target} $targets {
+  dict incr delays $group [delay_tap $group $target _again]
+}
 detailed_placement
 estimate_parasitics -placement
+
+# Sign-off holds clock-pin slew to 150 ps at the typical corner, and N18's worst pin came to 148 ps there (186 ps at
+# the slow corner). A leaf over CLOCK_SLEW_TARGET at the slow corner gets a stronger driver.
+proc worst_clock_slew {} {
+  sta::worst_slack_cmd max
+  set worst 0.0
+  foreach pin [sta::all_registers -clock_pins] {
+    set worst [expr {max($worst, [get_property $pin slew_max])}]
+  }
+  return $worst
+}
+
+set stronger {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_16}
+set slew_before [worst_clock_slew]
+set sized 0
+set left 0
+foreach pin [sta::all_registers -clock_pins] {
+  if {[get_property $pin slew_max] <= $::env(CLOCK_SLEW_TARGET)} continue
+  set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
+  if {![llength $driver]} continue
+  set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+  set master [[$inst getMaster] getName]
+  if {[dict exists $stronger $master]} {
+    $inst swapMaster [[ord::get_db] findMaster [dict get $stronger $master]]
+    estimate_parasitics -placement
+    incr sized
+  } else {
+    incr left
+  }
+}
+detailed_placement
+estimate_parasitics -placement
+puts [format "clock leaves: worst slew %.3f ns before, %.3f ns after, %d drivers sized up, %d pins left over %s ns" \
+  $slew_before [worst_clock_slew] $sized $left $::env(CLOCK_SLEW_TARGET)]
 
 # Port budgets follow the built tree. The platform's clock wire values, which the constraints bring back, are those
 # of a low layer, so the trunk's own layer is set again.
@@ -334,9 +597,17 @@ puts $handle [format "lane_latest_ns %.3f" $lane_latest]
 puts $handle [format "lane_pin_arrival_ns %.3f" [current_arrival lanes]]
 puts $handle [format "lane_register_arrival_ns %.3f" [expr {[current_arrival lanes] + $lane_insertion}]]
 puts $handle [format "top_register_arrival_ns %.3f" [current_arrival top]]
+puts $handle [format "top_register_latest_ns %.3f" [lindex [group_figures $top_register_names] 1]]
+puts $handle [format "port_register_arrival_ns %.3f" [lindex [group_figures $port_pin_names] 0]]
+dict for {group names} $group_pin_names {
+  puts $handle [format "%s_ns %.3f %.3f" $group {*}[group_figures $names]]
+}
+puts $handle [format "port_register_latest_ns %.3f" [lindex [group_figures $port_pin_names] 1]]
+puts $handle [format "lane_pins_ns %s" [join [lmap iterm $lane_pins {format %.3f [clock_arrival $iterm]}] " "]]
 puts $handle [format "bank_arrival_ns %.3f" [current_arrival banks]]
 puts $handle "delay_stages $delays"
 puts $handle [format "latest_insertion_derated_ns %.3f" $latest]
+puts $handle [format "worst_clock_slew_slow_ns %.3f" [worst_clock_slew]]
 puts $handle "clock_buffers $clock_buffers"
 puts $handle "cells [llength [$block getInsts]]"
 close $handle

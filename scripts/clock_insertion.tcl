@@ -380,6 +380,15 @@ if {[llength $port_times]} {
     lassign [stats $window_plain] window_low window_high
     puts [format "  ring and carrier port registers: %d, %.3f to %.3f ns without derate, plan window %s to %s ns" \
       [llength $window_plain] $window_low $window_high {*}$port_window]
+
+    # window registers by level
+    set window_times [dict filter $plain script {name time} {dict exists $window_registers $name}]
+    foreach partition $partitions {
+      set name [get_full_name $partition]
+      row "  in $name, no derate" [dict values [dict filter $window_times key "$name/*"]] ""
+      set window_times [dict remove $window_times {*}[dict keys $window_times "$name/*"]]
+    }
+    row "  at the top, no derate" [dict values $window_times] ""
     if {$window_low < [lindex $port_window 0] || $window_high > [lindex $port_window 1]} {
       lappend findings [format "ring and carrier port registers at %.3f to %.3f ns, outside the plan window %s to %s ns" \
         $window_low $window_high {*}$port_window]
