@@ -487,9 +487,15 @@ puts [format "before balancing: lane pins %.3f ns, top registers %.3f ns, port r
 set lane_target [expr {$latest_target - $lane_latest}]
 set flop_target [expr {$lane_target + $lane_insertion}]
 set targets [dict create lanes $lane_target banks [expr {$flop_target - $::env(SRAM_CLOCK_LEAD)}]]
-foreach {group names} [list top $top_register_names {*}$group_pin_names] {
+lassign [group_figures $top_register_names] mean latest
+dict set targets top [expr {min($flop_target, $latest_target - ($latest - $mean))}]
+
+# The lane's ring port registers are its latest sinks, 0.127 ns apart and about 0.1 ns past its mean (run L39b). Port
+# groups built to the lane registers' mean came out 0.2 ns ahead of the lanes' port registers on the flat check of
+# the first tree of N20, so each port group is built so that its latest register meets the latest target.
+dict for {group names} $group_pin_names {
   lassign [group_figures $names] mean latest
-  dict set targets $group [expr {min($flop_target, $latest_target - ($latest - $mean))}]
+  dict set targets $group [expr {$latest_target - ($latest - $mean)}]
 }
 
 # The delay that every branch needs goes ahead of the root, where it is common to all registers and adds no skew
