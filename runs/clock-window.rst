@@ -6,7 +6,8 @@ neighbours are balanced to the 5.1 ns cap (design review R10). With every sink h
 derate), the latest sink of the node may then lie at most 0.457 ns after the earliest port register. N18 has 0.805 ns
 there (latest sink 4.155 ns, port registers from 3.350 ns). The first two attempts put delay stages ahead of the port
 registers alone (L32 in the lane, N11 at the top); sign-off's port skew and clock-slew rules failed on them (Lane
-routing, L32 and L33; Node routing, N10 and N11). This record holds the third attempt, L38 and N19.
+routing, L32 and L33; Node routing, N10 and N11). This record holds the third attempt, L38 and N19, and the fourth,
+L39 to L39b and N20, which put the tree in the flow.
 
 Where the spread comes from
 ---------------------------
@@ -154,3 +155,164 @@ What was left open
 - The margins are small. The spread leaves 54 ps against the window and the cap together, so the latest target has
   to land within about 25 ps of its aim after routing; the top's own tree spans 0.64 ns on its placement estimate,
   and a tighter one would leave more.
+
+Fourth attempt
+--------------
+
+The third attempt's changes went into the flow with three fixes, one for each of its misses. The runs were read path
+by path before each change.
+
+Lane setup
+~~~~~~~~~~
+
+L38's worst paths on the global routes ran from the north band to the south band, and the first of them shows the
+cause.
+
+.. code-block:: text
+
+   clk_north_tap/X (sg13g2_buf_16)            1.023
+   clkbuf_leaf_5_clk_north_tap_net/X          2.043
+   u_frame_tracker.word_valid$_DFF_PN0_/Q     2.737
+   u_frame_tracker.cell_604/Y (sg13g2_nor3_1) 5.652   0.113 pF, slew 2.187 ns
+   u_slot_map.cell_57/Y (sg13g2_a21oi_1)     10.182   0.139 pF, slew 1.788 ns
+   slack (VIOLATED)                          -0.899
+
+Two weak gates drive long wires through the corridor, which is a detour that the placement estimate of the tree stage
+does not see, and the north band's clock ran late because its tap's net was routed over bank 0 (below). After
+detailed routing, L38 started the repair rounds at -1.015 ns (TNS -15.1 ns) against L37's -0.540 ns (TNS -3.0 ns), and
+the rounds ended at -0.176 ns on a shared-to-south path whose data path had grown 0.39 ns against L37's. In L37's
+routed lane no path launched in the north band had less than 0.6 ns of slack, so the band's arrival was not what
+limited setup. The classification is therefore a detour of the north tap's net, with a clock arrival that followed from
+it, and not logic depth.
+
+Trunk route of the north tap
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The trunk routes close Metal4 and Metal5 over the macros, and they route each trunk net inside its global route's
+guides. The global route of ``clk_north_tap_net``, from the tap in the corridor (112.8, 797.6 um) to the first buffer
+of the north band's tree (552.0, 759.8 um), runs as a staircase down over bank 0 to get past the busy rows above it.
+How far it dips depends on the rest of the global route: 8 to 30 um into the bank in L39b, whose trunk route was
+clean, and 37 to 52 um in L39a and L38, whose trunk routes could not leave the guide.
+
+.. code-block:: text
+
+   L38, every pass:  Short  inst:u_delay_line.u_bank0.u_macro net:clk_north_tap_net  (288.31, 688.7) Metal4
+   L39a, guide:      Metal5 72.0 691.2 194.4 698.4 / Metal5 187.2 684.0 374.4 691.2 / ...
+
+A trunk net that the previous route left in a violation is now routed again inside the box of its pins, on every layer
+up to the top clock layer, when that box clears every macro, and its own guides come back if it fails again. In L39a
+the first trunk route left the net in a violation, the first pass (still on the old code) repeated it, and the second
+pass routed it clean inside the box (y = 758.8 to 802.4 um, above the bank).
+
+The delay stages ahead of the north tap had stood stacked on the tap in L38. L39 put them in a row west of the hub,
+where each drove the 330 um climb and came to 0.2 ns, so two stages overshot to 0.41 ns. L39a and L39b put them in a
+row west of the tap.
+
+Runs
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - L37
+     - L38
+     - L39a
+     - L39b
+   * - north band's stages, place
+     - none
+     - 2, stacked on the tap
+     - 3, west of the tap
+     - 2, west of the tap
+   * - band means at the tree stage, north, shared, south (ns)
+     - 1.491, 1.799, 1.801
+     - 1.773, 1.799, 1.801
+     - 1.941, 1.794, 1.797
+     - 1.799, 1.794, 1.797
+   * - setup on the global routes (ns)
+     - +0.058
+     - -0.899
+     - -0.763
+     - -0.134
+   * - first trunk route
+     - clean
+     - ``clk_north_tap_net`` in a violation, 15 passes
+     - ``clk_north_tap_net`` in a violation, clean in the second pass
+     - clean
+   * - setup after detailed routing, before the repair rounds (ns)
+     - -0.540
+     - -1.015
+     - stopped
+     - -0.602
+   * - final setup, hold (ns)
+     - +0.036, +0.054
+     - -0.176, +0.050
+     - stopped
+     - +0.066, +0.053
+   * - ring port registers, routed, with derate (ns)
+     - 1.648 to 2.047
+     - 1.736 to 1.963
+     - stopped
+     - 1.978 to 2.110
+   * - latest sink less earliest port register, routed, with derate (ns)
+     - 0.415
+     - 0.252
+     - stopped
+     - 0.132
+
+L39a built the north band 0.10 ns past the latest band, which the stages' rounding made 0.147 ns, to allow for the
+0.10 ns that routing had moved the band early in L38. Its global routes came to -0.763 ns on north-to-south paths, and
+it was stopped in detailed routing to give the cores to L39b. L39b builds the band to the latest band's mean. Routed,
+its north band came to a mean of 2.026 ns with derate against 2.009 and 1.941 ns for the shared and south bands, and
+its latest sink is a ring port register (``u_frame_tracker.word_valid``, 2.110 ns). The worst routed paths of L39b by
+band are shared to shared (+0.066 ns), south to north (+0.091 ns), south to shared (+0.173 ns), shared to north
+(+0.195 ns) and north to south (+0.205 ns).
+
+Top
+~~~
+
+N19's flat check showed where its spread came from. The ring port registers of each lane spanned 0.216 ns, and the
+top's 528 port register clock pins spanned 0.403 ns (4.484 to 4.887 ns), because one tap fed registers 2.2 mm apart
+along the south edge and the drop crossbar's clock gates, whose registers lagged the others by up to 0.27 ns.
+
+.. code-block:: text
+
+   ring and carrier port registers: 1056, 4.484 to 4.887 ns without derate
+     in u_lane0, no derate               4.626    4.842    4.682             132
+     at the top, no derate               4.484    4.887    4.606             528
+
+The top's port registers now form five groups by side (west, middle, east, 400 um either side of the centre), with the
+clock gates apart from the registers. Each group has a tap at its centre on a leg from the root with repeaters at most
+400 um apart, and a delay chain of its own. The stage that drives each tap is sized to land nearest the target, which
+removes the 0.046 ns that rounding had left on N19's port tap, and each branch is corrected once more after every
+chain is in, since a chain loads the root less than the tap it replaced. A tree-stage trial on N19's placement and the
+L38 views (target 4.88 ns) gave, on the flat check with the placement estimate:
+
+.. code-block:: text
+
+   ring and carrier port registers: 1056, 4.424 to 4.644 ns without derate
+     in u_lane0, no derate               4.427    4.644    4.483             132
+     at the top, no derate               4.424    4.536    4.477             528
+   u_lane0 clock pin, no derate          2.817 (u_lane1 2.816, u_lane2 2.816, u_lane3 2.815)
+
+The spread at the tree stage came to 0.220 ns against N19's 0.448 ns there, so the latest target was set at 4.93 ns,
+where the window and the cap leave about 50 ps at each bound for a spread of 0.30 ns and the drift that N19 measured.
+The design review's clock tree rows C1 to C4 list the faults that an independent reading of the new section found,
+with their fixes.
+
+N20's first tree (N20a), on the L39b views, then showed that the port groups had been built to the wrong figure. They
+were built to the mean arrival of the lane's registers, as the top's own registers are, and L39b's ring port
+registers lie at the lane's late end rather than around its mean:
+
+.. code-block:: text
+
+   N20a, flat check at the tree stage, placement estimate, no derate
+   ring and carrier port registers: 1056, 4.451 to 4.783 ns
+     in u_lane0                          4.656    4.782    4.699             132
+     at the top                          4.451    4.578    4.506             528
+   all sinks, 5% late derate, latest     5.022
+
+The spread was 0.332 ns and the latest sink 5.022 ns with derate on the estimate, which the drift after routing would
+have carried over the cap. N20a was stopped on its global routes. Each port group is now built so that its latest
+register meets the latest target, as the lanes' latest sinks (their ring port registers) do, and the target came down
+to 4.85 ns to centre the smaller spread in the window.

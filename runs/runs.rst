@@ -603,3 +603,36 @@ macros.
      - as L37 and N18
      - as L37 and N18
      - `Release rebuild <release-rebuild.rst>`_
+   * - L39
+     - lane
+     - L37's placement, the north band's two delay stages in a row west of the hub (clock window, fourth attempt):
+       tree and global routes, stopped there
+     - -0.850 on the global routes
+     - -6.615
+     - +0.010
+     - 250 tiles after the global route
+     - n/a
+     - not recorded
+     - `Clock window <clock-window.rst>`_
+   * - L39a
+     - lane
+     - L37's placement, the north band's delay stages in a row west of its tap, built 0.10 ns past the latest band
+       (three stages, 0.147 ns): global routes and the trunk routes, stopped in detailed routing
+     - -0.763 on the global routes
+     - -7.278
+     - -0.042
+     - 385 tiles after the global route
+     - n/a
+     - not recorded
+     - `Clock window <clock-window.rst>`_
+   * - L39b
+     - lane
+     - L37's placement, the north band's two delay stages in a row west of its tap, up to the latest band's mean:
+       routing, two repair rounds, final views and GDS
+     - +0.066 extracted (-0.134 on the global routes, -0.602 after detailed routing, -0.192 after the first round)
+     - 0.0
+     - +0.053 extracted
+     - 238 tiles after the global route
+     - 3 after detailed routing
+     - 655,461 design area
+     - `Clock window <clock-window.rst>`_

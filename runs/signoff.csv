@@ -2,19 +2,19 @@ name,figure,value
 lane,bench_cycles,79072
 lane,bench_lane_min_mbps,7520
 lane,bench_ring_mbps,30082
-lane,cell_area_um2,327213
+lane,cell_area_um2,327129
 lane,core_area_um2,863165
 lane,die_area_um2,879077
 lane,excepted_endpoints,3976
 lane,exceptions,7
-lane,hold_slack_ns,0.054293
+lane,hold_slack_ns,0.057361
 lane,max_delays_ns,4.5
 lane,period_ns,8.51
-lane,power_mw,39.5095
-lane,setup_slack_ns,0.036194
+lane,power_mw,39.5686
+lane,setup_slack_ns,0.066485
 lane,synth_cells,17545
 lane,timed_endpoints,12679
-lane,wire_length_um,1.39211e+06
+lane,wire_length_um,1.39198e+06
 node,bench_cycles,79072
 node,bench_lane_min_mbps,7520
 node,bench_ring_mbps,30082
