@@ -112,14 +112,14 @@ Plan review
      - The insertion budget has no OCV margin. 2.8 + 2.3 ns equals the 5.1 ns cap, and a port register built to 5.1 ns
        reads 5.36 ns with the 5% late derate.
      - medium
-     - Tree built to 4.85 ns without derate, 2.6 ns in a partition and 2.2 ns on the top, port registers at 4.4 to
-       4.85 ns. Not met yet: the port registers also must lie within 0.5 ns of the mean arrival for sign-off, which
-       needs the whole tree built later with less spread (the plan, Clock tree); three attempts are recorded (L32,
-       N11, and L38 with N19).
+     - The whole tree is built late, with its latest sink at 4.85 ns with derate at the tree stage, and the port
+       registers at 4.4 to 4.85 ns within 0.5 ns of the mean arrival (the plan, Clock tree). Four attempts are
+       recorded (L32, N11, L38 with N19, and L39b with N20), and the fourth is in the flow.
      - insertion-delay script on flat timing at the slow corner with OCV, to each flop and SRAM clock pin, which fails
        on a port register outside the window. Open. In N18 and in the release rebuild R2 the ring and carrier port
        registers arrive at 3.350 to 4.010 ns without derate, with the latest sink at 4.363 ns with derate (Node
-       routing, N18, and Release rebuild, third attempt).
+       routing, N18, and Release rebuild, third attempt). N20's tree stage puts them at 4.529 to 4.668 ns on the
+       placement estimate (row C1), and its routed views have not been checked yet.
    * - R11
      - The reserved tracks do not line up. A 920 um step is 383.3 Metal4 pitches, so lanes sit 0.4 to 2.0 um off the
        grid, the platform sets a 0.42 um Metal4 pitch, and full Via4 arrays land on the reserved track inside each
@@ -286,3 +286,62 @@ and the die that follows at 3:1) was reviewed in the same way against the requir
      - low
      - Both reworded.
      - document fix in the plan, Partition and Plan estimates
+
+Clock tree review
+-----------------
+
+The Clock tree section of the plan was rewritten for the late tree (common chain ahead of the root, hand-built lane
+branch, port groups, band balancing in the lane) and reviewed once more against the requirements by working the
+insertion figure with OCV at both corners, hold at the fast corner, clock slew at the typical corner, the port budgets
+at the mean arrival and the scan shift clock through it. Four cases failed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 25 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - C1
+     - A latest target of 4.88 ns with derate at the tree stage, with +0.06 to +0.11 ns of drift after routing and a
+       spread of 0.30 ns, puts the earliest port register at 4.405 to 4.452 ns, 5 ps over the window's lower edge,
+       and the 0.30 ns spread had no routed figure behind it (N19 routed 0.403 ns, the lane alone 0.240 ns).
+     - high
+     - The spread is measured by the flat clock insertion check on the top's tree stage before routing, and the
+       target set at the centre of what the window and the cap leave for it. The first tree of N20 measured 0.332 ns,
+       because its port groups followed the lane registers' mean while the lanes' ring registers are their latest
+       sinks. With the port groups built to the latest target, N20's tree stage gives 0.139 ns, and the target of
+       4.85 ns leaves about 140 ps to each bound.
+     - clock insertion check, flat at N20's tree stage on the placement estimate: ring and carrier port registers at
+       4.529 to 4.668 ns without derate, latest sink 4.901 ns with derate (Clock window). Open until N20's routed
+       views are checked.
+   * - C2
+     - The common chain carries no skew between registers, but a path from an input port is timed against a register
+       at the mean arrival with no common-path credit, so about a tenth of the mean arrival (0.46 ns at the slow
+       corner for a mean of 4.6 ns, 0.195 ns of hold at the fast corner) goes to the derate on every input path.
+     - medium
+     - The plan limits the claim to register-to-register paths and states the cost. The constraints of both levels
+       count the port budgets from the built tree's mean arrival, so the flow repairs input paths against the same
+       figure, and sign-off times them.
+     - sign-off of N20 at every corner, not run yet. The flow's timing of N20 with the port budgets from the built
+       tree gives +0.154 ns of setup and +0.023 ns of hold after the tree and +0.242 ns and +0.046 ns on the global
+       routes.
+   * - C3
+     - The SRAM input hold table takes the Liberty hold at its smallest clock slew. At 107 to 192 ps the address hold
+       is 0.89 to 0.97 ns, and the top's alignment SRAMs sit on a branch that diverges for 4 to 5 ns from their
+       launching flops, about 0.25 ns of OCV rather than 0.10 ns.
+     - low
+     - The plan gives the hold delay that the address and data inputs need (up to 0.12 and about 0.33 ns), which
+       hold repair adds at both corners in the clock tree stage and after routing.
+     - sign-off hold of N20 at every corner, not run yet
+   * - C4
+     - Band balancing alone repeats L38, which ended at -0.176 ns of setup, and the section bounds no leaf skew on
+       paths that cross bands.
+     - medium
+     - L38's failure was traced to the north tap's net, whose global route dipped into bank 0 where the trunk routes
+       close Metal5, so that the trunk passes failed and the full route laid it late. The delay stages now stand in a
+       row west of the tap, and a trunk net left in a violation is routed again inside the box of its pins.
+     - L39b: SIGNOFF PASS at the lane (setup +0.066 ns, hold +0.057 ns), every trunk net clean in the first trunk
+       route (Clock window)

@@ -708,52 +708,149 @@ pins and the top cells.
 Clock tree
 ----------
 
-``clk_core`` enters at the centre of the south edge. The top trunk is an H-tree on Metal4, Metal5 and TopMetal1 to the
-clock pin of each partition, at the centre of its south edge, and to the clusters of the top logic. The partition clock
-pins lie at x = 591.84, 1,650.24, 2,708.64 and 3,767.04 um, 1,588.56 and 530.16 um west and 528.24 and 1,586.64 um
-east of the die centre, so the tree is symmetric to within 2.4 um (design review F4). Inside a partition the trunk
-runs on Metal4 and Metal5 only. It runs west on Metal5 to the corridor, north on Metal4 through the corridor, and
-east on Metal5 over the banks into the bank band and the north band. Each of the three bands has a tree of its own,
-below a tap buffer that stands in the corridor at the band's height.
+``clk_core`` enters at the centre of the south edge. The ring and carrier port registers face the PCS and the DFE,
+which are balanced to 5.1 ns, so the plan sets them at 4.4 to 4.85 ns without derate. The whole tree is therefore built
+late, as close to the cap as its margins allow, rather than as early as it can be.
 
 Insertion delay is at most 5.1 ns at the slow corner with the 5% late derate, from the block pin to every flop and SRAM
-clock pin. The tree is built to 4.85 ns without derate, which reads 5.09 ns with it. The figure is measured in flat
-timing across both levels.
+clock pin, which is 4.857 ns without derate. The figure is measured in flat timing across both levels. Sign-off adds
+two bounds of its own. Every register on a port path must lie within 0.5 ns of the mean clock arrival at every corner,
+and the clock-pin slew must stay under 150 ps at the typical corner.
+
+Top
+~~~
+
+A chain of ``sg13g2_buf_4`` stages stands between the ``clk_core`` pin and the root buffer. Every sink shares it, so
+between two registers its delay carries no skew under the derate, and the branches below the root take only what
+differs between them. A path from an input port is timed against a register at the mean arrival, and the analysis
+gives no common-path credit between that register and the capturing one, so about a tenth of the mean arrival goes
+to the derate there (0.46 ns at the slow corner at a mean of 4.6 ns). The constraints of both levels count the port
+budgets from the built tree's mean arrival in the same way, so the flow repairs those paths against the same figure.
+The root (``sg13g2_buf_16``) feeds these taps.
 
 .. list-table::
    :header-rows: 1
 
-   * - segment
+   * - tap
+     - sinks
+     - branch
+   * - lanes
+     - the four partition clock pins, at the centre of each south edge (x = 591.84, 1,650.24, 2,708.64 and
+       3,767.04 um)
+     - built by hand as an H-tree: two equal legs along the row 24 um under the lanes to a buffer midway between each
+       pair of pins, and from it two equal legs to the pins, with ``sg13g2_buf_16`` repeaters at most 400 um apart
+   * - banks
+     - the alignment SRAM clock pins
+     - tree builder, tapped 0.7 ns ahead of the flops
+   * - top
+     - the top's registers and clock gates that are on no ring or carrier port path
+     - tree builder
+   * - five port groups
+     - the top's registers on ring and carrier port paths and the clock gates that drive them, split by side (west,
+       middle, east, at 400 um either side of the centre) with gates apart from registers
+     - a tap at the centre of each group on a leg from the root, with repeaters at most 400 um apart, and the tree
+       builder below it
+
+The partition clock pins lie 1,588.56 and 530.16 um west and 528.24 and 1,586.64 um east of the die centre, so the lane
+branch is symmetric to within 2.4 um (design review F4). The trunk runs on Metal4, Metal5 and TopMetal1.
+
+Each tap has a delay chain of its own ahead of it. One stage is measured and the rest go in at once, with up to three
+corrections, and the chain is legalized before each measure. The stage that drives the tap is then sized among
+``sg13g2_buf_16``, ``sg13g2_buf_8``, ``sg13g2_buf_4`` and ``sg13g2_buf_2`` to land nearest its target, because a
+stage is about 0.13 ns. Once every chain is in, each branch is corrected once more, since a chain loads the root less
+than the tap that it replaced.
+
+Partition
+~~~~~~~~~
+
+Inside a partition the trunk runs on Metal4 and Metal5 only. A buffer at the clock pin feeds a corner buffer at the
+foot of the corridor, which runs north to a hub buffer in the corridor at the shared band. The hub feeds one tap per
+band, each in the corridor at its band's height, and each band has a tree of its own. The north band holds 129 of the
+132 ring port registers and its tree is the shallowest, so it reached its registers 0.31 ns before the other bands
+(run N18). Its tap gets ``sg13g2_buf_4`` stages ahead of it, in a row west of the tap, up to the mean arrival of the
+latest band. The partition is closed with the slew that the top trunk delivers to its clock pin.
+
+Targets
+~~~~~~~
+
+The top's tree stage sets the lane pins so that the lane's latest sink meets ``CLOCK_LATEST_TARGET``, with derate, on
+its placement estimate. The top's own registers are built to the lane registers' mean arrival, unless their own
+latest sink would pass the target, and each port group so that its latest register meets the target. The figures below derive the target from the window, the cap and the
+drift that routing adds to the tree stage's estimate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+     - source
+   * - drift of the latest sink from the tree stage to the routed database, with derate
+     - +0.06 to +0.11 ns
+     - run N19, lane pins and port registers (5.020 ns at the tree stage, 5.131 ns routed, of which 0.046 ns was
+       the port tap's rounding, now removed by sizing the last stage)
+   * - ``CLOCK_LATEST_TARGET``, latest sink with derate at the tree stage
+     - 4.85 ns
+     - the settings of the top's clock tree stage
+   * - latest sink after routing, with derate
+     - 4.91 to 4.96 ns
+     - target plus drift, 140 ps or more under the 5.1 ns cap
+   * - latest sink after routing, without derate
+     - 4.68 to 4.72 ns
+     - 130 ps or more under the window's upper edge
+   * - spread of the port registers, latest sink less earliest port register
+     - 0.14 ns, at most 0.27 ns
+     - 0.139 ns on the flat check at N20's tree stage, with the lane ring registers 0.126 ns apart in each lane and
+       the top's port registers 0.123 ns apart
+   * - earliest port register after routing, without derate
+     - 4.54 to 4.58 ns
+     - 140 ps or more over the window's lower edge
+   * - port registers from the mean arrival of all sinks
+     - about 0.25 ns
+     - within the 0.5 ns that sign-off allows
+
+The target sits at the centre of what the window and the cap allow for the measured spread, with about 140 ps to
+each bound at the worst drift, and a spread of up to 0.27 ns still meets the lower edge. The tree stage lands within
+about 0.05 ns of its targets (N20 left the lane pins 0.049 ns early). The spread is measured by the flat clock
+insertion check on the top's tree stage before routing. The port groups are built so that their latest register meets
+the target, because the lane's ring port registers are its latest sinks (run L39b). Built to the lane registers' mean
+arrival instead, as the top's own registers are, they came out 0.2 ns ahead of the lanes' port registers (N20's first
+tree, Clock window).
+
+.. list-table::
+   :header-rows: 1
+
+   * - segment, N20's tree stage, flat check on the placement estimate
      - built
      - with 5% late derate
-   * - top trunk, ``clk_core`` pin to each partition clock pin
-     - 2.20 ns
-     - 2.31 ns
-   * - partition tree, clock pin to the flops
-     - 2.60 ns
-     - 2.73 ns
-   * - unallocated
-     - 0.05 ns
-     - 0.05 ns
-   * - total
-     - 4.85 ns
-     - 5.09 ns
+   * - common chain and top trunk, ``clk_core`` pin to each partition clock pin
+     - 2.816 ns
+     - 2.957 ns
+   * - partition tree, clock pin to its latest sink (a ring port register)
+     - 1.967 ns
+     - 2.065 ns
+   * - total, latest sink
+     - 4.668 ns
+     - 4.901 ns
 
-Each partition is closed with the slew that the top trunk delivers to its clock pin. The top logic flops are delayed
-to match the partition flops. The port registers aim at 4.4 to 4.85 ns, because the PCS and DFE neighbours are
-balanced to 5.1 ns. SRAM clock pins are tapped about 0.7 ns ahead of the flop leaves.
+The partition's share is the tree that the lane needs with its bands balanced, 1.97 ns rather than the 2.6 ns first
+planned, and the top's share takes the rest, most of it in the common chain of ten stages ahead of the root.
 
-The port registers are not in that window yet. Two bounds meet there. Sign-off counts the port budgets from the
-mean clock arrival at the registers, and holds every register on a port path within 0.5 ns of that mean at every
-corner, with clock-pin slew at most 150 ps at the typical corner. With every sink under the cap, 4.857 ns without
-derate, the latest sink may lie at most 0.457 ns after the earliest port register. Delay stages that moved only the
-port registers into the window (runs L32 and N11) put them 0.94 ns past the mean and gave their clock pins 230 ps of
-slew, so they were taken out again. Balancing the lane's three band trees against each other and building the whole
-tree late (runs L38 and N19) brought that spread to 0.403 ns after routing, but it is not in the flow (see the Clock
-window run record). Until it is, the port registers sit within 0.5 ns of the mean, and the clock insertion
-check fails on the window.
+Clock slew
+~~~~~~~~~~
 
-The early tap serves both sides of the macro. A 512x64 read takes about 6.5 ns at the slow corner (6.42 to 6.73 ns over
+Leaf clusters hold at most 8 sinks within 60 um, driven by ``sg13g2_buf_8`` or ``sg13g2_buf_16``. At the top, a leaf
+whose clock-pin slew passes 170 ps at the slow corner on the tree stage's estimate gets a stronger driver. Routed, the
+slow corner's slew ran 1.26 times the typical corner's on N18's worst register pin (186 against 148 ps, a leaf of five
+registers on a long wire) and 1.45 to 1.8 times on the kit's buffers and short leaves, so 170 ps at the slow corner
+stands for at most about 135 ps at the typical corner, under the 150 ps that sign-off measures there. The estimate runs
+high on the alignment SRAMs' clock pins, whose slew it puts at 202 ps at the slow corner on N20's tree against 175 ps
+that N18 routed from an estimate of 241 ps. Sign-off's figure at the typical corner is the one that counts, and N20's is
+given with its results.
+
+SRAM clock pins
+~~~~~~~~~~~~~~~
+
+SRAM clock pins are tapped about 0.7 ns ahead of the flop leaves. The early tap serves both sides of the macro. A 512x64 read takes about 6.5 ns at the slow corner (6.42 to 6.73 ns over
 slew and load in the kit Liberty), and its inputs need about 0.85 ns of hold (1.05 ns for the data inputs). Read data is
 captured by flops placed at the DOUT pins with no logic between.
 
@@ -800,10 +897,14 @@ captured by flops placed at the DOUT pins with no logic between.
      - 0.30
      - 0.50
 
-The launching flop gives about 0.3 ns of clock to output at the slow corner, so the address is just met and the data
-inputs need about 0.2 ns of hold delay, which hold repair adds. The address inputs have setup times below zero, so the
-address path from its register has more than 7 ns to spare even with the early tap. The 256x16 and 256x64 macros read
-in about 5.0 and 5.2 ns at the slow corner and use the same tap.
+The launching flop gives about 0.3 ns of clock to output at the slow corner, so the data inputs need about 0.2 ns of
+hold delay. The hold figures above are the Liberty's at its smallest clock slew. At the tree's clock-pin slews of 107
+to 192 ps the address hold of the 512x64 and 256x64 macros rises to 0.89 to 0.97 ns, so the address inputs need up to
+0.12 ns of hold delay too. The alignment SRAMs at the top hang on the bank tap, whose chain diverges from the top
+registers' for 4 to 5 ns, which is about 0.25 ns of OCV rather than 0.10 ns, so their data inputs need about 0.33 ns.
+Hold repair in the clock tree stage and after routing adds these delays at both corners, and the address inputs have
+setup times below zero, so the address path from its register has more than 7 ns to spare even with the early tap. The
+256x16 and 256x64 macros read in about 5.0 and 5.2 ns at the slow corner and use the same tap.
 
 Partition boundary timing
 -------------------------
@@ -886,7 +987,7 @@ The RTL is frozen at the figures below, and the outline with it; a later change 
 routed databases. The table sets the plan estimates against the synthesis and floorplan at RTL freeze. ``GAIN_WIDTH`` moves the
 lane's size most. A plain synthesis gave 14,166 cells at 12 bits and 16,365 at 16, but the flow's synthesis, with
 Booth multipliers, Kogge-Stone adders and the units kept apart until mapping, gave 19,290 at 16 bits (run L6) and
-17,548 at 12 (run L17). ``GAIN_WIDTH`` is therefore the planned 12 bits, which lands within 3% of the planned
+17,548 at 12 (run L17). ``GAIN_WIDTH`` is therefore the planned 12 bits, which lands 3.2% above the planned
 17,000 cells.
 
 The top's own logic came out at about twice its estimate, most of it in the alignment buffer (about 13,700 cells for the

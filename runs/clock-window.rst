@@ -316,3 +316,77 @@ The spread was 0.332 ns and the latest sink 5.022 ns with derate on the estimate
 have carried over the cap. N20a was stopped on its global routes. Each port group is now built so that its latest
 register meets the latest target, as the lanes' latest sinks (their ring port registers) do, and the target came down
 to 4.85 ns to centre the smaller spread in the window.
+
+N20 at the tree stage, from the flat check on the placement estimate with the routed L39b lanes:
+
+.. code-block:: text
+
+   all sinks, 5% late derate             3.779    4.901    4.659  5.1 cap  13659
+   u_lane0 clock pin, no derate          2.816 (u_lane1 2.816, u_lane2 2.817, u_lane3 2.816)
+   u_lane0 tree below its pin            1.065    1.967    1.846
+   ring and carrier port registers: 1056, 4.529 to 4.668 ns without derate, plan window 4.4 to 4.85 ns
+     in u_lane0, no derate               4.529    4.655    4.571             132
+     at the top, no derate               4.545    4.668    4.600             528
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure at the top's tree stage
+     - N19
+     - N20a
+     - N20
+   * - latest target, with derate (ns)
+     - 5.0
+     - 4.93
+     - 4.85
+   * - latest sink with derate, the tree stage's own estimate (ns)
+     - 5.020
+     - 4.935
+     - 4.859
+   * - lane clock pins, the tree stage's own estimate (ns)
+     - 3.069 to 3.071
+     - 2.886 to 2.887
+     - 2.753 to 2.754
+   * - delay stages
+     - 36
+     - 98
+     - 101
+   * - ring and carrier port registers on the flat check, placement estimate, no derate (ns)
+     - 4.050 to 4.475
+     - 4.451 to 4.783
+     - 4.529 to 4.668
+   * - latest sink less earliest port register, same check (ns)
+     - 0.448
+     - 0.332
+     - 0.139
+   * - setup, hold after the tree (ns)
+     - +0.433, +0.038
+     - +0.204, +0.034
+     - +0.154, +0.023
+   * - worst clock-pin slew at the slow corner, the tree stage's estimate
+     - not recorded
+     - 202 ps after 2 drivers sized up (240 ps before)
+     - 202 ps after 2 drivers sized up (240 ps before)
+
+The spread now lies well inside the 0.457 ns that the window and the cap leave, and every window register is inside
+the window on the estimate, with 129 ps to its lower edge and 182 ps to its upper one, and the latest sink 199 ps
+under the cap. The drift that routing adds (N19: +0.06 to +0.11 ns with derate) takes part of that from the upper
+edge and the cap. The worst slew is on the alignment SRAMs' clock pins, which the estimate puts high (N18: 241 ps on
+the estimate, 175 ps routed).
+
+N20's global routes gave +0.242 ns of setup and +0.046 ns of hold with no overflow. Its trunk routes took ten passes:
+``u_align_buffer.gen_carrier[5].u_carrier.gen_head[1].entry_clk``, left in a violation by the first trunk route, was
+routed clean inside the box of its pins in the first pass, and ``clk_ports_middle_registers_delay13_net``, whose
+pins' box reaches over an alignment SRAM, failed on Metal3 spacing to the edge of its pin opening in alternate passes
+and went to the full route. The middle port group's chain of 20 stages spread over 100 um when it was legalized.
+
+What is still open
+~~~~~~~~~~~~~~~~~~
+
+- N20's repair rounds, final views, the project's clock insertion check on the routed views, and sign-off. Until
+  they are run, the window is met only on the tree stage's estimate.
+- The clean rebuild of release 1.1 and ``signoff run --release`` at both levels.
+- L39b's stamps from CTS on were brought up to date with ``make -t`` after two changes that cannot change its
+  results: comments in the lane's clock tree script, and the trunk passes' box guides, which act only on a trunk net
+  left in a violation, which L39b's first trunk route did not leave. The clean rebuild will show whether it repeats
+  L39b.

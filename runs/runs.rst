@@ -636,3 +636,25 @@ macros.
      - 3 after detailed routing
      - 655,461 design area
      - `Clock window <clock-window.rst>`_
+   * - N20a
+     - node
+     - synthesis to the clock tree on the L39b views with the flow's late tree, the port groups built to the lane
+       registers' mean (clock window, fourth attempt): stopped on its global routes
+     - +0.204 after the tree
+     - 0.0
+     - +0.034 after the tree
+     - not recorded
+     - n/a
+     - not recorded
+     - `Clock window <clock-window.rst>`_
+   * - N20
+     - node
+     - N20a's placement, the port groups built to the latest target of 4.85 ns: tree, global routes, trunk routes
+       (ten passes), detailed routing; the repair rounds, final views and sign-off not reached in this record
+     - +0.154 after the tree, +0.242 on the global routes
+     - 0.0
+     - +0.023 after the tree, +0.046 on the global routes
+     - none
+     - not recorded
+     - not recorded
+     - `Clock window <clock-window.rst>`_

@@ -8,25 +8,37 @@ times, and a top level (`node`) with the crossbars, the uplink alignment buffer,
 configuration registers. It uses 14 SRAMs: per lane one 256x16 slot map and two 512x64 delay-line banks, and two
 256x64 alignment-buffer banks in the top.
 
-![node after routing and the repair rounds, run N18](runs/images/node_route_N18_small.png)
+![node after routing and the repair rounds, run N18, with the power grid hidden](runs/images/node_route_N18_small.png)
 
-Release 1.0 is this commit. Its figures come from the release rebuild R2: one `make signoff` from an empty build
-folder, with the flow at commit 765703d and the sign-off steps at commit 3474dff, which differs from it only in run
-records. The rebuild repeated the lane of run L37 and the top of run N18 bit for bit in their databases. Commits since
-3474dff change records and documents and merge the two stream scripts into one, which writes the same layouts
-(runs, Release rebuild and Node routing).
+The power grid of the same run is drawn alone in runs/images/node_grid_N18.png.
+
+Release 1.0 is commit 3474dff. Its figures come from the release rebuild R2: one `make signoff` from an empty build
+folder, with the flow at commit 765703d and the sign-off steps at 3474dff, which differs from it only in run records.
+The rebuild repeated the lane of run L37 and the top of run N18 bit for bit in their databases (runs, Release
+rebuild).
 
 - Signed off: SIGNOFF PASS at the lane (30 passed: setup +0.036 ns, hold +0.054 ns) and at the top, built on the
   lane's views (31 passed: setup +0.069 ns, hold +0.044 ns, IR drop 0.236%, DRC and LVS with the lanes as black
-  boxes, levels), both with their record checks passing against runs/signoff.csv.
-- The project's own checks pass at both levels (manufacturability report, TopMetal2 spacing, scan shift, four-state
-  reset, flat timing in both modes at both corners, the lane's clock insertion) except one.
-- Not met: the node's clock insertion check. The ring and carrier port registers arrive at 3.350 to 4.010 ns against
-  the plan's window of 4.4 to 4.85 ns, so `make signoff` ends with 14 passed and 1 failed, and `signoff run
-  --release` was not run. This is the one open row of signoff/pending (clock-window-node). Three attempts are
-  recorded (runs, Clock window); the third (L38, N19) brought the latest sink to within 0.403 ns of the earliest
-  port register after routing, inside the 0.457 ns that the window and the cap leave, with the whole tree 31 to
-  37 ps later than the window and the cap allow, but left the lane's setup at -0.176 ns, and it is not in the flow.
+  boxes, levels), both with their record checks passing.
+- The project's own checks pass at both levels except one. The node's clock insertion check fails: the ring and
+  carrier port registers arrive at 3.350 to 4.010 ns against the plan's window of 4.4 to 4.85 ns, so `make signoff`
+  ends with 14 passed and 1 failed, and `signoff run --release` was not run.
+
+The commits after 3474dff change records and documents, merge the two stream scripts into one that writes the same
+layouts (d1bd79e), and from 6988e8e on change the flow. Make reads nothing from build/ while it parses, and the clock
+tree is built to the port window (runs, Clock window, fourth attempt). With this flow:
+
+- The lane of run L39b gives SIGNOFF PASS (30 passed: setup +0.066 ns, hold +0.057 ns, port skew 0.119 ns, IR drop
+  0.207%), and its ring port registers are its latest sinks, 0.132 ns apart. Its figures are the lane's in
+  runs/signoff.csv.
+- The top of run N20, built on L39b's views at commit bb01263, puts every ring and carrier port register at 4.529 to
+  4.668 ns and the latest sink at 4.901 ns with derate at its tree stage, on the placement estimate, with +0.242 ns of
+  setup on its global routes. Its routing, repair rounds and sign-off are not finished in this commit, so the window
+  is not yet shown on routed views. The top's figures in runs/signoff.csv are still N18's.
+
+Release 1.1 is not cut. It will be the commit that one `make signoff` from an empty build folder in a fresh clone
+builds with nothing else running, with every own check passing and `signoff run --release` at both levels. Until
+then release 1.0 stands, and signoff/pending keeps its one row (clock-window-node).
 
 ## Targets and results
 
@@ -39,6 +51,7 @@ estimated parasitics unless they say extracted; at the top they rest on the lane
 |---|---|---|---|
 | core clock, lane | 8.51 ns | WNS -0.228 ns placed, +0.099 ns after the tree, +0.058 ns on the global routes (stages up to the global route shared with L33 and L34), -0.540 ns extracted before the first repair round, +0.007 ns before the second and +0.036 ns after it; in the sign-off run setup +0.036 ns and hold +0.054 ns | L37 |
 | core clock, top | as above, lanes timed through their Liberty view | WNS +0.167 ns after the tree and -0.059 ns on the global routes (N16, whose tree N18 reuses), -0.756 ns extracted before the repair rounds, +0.070 ns before the second and +0.069 ns after it (hold +0.047 ns); in the sign-off run setup +0.069 ns and hold +0.044 ns | N18 |
+| core clock, lane, fourth attempt | as above | -0.134 ns on the global routes, -0.602 ns extracted before the first repair round, -0.192 ns before the second and +0.066 ns after it; in the sign-off run setup +0.066 ns and hold +0.057 ns | L39b |
 | ring throughput | 30,000 Mb/s in all, 7,520 Mb/s on the slowest lane | 30,082 and 7,520 Mb/s | bench run workload |
 | lane-in to lane-out latency at D = 0 | 10 cycles or fewer | 8 cycles | bench run delay |
 | cells per lane at synthesis | about 17,000, GAIN_WIDTH 8 to 16 | 17,548 with GAIN_WIDTH 12 | L17 |
@@ -52,6 +65,7 @@ estimated parasitics unless they say extracted; at the top they rest on the lane
 | global routing | no overflow before detailed routing | lane 260 tiles at the end of the stage (at most 7 in one tile); top none | L33, N12 |
 | detailed routing | no violation | lane 9 after 8 iterations and none after each repair round; top none after 4 iterations and none after each repair round | L37, N18 |
 | clock insertion delay | 5.1 ns at most | 4.363 ns with derate (4.155 ns without) at the latest sink, flat through the L37 lanes; ring and carrier port registers at 3.350 to 4.010 ns without derate, outside the plan's window of 4.4 to 4.85 ns | N18 |
+| clock insertion delay, fourth attempt | as above | at the top's tree stage, on the placement estimate with the routed L39b lanes: 4.901 ns with derate at the latest sink, ring and carrier port registers at 4.529 to 4.668 ns without derate, inside the window; routed views not checked yet | N20 |
 | static IR drop | 3% per rail (2.0% lane, 1.0% top) | lane 0.207% on VDD (2.49 mV) and 0.186% on VSS at 39.5 mW of workload power; top 0.236% on VDD (2.83 mV) and 0.204% on VSS at 189.1 mW | L37, N18 |
 | manufacturability report | trunks on Metal4 and above, no shape on reserved Metal4 tracks | lane: passes, no shape on reserved tracks, every trunk on Metal4 (6,679 um) and Metal5 (12,606 um) with only pin stubs below; node: passes, no shape on reserved tracks, every top trunk on Metal4 (34,428 um), Metal5 (62,165 um) and TopMetal1 (66 um) with only pin stubs below, the L37 lanes clean | L37, N18 |
 
@@ -72,9 +86,9 @@ hand-off views (`make handoff`), and the project's own sign-off scripts, each se
 
 The hand-off views were written from L37 and N18 (`make handoff`), with both manufacturability reports passing.
 
-Open: the plan's port-register window, which sign-off's 0.5 ns bound around the mean arrival makes a matter of
-building the whole tree later with less spread (runs, Clock window). The list of open items is signoff/pending;
-the installed command reads one list, so bench misses go there too.
+Open: the plan's port-register window on routed views of the top (runs, Clock window). The fourth attempt is in the
+flow and meets it at the top's tree stage. The list of open items is signoff/pending; the installed command reads one
+list, so bench misses go there too.
 
 ## Tools
 
