@@ -8,8 +8,9 @@ plan carries each fix, and the Interface specification carries those that are se
 column names the test or run that shows the case is closed.
 
 Release 1.0 is the lane of run L37 and the top of run N18, which the release rebuild R2 repeated from an empty build
-folder. It closes every row but R10, which stays open on the clock window of the port registers (the plan, Clock
-tree, and the Clock window run record). The bench runs named below, except ``timeout`` in row R2, belong to the
+folder. It closes every row but R10, the clock window of the port registers, which the working builds L39b and N20
+close with the flow after it and a clean rebuild has still to repeat (the plan, Clock tree, and the Clock window run
+record). The bench runs named below, except ``timeout`` in row R2, belong to the
 sign-off bench of both levels, so each of them passes in the SIGNOFF PASS runs of L37 and N18 and again in R2
 (Release rebuild, third attempt). The ``timeout`` run is outside sign-off, and no run record gives its result.
 
@@ -118,8 +119,9 @@ Plan review
      - insertion-delay script on flat timing at the slow corner with OCV, to each flop and SRAM clock pin, which fails
        on a port register outside the window. Open. In N18 and in the release rebuild R2 the ring and carrier port
        registers arrive at 3.350 to 4.010 ns without derate, with the latest sink at 4.363 ns with derate (Node
-       routing, N18, and Release rebuild, third attempt). N20's tree stage puts them at 4.529 to 4.668 ns on the
-       placement estimate (row C1), and its routed views have not been checked yet.
+       routing, N18, and Release rebuild, third attempt). Closed on the working builds L39b and N20, where the check
+       passes with the port registers at 4.528 to 4.736 ns (row C1). It stays open for the release until a clean
+       rebuild of that flow repeats them.
    * - R11
      - The reserved tracks do not line up. A 920 um step is 383.3 Metal4 pitches, so lanes sit 0.4 to 2.0 um off the
        grid, the platform sets a 0.42 um Metal4 pitch, and full Via4 arrays land on the reserved track inside each
@@ -314,9 +316,9 @@ at the mean arrival and the scan shift clock through it. Four cases failed.
        because its port groups followed the lane registers' mean while the lanes' ring registers are their latest
        sinks. With the port groups built to the latest target, N20's tree stage gives 0.139 ns, and the target of
        4.85 ns leaves about 140 ps to each bound.
-     - clock insertion check, flat at N20's tree stage on the placement estimate: ring and carrier port registers at
-       4.529 to 4.668 ns without derate, latest sink 4.901 ns with derate (Clock window). Open until N20's routed
-       views are checked.
+     - clock insertion check, flat at N20's tree stage on the placement estimate (ring and carrier port registers at
+       4.529 to 4.668 ns without derate) and on N20's routed views with extracted parasitics, where it passes with
+       the port registers at 4.528 to 4.736 ns and the latest sink at 4.973 ns with derate (Clock window)
    * - C2
      - The common chain carries no skew between registers, but a path from an input port is timed against a register
        at the mean arrival with no common-path credit, so about a tenth of the mean arrival (0.46 ns at the slow
@@ -325,9 +327,8 @@ at the mean arrival and the scan shift clock through it. Four cases failed.
      - The plan limits the claim to register-to-register paths and states the cost. The constraints of both levels
        count the port budgets from the built tree's mean arrival, so the flow repairs input paths against the same
        figure, and sign-off times them.
-     - sign-off of N20 at every corner, not run yet. The flow's timing of N20 with the port budgets from the built
-       tree gives +0.154 ns of setup and +0.023 ns of hold after the tree and +0.242 ns and +0.046 ns on the global
-       routes.
+     - N20: SIGNOFF PASS at the top with setup +0.106 ns and hold +0.043 ns at every corner in both modes, input
+       paths included (Clock window)
    * - C3
      - The SRAM input hold table takes the Liberty hold at its smallest clock slew. At 107 to 192 ps the address hold
        is 0.89 to 0.97 ns, and the top's alignment SRAMs sit on a branch that diverges for 4 to 5 ns from their
@@ -335,7 +336,7 @@ at the mean arrival and the scan shift clock through it. Four cases failed.
      - low
      - The plan gives the hold delay that the address and data inputs need (up to 0.12 and about 0.33 ns), which
        hold repair adds at both corners in the clock tree stage and after routing.
-     - sign-off hold of N20 at every corner, not run yet
+     - N20 and L39b: SIGNOFF PASS, hold +0.043 ns at the top and +0.057 ns in the lane (Clock window)
    * - C4
      - Band balancing alone repeats L38, which ended at -0.176 ns of setup, and the section bounds no leaf skew on
        paths that cross bands.

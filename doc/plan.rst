@@ -833,7 +833,9 @@ tree, Clock window).
      - 4.901 ns
 
 The partition's share is the tree that the lane needs with its bands balanced, 1.97 ns rather than the 2.6 ns first
-planned, and the top's share takes the rest, most of it in the common chain of ten stages ahead of the root.
+planned, and the top's share takes the rest, most of it in the common chain of ten stages ahead of the root. Routed,
+N20's lane pins came to 2.715 to 2.769 ns, its ring and carrier port registers to 4.528 to 4.736 ns and its latest
+sink to 4.973 ns with derate, which leaves 114 to 128 ps to every bound.
 
 Clock slew
 ~~~~~~~~~~
@@ -844,8 +846,8 @@ slow corner's slew ran 1.26 times the typical corner's on N18's worst register p
 registers on a long wire) and 1.45 to 1.8 times on the kit's buffers and short leaves, so 170 ps at the slow corner
 stands for at most about 135 ps at the typical corner, under the 150 ps that sign-off measures there. The estimate runs
 high on the alignment SRAMs' clock pins, whose slew it puts at 202 ps at the slow corner on N20's tree against 175 ps
-that N18 routed from an estimate of 241 ps. Sign-off's figure at the typical corner is the one that counts, and N20's is
-given with its results.
+that N18 routed from an estimate of 241 ps. Sign-off's figure at the typical corner is the one that counts, and N20's
+worst clock pin comes to 129.16 ps there, against N18's 147.79 ps.
 
 SRAM clock pins
 ~~~~~~~~~~~~~~~

@@ -380,11 +380,63 @@ routed clean inside the box of its pins in the first pass, and ``clk_ports_middl
 pins' box reaches over an alignment SRAM, failed on Metal3 spacing to the edge of its pin opening in alternate passes
 and went to the full route. The middle port group's chain of 20 stages spread over 100 um when it was legalized.
 
+N20 routed
+~~~~~~~~~~
+
+Detailed routing left no violation, and the repair rounds started from -0.560 ns (TNS -4.5 ns) against N18's
+-0.756 ns. After the first round the extracted figures were +0.046 ns of setup and +0.031 ns of hold, and the final
+views give +0.106 ns and +0.047 ns in the flow. The project's clock insertion check on the final views, flat through
+the L39b lanes with the extracted parasitics of both levels, passes:
+
+.. code-block:: text
+
+   all sinks, 5% late derate             3.796    4.973    4.721  5.1 cap  13659
+   u_lane0 clock pin, no derate          2.715 (u_lane1 2.718, u_lane2 2.769, u_lane3 2.748)
+   ring and carrier port registers: 1056, 4.528 to 4.736 ns without derate, plan window 4.4 to 4.85 ns
+     in u_lane0, no derate               4.556    4.682    4.598             132
+     in u_lane2, no derate               4.610    4.736    4.653             132
+     at the top, no derate               4.528    4.639    4.566             528
+   clock insertion node: PASS
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure, without derate unless given
+     - N18
+     - N19
+     - N20
+   * - lane clock pins
+     - 1.704 to 2.082 ns
+     - 2.981 to 3.025 ns
+     - 2.715 to 2.769 ns
+   * - ring and carrier port registers
+     - 3.350 to 4.010 ns
+     - 4.484 to 4.887 ns
+     - 4.528 to 4.736 ns
+   * - latest sink
+     - 4.155 ns, 4.363 ns with derate
+     - 4.887 ns, 5.131 ns with derate
+     - 4.736 ns, 4.973 ns with derate (``u_lane2``, a ring port register)
+   * - latest sink less earliest port register
+     - 0.805 ns
+     - 0.403 ns
+     - 0.208 ns
+   * - margin to the window's lower edge, its upper edge and the cap
+     - -1.050, +0.840, +0.737 ns
+     - +0.084, -0.037, -0.031 ns
+     - +0.128, +0.114, +0.127 ns
+
+N20 gives SIGNOFF PASS at the top, built on the L39b views (31 passed: setup +0.106 ns, hold +0.043 ns at the fast
+corner, port skew 0.279 ns against 0.5 ns, clock-pin slew 129.16 ps at the typical corner against N18's 147.79 ps,
+IR drop 0.382%). The project's own checks pass at both levels, 15 of 15.
+
+The latest sink moved +0.114 ns with derate from the tree stage's own estimate (4.859 ns) to the routed views, 4 ps
+past the +0.06 to +0.11 ns that the plan took from N19, and the lane pins came out 56 ps apart against 2 ps on the
+estimate. The margins are 114 to 128 ps on every bound.
+
 What is still open
 ~~~~~~~~~~~~~~~~~~
 
-- N20's repair rounds, final views, the project's clock insertion check on the routed views, and sign-off. Until
-  they are run, the window is met only on the tree stage's estimate.
 - The clean rebuild of release 1.1 and ``signoff run --release`` at both levels.
 - L39b's stamps from CTS on were brought up to date with ``make -t`` after two changes that cannot change its
   results: comments in the lane's clock tree script, and the trunk passes' box guides, which act only on a trunk net

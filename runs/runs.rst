@@ -628,13 +628,13 @@ macros.
    * - L39b
      - lane
      - L37's placement, the north band's two delay stages in a row west of its tap, up to the latest band's mean:
-       routing, two repair rounds, final views and GDS
+       routing, two repair rounds, final views and GDS; SIGNOFF PASS (30 passed)
      - +0.066 extracted (-0.134 on the global routes, -0.602 after detailed routing, -0.192 after the first round)
      - 0.0
      - +0.053 extracted
      - 238 tiles after the global route
      - 3 after detailed routing
-     - 655,461 design area
+     - 327,129 cell area in the sign-off run
      - `Clock window <clock-window.rst>`_
    * - N20a
      - node
@@ -650,11 +650,13 @@ macros.
    * - N20
      - node
      - N20a's placement, the port groups built to the latest target of 4.85 ns: tree, global routes, trunk routes
-       (ten passes), detailed routing; the repair rounds, final views and sign-off not reached in this record
-     - +0.154 after the tree, +0.242 on the global routes
+       (ten passes), detailed routing, two repair rounds, final views and GDS; clock insertion check passes on the
+       plan's window; manufacturability passes; SIGNOFF PASS (31 passed)
+     - +0.106 extracted and in the sign-off run (+0.154 after the tree, +0.242 on the global routes, -0.560 before
+       the first round)
      - 0.0
-     - +0.023 after the tree, +0.046 on the global routes
+     - +0.047 extracted, +0.043 in the sign-off run
      - none
-     - not recorded
-     - not recorded
+     - 0 after detailed routing
+     - 791,280 cell area in the sign-off run
      - `Clock window <clock-window.rst>`_

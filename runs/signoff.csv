@@ -18,16 +18,16 @@ lane,wire_length_um,1.39198e+06
 node,bench_cycles,79072
 node,bench_lane_min_mbps,7520
 node,bench_ring_mbps,30082
-node,cell_area_um2,784245
+node,cell_area_um2,791280
 node,core_area_um2,6.29941e+06
 node,die_area_um2,6.34627e+06
-node,excepted_endpoints,12162
+node,excepted_endpoints,12166
 node,exceptions,11
-node,hold_slack_ns,0.043688
+node,hold_slack_ns,0.042632
 node,max_delays_ns,8.51
 node,period_ns,8.51
-node,power_mw,189.088
-node,setup_slack_ns,0.069292
+node,power_mw,191.521
+node,setup_slack_ns,0.106062
 node,synth_cells,37266
-node,timed_endpoints,37932
-node,wire_length_um,4.44769e+06
+node,timed_endpoints,37933
+node,wire_length_um,4.4562e+06

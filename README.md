@@ -8,9 +8,9 @@ times, and a top level (`node`) with the crossbars, the uplink alignment buffer,
 configuration registers. It uses 14 SRAMs: per lane one 256x16 slot map and two 512x64 delay-line banks, and two
 256x64 alignment-buffer banks in the top.
 
-![node after routing and the repair rounds, run N18, with the power grid hidden](runs/images/node_route_N18_small.png)
+![node after routing and the repair rounds, run N20, with the power grid hidden](runs/images/node_route_N20_small.png)
 
-The power grid of the same run is drawn alone in runs/images/node_grid_N18.png.
+The power grid of run N18, the top of release 1.0, is drawn alone in runs/images/node_grid_N18.png.
 
 Release 1.0 is commit 3474dff. Its figures come from the release rebuild R2: one `make signoff` from an empty build
 folder, with the flow at commit 765703d and the sign-off steps at 3474dff, which differs from it only in run records.
@@ -31,14 +31,17 @@ tree is built to the port window (runs, Clock window, fourth attempt). With this
 - The lane of run L39b gives SIGNOFF PASS (30 passed: setup +0.066 ns, hold +0.057 ns, port skew 0.119 ns, IR drop
   0.207%), and its ring port registers are its latest sinks, 0.132 ns apart. Its figures are the lane's in
   runs/signoff.csv.
-- The top of run N20, built on L39b's views at commit bb01263, puts every ring and carrier port register at 4.529 to
-  4.668 ns and the latest sink at 4.901 ns with derate at its tree stage, on the placement estimate, with +0.242 ns of
-  setup on its global routes. Its routing, repair rounds and sign-off are not finished in this commit, so the window
-  is not yet shown on routed views. The top's figures in runs/signoff.csv are still N18's.
+- The top of run N20, built on L39b's views at commit bb01263, meets the plan's window on its routed views: the
+  project's clock insertion check, flat through both levels with extracted parasitics, puts every ring and carrier
+  port register at 4.528 to 4.736 ns and the latest sink at 4.973 ns with derate, 114 to 128 ps inside every bound.
+  Its flow timing is +0.106 ns of setup and +0.047 ns of hold, with no router violation. It gives SIGNOFF PASS
+  (31 passed: setup +0.106 ns, hold +0.043 ns, port skew 0.279 ns, clock-pin slew 129.16 ps at the typical corner,
+  IR drop 0.382%), and its figures are the top's in runs/signoff.csv.
+- The project's own checks pass at both levels on L39b and N20, 15 of 15, the node's clock insertion check included.
 
 Release 1.1 is not cut. It will be the commit that one `make signoff` from an empty build folder in a fresh clone
 builds with nothing else running, with every own check passing and `signoff run --release` at both levels. Until
-then release 1.0 stands, and signoff/pending keeps its one row (clock-window-node).
+then release 1.0 stands.
 
 ## Targets and results
 
@@ -52,6 +55,7 @@ estimated parasitics unless they say extracted; at the top they rest on the lane
 | core clock, lane | 8.51 ns | WNS -0.228 ns placed, +0.099 ns after the tree, +0.058 ns on the global routes (stages up to the global route shared with L33 and L34), -0.540 ns extracted before the first repair round, +0.007 ns before the second and +0.036 ns after it; in the sign-off run setup +0.036 ns and hold +0.054 ns | L37 |
 | core clock, top | as above, lanes timed through their Liberty view | WNS +0.167 ns after the tree and -0.059 ns on the global routes (N16, whose tree N18 reuses), -0.756 ns extracted before the repair rounds, +0.070 ns before the second and +0.069 ns after it (hold +0.047 ns); in the sign-off run setup +0.069 ns and hold +0.044 ns | N18 |
 | core clock, lane, fourth attempt | as above | -0.134 ns on the global routes, -0.602 ns extracted before the first repair round, -0.192 ns before the second and +0.066 ns after it; in the sign-off run setup +0.066 ns and hold +0.057 ns | L39b |
+| core clock, top, fourth attempt | as above | WNS +0.154 ns after the tree and +0.242 ns on the global routes, -0.560 ns extracted before the first repair round, +0.046 ns before the second and +0.106 ns after it; in the sign-off run setup +0.106 ns and hold +0.043 ns | N20 |
 | ring throughput | 30,000 Mb/s in all, 7,520 Mb/s on the slowest lane | 30,082 and 7,520 Mb/s | bench run workload |
 | lane-in to lane-out latency at D = 0 | 10 cycles or fewer | 8 cycles | bench run delay |
 | cells per lane at synthesis | about 17,000, GAIN_WIDTH 8 to 16 | 17,548 with GAIN_WIDTH 12 | L17 |
@@ -65,7 +69,7 @@ estimated parasitics unless they say extracted; at the top they rest on the lane
 | global routing | no overflow before detailed routing | lane 260 tiles at the end of the stage (at most 7 in one tile); top none | L33, N12 |
 | detailed routing | no violation | lane 9 after 8 iterations and none after each repair round; top none after 4 iterations and none after each repair round | L37, N18 |
 | clock insertion delay | 5.1 ns at most | 4.363 ns with derate (4.155 ns without) at the latest sink, flat through the L37 lanes; ring and carrier port registers at 3.350 to 4.010 ns without derate, outside the plan's window of 4.4 to 4.85 ns | N18 |
-| clock insertion delay, fourth attempt | as above | at the top's tree stage, on the placement estimate with the routed L39b lanes: 4.901 ns with derate at the latest sink, ring and carrier port registers at 4.529 to 4.668 ns without derate, inside the window; routed views not checked yet | N20 |
+| clock insertion delay, fourth attempt | as above | 4.973 ns with derate (4.736 ns without) at the latest sink, flat through the L39b lanes with extracted parasitics; ring and carrier port registers at 4.528 to 4.736 ns without derate, inside the window | N20 |
 | static IR drop | 3% per rail (2.0% lane, 1.0% top) | lane 0.207% on VDD (2.49 mV) and 0.186% on VSS at 39.5 mW of workload power; top 0.236% on VDD (2.83 mV) and 0.204% on VSS at 189.1 mW | L37, N18 |
 | manufacturability report | trunks on Metal4 and above, no shape on reserved Metal4 tracks | lane: passes, no shape on reserved tracks, every trunk on Metal4 (6,679 um) and Metal5 (12,606 um) with only pin stubs below; node: passes, no shape on reserved tracks, every top trunk on Metal4 (34,428 um), Metal5 (62,165 um) and TopMetal1 (66 um) with only pin stubs below, the L37 lanes clean | L37, N18 |
 
@@ -86,9 +90,9 @@ hand-off views (`make handoff`), and the project's own sign-off scripts, each se
 
 The hand-off views were written from L37 and N18 (`make handoff`), with both manufacturability reports passing.
 
-Open: the plan's port-register window on routed views of the top (runs, Clock window). The fourth attempt is in the
-flow and meets it at the top's tree stage. The list of open items is signoff/pending; the installed command reads one
-list, so bench misses go there too.
+Open: release 1.1, the clean rebuild of the flow that built L39b and N20, with `signoff run --release` at both
+levels (runs, Clock window). The list of open items is signoff/pending; the installed command reads one list, so
+bench misses go there too.
 
 ## Tools
 
