@@ -428,7 +428,9 @@ the L39b lanes with the extracted parasitics of both levels, passes:
 
 N20 gives SIGNOFF PASS at the top, built on the L39b views (31 passed: setup +0.106 ns, hold +0.043 ns at the fast
 corner, port skew 0.279 ns against 0.5 ns, clock-pin slew 129.16 ps at the typical corner against N18's 147.79 ps,
-IR drop 0.382%). The project's own checks pass at both levels, 15 of 15.
+IR drop 0.382%). The project's own checks pass at both levels, 13 of 13 (scan shift at both levels, four-state reset,
+manufacturability, TopMetal2 spacing and clock insertion at both levels, flat timing in both modes at both corners),
+each run on its own rather than through `make signoff`.
 
 The latest sink moved +0.114 ns with derate from the tree stage's own estimate (4.859 ns) to the routed views, 4 ps
 past the +0.06 to +0.11 ns that the plan took from N19, and the lane pins came out 56 ps apart against 2 ps on the

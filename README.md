@@ -37,7 +37,9 @@ tree is built to the port window (runs, Clock window, fourth attempt). With this
   Its flow timing is +0.106 ns of setup and +0.047 ns of hold, with no router violation. It gives SIGNOFF PASS
   (31 passed: setup +0.106 ns, hold +0.043 ns, port skew 0.279 ns, clock-pin slew 129.16 ps at the typical corner,
   IR drop 0.382%), and its figures are the top's in runs/signoff.csv.
-- The project's own checks pass at both levels on L39b and N20, 15 of 15, the node's clock insertion check included.
+- The project's own checks pass at both levels on L39b and N20, 13 of 13, the node's clock insertion check included,
+  so every step of `make signoff` passes on them with the two sign-off runs (15 of 15). Each step was run on its own,
+  and `make signoff` as one command was not run on these builds.
 
 Release 1.1 is not cut. It will be the commit that one `make signoff` from an empty build folder in a fresh clone
 builds with nothing else running, with every own check passing and `signoff run --release` at both levels. Until
