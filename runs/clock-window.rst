@@ -427,7 +427,7 @@ the L39b lanes with the extracted parasitics of both levels, passes:
      - +0.128, +0.114, +0.127 ns
 
 N20 gives SIGNOFF PASS at the top, built on the L39b views (31 passed: setup +0.106 ns, hold +0.043 ns at the fast
-corner, port skew 0.279 ns against 0.5 ns, clock-pin slew 129.16 ps at the typical corner against N18's 147.79 ps,
+corner, port skew 0.282 ns against 0.5 ns, clock-pin slew 129.16 ps at the typical corner against N18's 147.79 ps,
 IR drop 0.382%). The project's own checks pass at both levels, 13 of 13 (scan shift at both levels, four-state reset,
 manufacturability, TopMetal2 spacing and clock insertion at both levels, flat timing in both modes at both corners),
 each run on its own rather than through `make signoff`.

@@ -93,3 +93,84 @@ design, constraint or sign-off configuration file differs between the two commit
 The whole ``make signoff`` took 4 hours 32 minutes and ended with ``14 passed, 1 failed``, the failure being the
 node's clock insertion check above. Nothing else is open, but with that row open ``signoff run --release`` was not
 run. This rebuild is run R2, and its figures are those of L37 and N18.
+
+Fourth attempt
+--------------
+
+Started at commit 168fdc7 (the flow of bb01263, with records and documents after it) at 21:42 in a fresh clone with
+an empty build folder under /var/cache and the locked limits beside the checkout, so that the sign-off command compares
+the lock. ``make signoff`` was run once, with nothing else running on the machine.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - written at
+     - against the working build
+   * - lane synthesis netlist, floorplan, grid, placement, clock tree
+     - 21:43 to 21:47
+     - same SHA-256 sums as L39b
+   * - lane global route, trunk passes, detailed route, final database, DEF, netlist
+     - up to 22:53
+     - same sums as L39b
+   * - lane GDS
+     - 22:53
+     - equal to L39b's as a layout (KLayout ``LayoutDiff``)
+   * - lane SPEF, three corners
+     - 22:53
+     - differ from L39b's only in the ``*DATE`` line
+   * - lane LEF and Liberty views, three corners
+     - 22:54
+     - same sums as the views of L39b
+   * - top synthesis netlist, floorplan, grid, placement
+     - 22:55 to 23:04
+     - same sums as N20
+   * - top clock tree stage
+     - 23:37
+     - same sum as N20
+   * - top global route, trunk passes (ten alternate passes), detailed route
+     - 23:45, 00:16, 01:32
+     - same sums as N20
+   * - top repair rounds, final database, DEF, netlist
+     - 02:03, 02:14, 02:17
+     - same sums as N20
+   * - top GDS and SPEF
+     - 02:17
+     - GDS equal to N20's as a layout; SPEF differs only in the date line
+
+So the lane took 70 minutes to its GDS and the top 3 hours 24 minutes after it, of which the detailed route took
+74 minutes by the router's count, 49 minutes of them in its guide-tile iteration on one thread. The build of both
+levels from an empty folder took 4 hours 34 minutes and repeated L39b and N20 bit for bit in every database.
+
+The sign-off steps then ran in the same ``make signoff``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - result
+   * - sign-off, lane (02:17 to 02:35)
+     - ``SIGNOFF PASS lane: 31 passed; not applicable: frozen, rebuilt, levels``; the lock is compared and passes;
+       record passes, 18 of 18 figures equal to L39b's: setup +0.066 ns, hold +0.057 ns, port skew 0.119 ns,
+       clock-pin slew 55.2 ps, IR drop 0.207%
+   * - sign-off, node (02:35 to 03:09)
+     - ``SIGNOFF PASS node: 32 passed; not applicable: frozen, rebuilt``; lock, levels and record pass, the record
+       with 18 of 18 figures equal to N20's; every one of the 93 figures in the report equals N20's except the
+       RTL simulation's run time: setup +0.106 ns, hold +0.043 ns, port skew 0.282 ns, clock-pin slew 129.16 ps at
+       the typical corner, IR drop 0.382%
+   * - scan shift simulations, four-state reset simulation
+     - pass at both levels; the lane's four chains hold its 1,975 scan flops, the longest 494
+   * - manufacturability reports, TopMetal2 spacing
+     - pass at both levels (the lane has no TopMetal2, as its layer plan gives)
+   * - clock insertion, lane
+     - passes: its 380 port registers at 1.921 to 2.110 ns with derate, latest sink 2.110 ns
+   * - clock insertion, node
+     - passes on the plan's window: ring and carrier port registers 4.528 to 4.736 ns without derate (window 4.4 to
+       4.85 ns), latest sink 4.973 ns with derate (cap 5.1 ns), lane pins 2.715 to 2.769 ns, as in N20
+   * - flat timing, ``func`` and ``shift`` at the slow and fast corners
+     - passes, all four
+
+The whole ``make signoff`` took 5 hours 41 minutes (21:42 to 03:24) and ended with ``15 passed, 0 failed`` and exit
+status 0. This rebuild is run R3, and its figures are those of L39b and N20. ``signoff run --release`` at both levels
+and the hand-off views (``make handoff``) have not been run on it yet; the plain sign-off reports are kept beside the
+build's own, since a release run empties the report folder.

@@ -660,3 +660,15 @@ macros.
      - 0 after detailed routing
      - 791,280 cell area in the sign-off run
      - `Clock window <clock-window.rst>`_
+   * - R3
+     - both
+     - release rebuild from an empty build folder at commit 168fdc7 with the locked limits beside the clone: both
+       levels to GDS, L39b and N20 repeated bit for bit; SIGNOFF PASS at both levels (31 and 32 passed, record
+       checks passing); own checks 13 of 13, ``make signoff`` 15 passed, 0 failed
+     - +0.066 lane, +0.106 node, in the sign-off runs
+     - 0.0
+     - +0.057 lane, +0.043 node, in the sign-off runs
+     - as L39b and N20
+     - as L39b and N20
+     - as L39b and N20
+     - `Release rebuild <release-rebuild.rst>`_

@@ -35,15 +35,21 @@ tree is built to the port window (runs, Clock window, fourth attempt). With this
   project's clock insertion check, flat through both levels with extracted parasitics, puts every ring and carrier
   port register at 4.528 to 4.736 ns and the latest sink at 4.973 ns with derate, 114 to 128 ps inside every bound.
   Its flow timing is +0.106 ns of setup and +0.047 ns of hold, with no router violation. It gives SIGNOFF PASS
-  (31 passed: setup +0.106 ns, hold +0.043 ns, port skew 0.279 ns, clock-pin slew 129.16 ps at the typical corner,
+  (31 passed: setup +0.106 ns, hold +0.043 ns, port skew 0.282 ns, clock-pin slew 129.16 ps at the typical corner,
   IR drop 0.382%), and its figures are the top's in runs/signoff.csv.
 - The project's own checks pass at both levels on L39b and N20, 13 of 13, the node's clock insertion check included,
-  so every step of `make signoff` passes on them with the two sign-off runs (15 of 15). Each step was run on its own,
-  and `make signoff` as one command was not run on these builds.
+  so every step of `make signoff` passes on them with the two sign-off runs (15 of 15). Each step was run on its own
+  in the working build; `make signoff` as one command ran in the release rebuild R3 below.
 
 Release 1.1 is not cut. It will be the commit that one `make signoff` from an empty build folder in a fresh clone
-builds with nothing else running, with every own check passing and `signoff run --release` at both levels. Until
-then release 1.0 stands.
+builds with nothing else running, with every own check passing and `signoff run --release` at both levels. The
+release rebuild R3 ran that `make signoff` at commit 168fdc7 with the locked limits beside the clone (runs, Release
+rebuild, fourth attempt): it built L39b and N20 again bit for bit in their databases in 4 hours 34 minutes, and its
+sign-off runs give SIGNOFF PASS at the lane (31 passed, the lock compared and the record check 18 of 18) and at the
+top (32 passed, lock, levels and record 18 of 18), with the figures of L39b and N20; every own check passes, the
+node's clock insertion window included, and the whole command took 5 hours 41 minutes and ended with 15 passed,
+0 failed. `signoff run --release` and the hand-off views from that rebuild are not run yet. Until then release 1.0
+stands.
 
 ## Targets and results
 
