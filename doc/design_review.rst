@@ -7,12 +7,11 @@ hazards of the design itself. Each row below is a case that fails under the plan
 plan carries each fix, and the Interface specification carries those that are seen at the ports and registers. The last
 column names the test or run that shows the case is closed.
 
-Release 1.0 is the lane of run L37 and the top of run N18, which the release rebuild R2 repeated from an empty build
-folder. It closes every row but R10, the clock window of the port registers, which the working builds L39b and N20
-close with the flow after it and a clean rebuild has still to repeat (the plan, Clock tree, and the Clock window run
-record). The bench runs named below, except ``timeout`` in row R2, belong to the
-sign-off bench of both levels, so each of them passes in the SIGNOFF PASS runs of L37 and N18 and again in R2
-(Release rebuild, third attempt). The ``timeout`` run is outside sign-off, and no run record gives its result.
+Release 1.1 is the lane of run L39b and the top of run N20, which the release rebuild R3 repeated from an empty build
+folder. It closes every row, R10 included (the plan, Clock tree, and the Clock window run record). The bench runs
+named below, except ``timeout`` in row R2, belong to the sign-off bench of both levels, so each of them passes in the
+SIGNOFF PASS runs of release 1.0 (L37, N18 and the release rebuild R2) and of release 1.1 (L39b, N20 and R3, in
+Release rebuild, fourth attempt). The ``timeout`` run is outside sign-off, and no run record gives its result.
 
 Plan review
 -----------
@@ -117,11 +116,11 @@ Plan review
        registers at 4.4 to 4.85 ns within 0.5 ns of the mean arrival (the plan, Clock tree). Four attempts are
        recorded (L32, N11, L38 with N19, and L39b with N20), and the fourth is in the flow.
      - insertion-delay script on flat timing at the slow corner with OCV, to each flop and SRAM clock pin, which fails
-       on a port register outside the window. Open. In N18 and in the release rebuild R2 the ring and carrier port
-       registers arrive at 3.350 to 4.010 ns without derate, with the latest sink at 4.363 ns with derate (Node
-       routing, N18, and Release rebuild, third attempt). Closed on the working builds L39b and N20, where the check
-       passes with the port registers at 4.528 to 4.736 ns (row C1). It stays open for the release until a clean
-       rebuild of that flow repeats them.
+       on a port register outside the window. In N18 and in the release rebuild R2 (release 1.0) the ring and
+       carrier port registers arrive at 3.350 to 4.010 ns without derate, with the latest sink at 4.363 ns with
+       derate (Node routing, N18, and Release rebuild, third attempt). Closed on the working builds L39b and N20,
+       where the check passes with the port registers at 4.528 to 4.736 ns (row C1), and in the release rebuild R3
+       (release 1.1), which repeats them at commit 168fdc7 (Release rebuild, fourth attempt).
    * - R11
      - The reserved tracks do not line up. A 920 um step is 383.3 Metal4 pitches, so lanes sit 0.4 to 2.0 um off the
        grid, the platform sets a 0.42 um Metal4 pitch, and full Via4 arrays land on the reserved track inside each

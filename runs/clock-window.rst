@@ -436,11 +436,14 @@ The latest sink moved +0.114 ns with derate from the tree stage's own estimate (
 past the +0.06 to +0.11 ns that the plan took from N19, and the lane pins came out 56 ps apart against 2 ps on the
 estimate. The margins are 114 to 128 ps on every bound.
 
-What is still open
-~~~~~~~~~~~~~~~~~~
+After the clean rebuild
+~~~~~~~~~~~~~~~~~~~~~~~
 
-- The clean rebuild of release 1.1 and ``signoff run --release`` at both levels.
-- L39b's stamps from CTS on were brought up to date with ``make -t`` after two changes that cannot change its
-  results: comments in the lane's clock tree script, and the trunk passes' box guides, which act only on a trunk net
-  left in a violation, which L39b's first trunk route did not leave. The clean rebuild will show whether it repeats
-  L39b.
+- The release rebuild R3 at commit 168fdc7 built L39b and N20 again bit for bit from an empty build folder, and
+  ``signoff run --release`` gives SIGNOFF PASS at both levels on it (Release rebuild, fourth attempt). So the ``make
+  -t`` on L39b's stamps, after changes to comments in the lane's clock tree script and to the trunk passes' box
+  guides, hid no change of result.
+- The clock insertion report still prints the first plan's split as its targets for the lane pins (2.2 ns) and the
+  tree below them (2.6 ns). These two columns are not judged, and the report passes on the window and the cap, but
+  they no longer match the plan, which now builds about 2.8 ns in the common chain and top trunk and about 1.97 ns in
+  the partition. They are left as they are in release 1.1.

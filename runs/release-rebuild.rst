@@ -171,6 +171,44 @@ The sign-off steps then ran in the same ``make signoff``:
      - passes, all four
 
 The whole ``make signoff`` took 5 hours 41 minutes (21:42 to 03:24) and ended with ``15 passed, 0 failed`` and exit
-status 0. This rebuild is run R3, and its figures are those of L39b and N20. ``signoff run --release`` at both levels
-and the hand-off views (``make handoff``) have not been run on it yet; the plain sign-off reports are kept beside the
-build's own, since a release run empties the report folder.
+status 0. This rebuild is run R3, and its figures are those of L39b and N20.
+
+The release runs followed in the same clone at 168fdc7 and on the same build folder, with the locked limits beside
+it. ``signoff run --release`` ran at both levels side by side (lane on 7 cores, node on 8), each
+with a report folder of its own, so that the plain reports of R3 stayed in place, and ``make handoff`` ran beside the
+node's run.
+
+.. code-block:: text
+
+   SIGNOFF PASS lane: 31 passed; not applicable: frozen, rebuilt, levels
+   SIGNOFF PASS node: 32 passed; not applicable: frozen, rebuilt
+   manufacturability lane: PASS
+   manufacturability node: PASS
+   handoff: every view is written to build/handoff, and the manufacturability report passes
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - result
+   * - ``signoff run signoff/lane.toml --release`` (03:45 to 04:01)
+     - SIGNOFF PASS, 31 passed, nothing open; the figures line equals that of the plain run. Of the 86 report figures
+       two differ: the RTL simulation's run time, and the mutant score, 96.7% against 100%, because the lane's own
+       bench does not count at a release and the slot map's ``slot_busy`` stuck at 0 survives there, as the formal
+       proof in tests/formal gives
+   * - ``signoff run signoff/node.toml --release`` (03:45 to 04:17)
+     - SIGNOFF PASS, 32 passed, nothing open; all 93 report figures equal those of the plain run except the RTL
+       simulation's run time; mutant survivors the three that the formal proofs cover
+   * - ``make handoff`` (04:00 to 04:06)
+     - every view written; both manufacturability reports pass, with no shape on a reserved Metal4 track; the
+       manifest names commit 168fdc7; the pin tables written from its abstracts equal those in doc/
+
+At a release the sign-off command leaves the kit's extra DRC rules out on a block of over 10,000 cells (``note: the
+kit's extra rules were not run: this is a release of over 10,000 cells``). The lane's plain run in R3 ran them and
+passed. The node's configuration leaves them out in every run, plain or release, because their first deck ran over
+five hours on the top and ran out of memory (Closure, fourth pass, Node DRC, run N10), so the top has not been checked
+against the extra rules. Neither run checks the kit's density rules (``note: density was not checked``), since no metal
+fill is drawn at either level. The release runs' DRC of the node took the lanes as black boxes on the plain lane
+report of R3.
+
+Release 1.1 is therefore commit 168fdc7, and the views in the hand-off folder of R3 are its hand-off.

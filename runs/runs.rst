@@ -664,7 +664,8 @@ macros.
      - both
      - release rebuild from an empty build folder at commit 168fdc7 with the locked limits beside the clone: both
        levels to GDS, L39b and N20 repeated bit for bit; SIGNOFF PASS at both levels (31 and 32 passed, record
-       checks passing); own checks 13 of 13, ``make signoff`` 15 passed, 0 failed
+       checks passing); own checks 13 of 13, ``make signoff`` 15 passed, 0 failed; then ``signoff run --release``
+       SIGNOFF PASS at both levels and ``make handoff`` with both manufacturability reports passing: release 1.1
      - +0.066 lane, +0.106 node, in the sign-off runs
      - 0.0
      - +0.057 lane, +0.043 node, in the sign-off runs

@@ -12,74 +12,58 @@ configuration registers. It uses 14 SRAMs: per lane one 256x16 slot map and two 
 
 The power grid of run N18, the top of release 1.0, is drawn alone in runs/images/node_grid_N18.png.
 
-Release 1.0 is commit 3474dff. Its figures come from the release rebuild R2: one `make signoff` from an empty build
-folder, with the flow at commit 765703d and the sign-off steps at 3474dff, which differs from it only in run records.
-The rebuild repeated the lane of run L37 and the top of run N18 bit for bit in their databases (runs, Release
-rebuild).
+Release 1.1 is commit 168fdc7. One `make signoff` at that commit, from an empty build folder in a fresh clone with
+nothing else running, built both levels in 4 hours 34 minutes and repeated the lane of run L39b and the top of run N20
+bit for bit in their databases (release rebuild R3, in runs, Release rebuild). The commits after 168fdc7 change records
+and documents only.
 
-- Signed off: SIGNOFF PASS at the lane (30 passed: setup +0.036 ns, hold +0.054 ns) and at the top, built on the
-  lane's views (31 passed: setup +0.069 ns, hold +0.044 ns, IR drop 0.236%, DRC and LVS with the lanes as black
-  boxes, levels), both with their record checks passing.
-- The project's own checks pass at both levels except one. The node's clock insertion check fails: the ring and
-  carrier port registers arrive at 3.350 to 4.010 ns against the plan's window of 4.4 to 4.85 ns, so `make signoff`
-  ends with 14 passed and 1 failed, and `signoff run --release` was not run.
+- Signed off: SIGNOFF PASS at the lane (31 passed: setup +0.066 ns, hold +0.057 ns, port skew 0.119 ns, IR drop
+  0.207%) and at the top, built on the lane's views (32 passed: setup +0.106 ns, hold +0.043 ns, port skew 0.282 ns,
+  clock-pin slew 129.16 ps at the typical corner, IR drop 0.382%, DRC and LVS with the lanes as black boxes), with the
+  locked limits compared and both record checks passing. `signoff run --release` then gave SIGNOFF PASS at both
+  levels on the same build, with the same figures.
+- The project's own checks pass at both levels, 13 of 13, so `make signoff` ended with 15 passed and 0 failed after
+  5 hours 41 minutes. The node's clock insertion check, flat through both levels with extracted parasitics, puts every
+  ring and carrier port register at 4.528 to 4.736 ns, inside the plan's window of 4.4 to 4.85 ns, and the latest sink
+  at 4.973 ns with derate, under the 5.1 ns cap.
+- The hand-off views (`make handoff`) were written from that build, and both manufacturability reports pass.
 
-The commits after 3474dff change records and documents, merge the two stream scripts into one that writes the same
-layouts (d1bd79e), and from 6988e8e on change the flow. Make reads nothing from build/ while it parses, and the clock
-tree is built to the port window (runs, Clock window, fourth attempt). With this flow:
+What the release runs leave out is listed in runs, Release rebuild. At a release the sign-off command skips the kit's
+extra DRC rules on a block of over 10,000 cells. The lane's plain run in R3 ran them and passed, but the top's
+configuration leaves them out in every run, because their first deck ran out of memory on the top, so the top has not
+been checked against them. No run checks the kit's density rules, because no metal fill is drawn. The lane's own
+testbench does not count at a release, so one mutant of the slot map survives there. A formal proof shows that it
+changes nothing at the node (tests/formal).
 
-- The lane of run L39b gives SIGNOFF PASS (30 passed: setup +0.066 ns, hold +0.057 ns, port skew 0.119 ns, IR drop
-  0.207%), and its ring port registers are its latest sinks, 0.132 ns apart. Its figures are the lane's in
-  runs/signoff.csv.
-- The top of run N20, built on L39b's views at commit bb01263, meets the plan's window on its routed views: the
-  project's clock insertion check, flat through both levels with extracted parasitics, puts every ring and carrier
-  port register at 4.528 to 4.736 ns and the latest sink at 4.973 ns with derate, 114 to 128 ps inside every bound.
-  Its flow timing is +0.106 ns of setup and +0.047 ns of hold, with no router violation. It gives SIGNOFF PASS
-  (31 passed: setup +0.106 ns, hold +0.043 ns, port skew 0.282 ns, clock-pin slew 129.16 ps at the typical corner,
-  IR drop 0.382%), and its figures are the top's in runs/signoff.csv.
-- The project's own checks pass at both levels on L39b and N20, 13 of 13, the node's clock insertion check included,
-  so every step of `make signoff` passes on them with the two sign-off runs (15 of 15). Each step was run on its own
-  in the working build; `make signoff` as one command ran in the release rebuild R3 below.
-
-Release 1.1 is not cut. It will be the commit that one `make signoff` from an empty build folder in a fresh clone
-builds with nothing else running, with every own check passing and `signoff run --release` at both levels. The
-release rebuild R3 ran that `make signoff` at commit 168fdc7 with the locked limits beside the clone (runs, Release
-rebuild, fourth attempt): it built L39b and N20 again bit for bit in their databases in 4 hours 34 minutes, and its
-sign-off runs give SIGNOFF PASS at the lane (31 passed, the lock compared and the record check 18 of 18) and at the
-top (32 passed, lock, levels and record 18 of 18), with the figures of L39b and N20; every own check passes, the
-node's clock insertion window included, and the whole command took 5 hours 41 minutes and ended with 15 passed,
-0 failed. `signoff run --release` and the hand-off views from that rebuild are not run yet. Until then release 1.0
-stands.
+Release 1.0 was commit 3474dff (lane L37, top N18, release rebuild R2). Its ring and carrier port registers arrived at
+3.350 to 4.010 ns, outside the plan's window, and its figures stay in the run records.
 
 ## Targets and results
 
-Figures come from the runs named (runs/runs.rst), at the commit that records them. The figures of L37 and N18 are
-also those of the release rebuild R2, which repeated both runs. Timing is at the slow corner
+Figures come from the runs named (runs/runs.rst), at the commit that records them. The figures of L39b and N20 are
+also those of the release rebuild R3, which repeated both runs. Timing is at the slow corner
 (1.08 V, 125 C) with 5% derate and 250 ps setup uncertainty. Figures after the clock tree rest on propagated clocks and
 estimated parasitics unless they say extracted; at the top they rest on the lane's timing view and are estimates.
 
 | target | required | measured | run |
 |---|---|---|---|
-| core clock, lane | 8.51 ns | WNS -0.228 ns placed, +0.099 ns after the tree, +0.058 ns on the global routes (stages up to the global route shared with L33 and L34), -0.540 ns extracted before the first repair round, +0.007 ns before the second and +0.036 ns after it; in the sign-off run setup +0.036 ns and hold +0.054 ns | L37 |
-| core clock, top | as above, lanes timed through their Liberty view | WNS +0.167 ns after the tree and -0.059 ns on the global routes (N16, whose tree N18 reuses), -0.756 ns extracted before the repair rounds, +0.070 ns before the second and +0.069 ns after it (hold +0.047 ns); in the sign-off run setup +0.069 ns and hold +0.044 ns | N18 |
-| core clock, lane, fourth attempt | as above | -0.134 ns on the global routes, -0.602 ns extracted before the first repair round, -0.192 ns before the second and +0.066 ns after it; in the sign-off run setup +0.066 ns and hold +0.057 ns | L39b |
-| core clock, top, fourth attempt | as above | WNS +0.154 ns after the tree and +0.242 ns on the global routes, -0.560 ns extracted before the first repair round, +0.046 ns before the second and +0.106 ns after it; in the sign-off run setup +0.106 ns and hold +0.043 ns | N20 |
+| core clock, lane | 8.51 ns | -0.134 ns on the global routes, -0.602 ns extracted before the first repair round, -0.192 ns before the second and +0.066 ns after it; in the sign-off run setup +0.066 ns and hold +0.057 ns | L39b |
+| core clock, top, lanes timed through their Liberty view | as above | WNS +0.154 ns after the tree and +0.242 ns on the global routes, -0.560 ns extracted before the first repair round, +0.046 ns before the second and +0.106 ns after it; in the sign-off run setup +0.106 ns and hold +0.043 ns | N20 |
 | ring throughput | 30,000 Mb/s in all, 7,520 Mb/s on the slowest lane | 30,082 and 7,520 Mb/s | bench run workload |
 | lane-in to lane-out latency at D = 0 | 10 cycles or fewer | 8 cycles | bench run delay |
 | cells per lane at synthesis | about 17,000, GAIN_WIDTH 8 to 16 | 17,548 with GAIN_WIDTH 12 | L17 |
 | top's own cells at synthesis | about 14,000 | 37,272 (about 28,700 without buffers and ties) | N2 |
-| SRAM macros | 14 | 14 | L37, N18 |
+| SRAM macros | 14 | 14 | L39b, N20 |
 | partition starting utilization | 52% | 51.7% at the floorplan | L22 |
 | outline | 3:1 rectangle, partitions in a row along the north edge | 4,360.8 x 1,455.3 um (2.997:1 on the row grid), lanes 1,020.0 x 861.84 um | N6 |
 | plain channels between partitions | 40 um at most | 38.4 um | N6 |
 | scan chains | 600 flops at most | lane 4 chains of 493 to 494; top 12 chains of up to 523, and the lanes' 16 | L22, N6 |
 | setup and hold uncertainty | 250 ps and 50 ps, hold also at the fast corner | in the SDC of both levels; hold repaired at both corners after the tree | L22, N6 |
-| global routing | no overflow before detailed routing | lane 260 tiles at the end of the stage (at most 7 in one tile); top none | L33, N12 |
-| detailed routing | no violation | lane 9 after 8 iterations and none after each repair round; top none after 4 iterations and none after each repair round | L37, N18 |
-| clock insertion delay | 5.1 ns at most | 4.363 ns with derate (4.155 ns without) at the latest sink, flat through the L37 lanes; ring and carrier port registers at 3.350 to 4.010 ns without derate, outside the plan's window of 4.4 to 4.85 ns | N18 |
-| clock insertion delay, fourth attempt | as above | 4.973 ns with derate (4.736 ns without) at the latest sink, flat through the L39b lanes with extracted parasitics; ring and carrier port registers at 4.528 to 4.736 ns without derate, inside the window | N20 |
-| static IR drop | 3% per rail (2.0% lane, 1.0% top) | lane 0.207% on VDD (2.49 mV) and 0.186% on VSS at 39.5 mW of workload power; top 0.236% on VDD (2.83 mV) and 0.204% on VSS at 189.1 mW | L37, N18 |
-| manufacturability report | trunks on Metal4 and above, no shape on reserved Metal4 tracks | lane: passes, no shape on reserved tracks, every trunk on Metal4 (6,679 um) and Metal5 (12,606 um) with only pin stubs below; node: passes, no shape on reserved tracks, every top trunk on Metal4 (34,428 um), Metal5 (62,165 um) and TopMetal1 (66 um) with only pin stubs below, the L37 lanes clean | L37, N18 |
+| global routing | no overflow before detailed routing | lane 238 tiles after the global route; top none | L39b, N20 |
+| detailed routing | no violation | lane 3 after detailed routing, top none; none in the sign-off runs' router check on the final databases | L39b, N20, R3 |
+| clock insertion delay | 5.1 ns at most; ring and carrier port registers at 4.4 to 4.85 ns (the plan, Clock tree) | 4.973 ns with derate (4.736 ns without) at the latest sink, flat through the L39b lanes with extracted parasitics; ring and carrier port registers at 4.528 to 4.736 ns without derate, inside the window | N20 |
+| static IR drop | 3% per rail (2.0% lane, 1.0% top) | lane 0.207% on VDD (2.48 mV) at 39.6 mW of workload power; top 0.382% on VDD (4.58 mV) at 191.5 mW | R3 |
+| manufacturability report | trunks on Metal4 and above, no shape on reserved Metal4 tracks | lane: passes, no shape on reserved tracks, every trunk on Metal4 (6,477 um) and Metal5 (12,734 um) with only pin stubs below; node: passes, no shape on reserved tracks, every top trunk on Metal4 (32,494 um), Metal5 (68,659 um) and TopMetal1 (723 um) with only pin stubs below, the lanes clean | R3 |
 
 The top came out at about twice its planned size, so the node is about 107,500 cells at synthesis rather than the
 planned 82,000 (the plan, Plan estimates).
@@ -93,14 +77,14 @@ modules and 20 of 20 in control logic at the lane, 29 of 30 by the node's bench 
 change nothing at the node; 30 of 30 and 17 of 20 at the node, whose three survivors are proved equivalent; coverage
 99.2% of lines and 99.1% of branches at the node, 99.7% and 99.6% at the lane), the constraints of both modes at both
 levels, the flow of both levels from synthesis to GDS with the clock trunks routed first, a reset tree at each level,
-two repair rounds after detailed routing with the trunks held, the lane (L37) and the top (N18) signed off, the
-hand-off views (`make handoff`), and the project's own sign-off scripts, each seen to fail on a planted bad input.
+two repair rounds after detailed routing with the trunks held, the clock tree built to the plan's port-register
+window at both levels, the lane (L39b) and the top (N20) signed off and released as release 1.1, the hand-off views
+(`make handoff`), and the project's own sign-off scripts, each seen to fail on a planted bad input.
 
-The hand-off views were written from L37 and N18 (`make handoff`), with both manufacturability reports passing.
+The hand-off views of release 1.1 were written from the release rebuild R3 (`make handoff`), with both
+manufacturability reports passing.
 
-Open: release 1.1, the clean rebuild of the flow that built L39b and N20, with `signoff run --release` at both
-levels (runs, Clock window). The list of open items is signoff/pending; the installed command reads one list, so
-bench misses go there too.
+Open: nothing in signoff/pending. The installed command reads one list, so bench misses would go there too.
 
 ## Tools
 
