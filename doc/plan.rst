@@ -835,8 +835,8 @@ tree, Clock window).
 The partition's share is the tree that the lane needs with its bands balanced, 1.97 ns rather than the 2.6 ns first
 planned, and the top's share takes the rest, most of it in the common chain of ten stages ahead of the root. Routed,
 N20's lane pins came to 2.715 to 2.769 ns, its ring and carrier port registers to 4.528 to 4.736 ns and its latest
-sink to 4.973 ns with derate, which leaves 114 to 128 ps to every bound. The release rebuild R3 (release 1.1) repeated
-N20 bit for bit, with the same figures.
+sink to 4.973 ns with derate, which leaves 114 to 128 ps to every bound. Release 1.1 is commit 168fdc7, whose
+clean rebuild (run R3) repeated N20 bit for bit, with the same figures.
 
 Clock slew
 ~~~~~~~~~~
