@@ -1030,9 +1030,15 @@ The stages are scripts on the released database, the lane's first and then the t
        compares with the final netlist.
    * - derivation
      - registers, clock gates, macros and ports are matched by name in the released netlist and the new one, and
-       each register input, macro input and output port is compared by random simulation and then by ABC's
-       functional reduction. The cone of each input that differs is copied from the new netlist down to nets that
-       the released netlist already has, each such reuse proved equal by ABC.
+       each register input, macro input and output port is compared by random simulation (1,024 words of 64
+       patterns) and then by ABC's functional reduction. Three steps then make the inputs that differ equal, each
+       proved by ABC. First, rectification: a released net whose loads, given a new function, put a group of
+       changed inputs right and leave the rest of its fan-out as it was (the counters' clear decodes), found by
+       holding the net at 0 and at 1 in simulation; its new function comes from a released net, its complement or
+       a small cone of the new netlist, and its loads move to it. Second, an input whose change only adds ones (the
+       events of a clearing cycle at bits 0 to 2) takes one ``sg13g2_a21o_1`` in front of it. Third, any input
+       still left has its cone copied from the new netlist down to nets that the released one already has. The
+       whole result is proved equal to the new netlist at every register input and output port.
    * - change
      - the copied cells go into the released database with every released cell held, each beside the pins that it
        joins. A touched net over the Liberty fanout limit of 8 gets a ``sg13g2_buf_2`` for each group of 8 loads.
@@ -1049,8 +1055,9 @@ The stages are scripts on the released database, the lane's first and then the t
        in a session of its own
 
 The change repairs no timing beyond the fanout buffers. Its timing is taken from the final stage's extracted report,
-and a violation there stops the release. The change is not closed yet: in the lane its detailed route leaves
-violations at the corridor mouth beside bank 1, where the counters sit (runs, Counter change, layout).
+and a violation there stops the release. With rectification the lane's change is 11 cells (5 clear decodes and 6
+AND-OR gates) in place of the 229 that copied cones took, and it routes clean in 4 iterations (run E6); the top's is
+199 cells and 50 fanout buffers in place of 2,362 (run E7). Runs, Counter change, layout, has the runs.
 
 Spare cells
 ~~~~~~~~~~~

@@ -4,14 +4,15 @@ Counter change, layout
 The counter change (Counter change, and the plan, Counter change) is made as an ECO on release 1.1's routed
 databases. The flow ahead of it is release 1.1's, unchanged, and the stages start only once the released databases,
 netlists and lane views match those of the release rebuild R3 (``make release-base``, and the same comparison at the
-head of each derivation). Runs E1 to E4 took the lane through the change; E5 takes the top. None of them closes:
-the lane's detailed route leaves violations at the corridor mouth beside bank 1, so release 1.1 stays the release and
-the change stays open.
+head of each derivation). Runs E1 to E4 took the lane through a change derived as copied cones, and none of them
+closed: the lane's detailed route left violations at the corridor mouth beside bank 1. E5 took the top the same way.
+From E6 on the change is derived by rectification (below): the lane's change is 11 cells, routes clean and passes
+sign-off (E6), and E7 takes the top on E6's lane views.
 
 Derivation
 ----------
 
-Every run derives the same change from the resynthesized RTL. At the lane 80 register inputs differ, the next-state
+Every run derives the change from the same resynthesized RTL. At the lane 80 register inputs differ, the next-state
 inputs of the five counters and nothing else; at the top 714 differ, the 672 counter bits and the enables of the 42
 counter clock gates. Simulation alone missed 28 of the lane's 80 (a read at one address out of 512 is rare in random
 values), and ABC's functional reduction found them.
@@ -31,6 +32,47 @@ At the top four timestamp registers came out of resynthesis under another flop k
 (``$_DFF_PN0_`` for ``$_DFFE_PN0P_``), and the derivation takes them by their signal name. In E1, on the lane,
 sign-off's ``equiv`` passed on the changed netlist against the resynthesized RTL, and ``frozen`` passed with the 177
 removed cells listed.
+
+Rectification (from E6)
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Copying each changed register input's cone (E1 to E5) copies the counters' adders and saturation logic with the
+clear, because resynthesis restructures them and few of their nets stand in the released netlist. The derivation now
+looks first for released nets whose loads, given a new function, put a group of changed inputs right and leave the
+rest of their fan-out as it was. For each candidate net, simulation holds the net at 0 and at 1; a changed input that
+one of the two values puts right at every pattern votes for that value, and where the votes split the majority
+wins. The votes give the new function's care set, and a released net, its complement or a small cone of the changed
+netlist that matches it on that set becomes the new source of the candidate's loads. Each round is proved by ABC at
+every input that it claims. A changed input whose new value only adds ones to its present one, the events of a
+clearing cycle at bits 0 to 2, then takes one ``sg13g2_a21o_1`` (present value, or the new clear and the event), the
+pair proposed by simulation and each one proved by ABC. What is still left is copied as before. The whole result is
+proved equal to the changed netlist at every register input and output port.
+
+A clear decode is 1 for one address in 512 (lane) or 4,096 (top), so 256 words of random patterns gave too few
+clearing patterns to tell the decode of one counter from another; with 1,024 words every clear showed. Where
+simulation still proposes a wrong event net for an AND-OR gate, ABC refuses it and the next pair is tried; nets that
+stand near the input in the changed netlist are tried first.
+
+.. code-block:: text
+
+   lane (E6, build/lane_eco/2_change.rpt)
+   rectification round 1: 79 endpoints differ, 158 nets tried, 15 could serve, 5 taken, 0 refused by ABC, 5 cells
+   changed endpoints put right by the rectified nets without being counted: 1
+   u_lane_regs.counter_value\[16\]$_DFF_PN0_/D: _15932_ | eco_net_4 & lost_inserts\[0\]: proved
+   (and 5 more AND-OR gates, all proved)
+   changed endpoints left to copied cones: 0
+   endpoints of the changed released netlist proved equal to the changed netlist: 4851 of 4851
+   cells added: 11 (sg13g2_a21o_1 6, sg13g2_nor2_1 5), cells removed: 5, pins moved: 16
+
+   top (E7, build/node_eco/2_change.rpt)
+   rectification round 1: 673 endpoints differ, 1500 nets tried, 49 could serve, 39 taken, 0 refused by ABC, 77 cells
+   rectification round 2: 100 endpoints differ, 781 nets tried, 20 could serve, 13 taken, 0 refused by ABC, 13 cells
+   changed endpoints put right by the rectified nets without being counted: 37
+   changed endpoints left to copied cones: 8
+   endpoints of the changed released netlist proved equal to the changed netlist: 13827 of 13827
+   cells added: 199, cells removed: 97, pins moved: 284
+
+The derivation took 1 minute for the lane and 16 minutes for the top, single-threaded.
 
 Runs
 ----
@@ -71,9 +113,16 @@ Runs
      - 2,362 cells added (247 fanout buffers), 2,596 removed, none moved, largest legalization 45.5 um; 2,803 spares
        in 134 groups. 15,899 violations in the first iteration, 3,601 after the third and none after the tenth;
        its antenna round was still running when this record was written, so its timing was not read.
+   * - E6, lane
+     - the change derived by rectification (11 cells); spares; route as E4
+     - 11 cells added, 5 removed, 16 pins moved, no fanout buffer, none moved, largest legalization 41.4 um; 612
+       spares in 32 groups (30 of the 64 spare flops found no site). 192 nets routed again; 507 violations in the
+       first iteration, 136 after the third optimization pass and none after the fourth iteration; no antenna
+       violation. Final stage setup +0.059 ns, hold +0.052 ns. Sign-off: SIGNOFF PASS (lane_eco, with ``frozen``,
+       ``equiv`` and ``rtl`` passing), setup +0.059 ns and hold +0.056 ns; the lane's own checks pass on its views.
 
-Cause
------
+Cause of E1 to E4, and what E6 changed
+---------------------------------------
 
 The lane's counters sit in the corridor beside bank 1 (the counter flops at x = 7 to 83 um, y = 214 to 259 um), where
 the corridor's upright tracks carry the bank crossings. The new cells are placed beside them, and their nets, with the
@@ -91,14 +140,23 @@ The change is also larger than it needs to be. The derivation copies each change
 nets that the released netlist already has, and resynthesis restructures the counters' adders, so 91 of the cone's
 nets are reused and 229 cells are copied for a change that, at bits 2 to 15, only replaces the clear decode.
 
+E6 derives the change by rectification. Its 11 cells replace the five clear decodes where they stood and put an
+AND-OR gate before six low counter bits, so the corridor mouth carries 192 rerouted nets in place of E3's
+1,059, and the route is clean after four iterations.
+
+.. figure:: images/lane_change_E6.png
+
+   The lane of E6 after its route, with the 11 new cells and the 612 spares marked in white (624 instances; the tie
+   cells are not marked). Grid hidden, cells by unit, macros outlined, clock trunks drawn.
+
 Next
 ----
 
-* Derive the change at the counters' clear nets and at bits 0 and 1, where the next state takes the events, instead
-  of at every register input. That needs a search for internal nets of the released netlist whose replacement makes
-  the register inputs equal, and it would bring the lane's change to tens of cells.
-* Put new cells first into the sites of the cells that the change removes.
-* Run E4's route to its end to read its violations, and judge the next run at the global route of the touched nets.
+* One ``make signoff`` from an empty build folder in a fresh clone, started first in a session (Run time), then
+  ``signoff run --release`` at both levels and ``make handoff-eco``.
+* Put new cells first into the sites of the cells that the change removes; E6's largest legalization was 41.4 um for
+  one of 11 cells, which timing allowed.
+* Spare flops: 30 of the lane's 64 find no site beside their group (plan, Spare cells).
 
 Checks of the change's stages
 -----------------------------
@@ -111,6 +169,9 @@ Each of these was seen to fail once on a bad input.
 * The release-base comparison failed on the GDS files of the working build against R3's, which carry their writing
   date; the GDS files were taken out of the comparison, and the databases, netlists and lane views pass.
 * The route stage stops when a touched net has no guide or no wire after routing, the fault that E1 left to sign-off.
+* The derivation's proof of the whole change: with E6's change and one AND-OR gate's event input moved from
+  ``lost_inserts[0]`` to ``lost_inserts[1]``, ABC proved 4,623 of the 4,624 register inputs and left
+  ``u_lane_regs.counter_value[16]`` unproved, which stops the stage. As derived, all 4,624 were proved.
 
 Not run
 -------

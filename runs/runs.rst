@@ -734,3 +734,13 @@ macros.
      - 0 after 10 iterations, then an antenna round, still routing
      - as L39b and N20, with the change's cells
      - `Counter change, layout <counter-eco.rst>`_
+   * - E6
+     - lane
+     - the change derived by rectification (11 cells), spares, route of the touched nets; final stage, views and a full sign-off run
+     - +0.059 (sign-off +0.059)
+     - 0.000
+     - +0.052 (sign-off +0.056)
+     - full route with congestion
+     - 0 after 4 iterations, no antenna round needed
+     - as L39b, with the change's 11 cells less 5 removed
+     - `Counter change, layout <counter-eco.rst>`_

@@ -15,6 +15,22 @@ lane,setup_slack_ns,0.066485
 lane,synth_cells,17545
 lane,timed_endpoints,12679
 lane,wire_length_um,1.39198e+06
+lane_eco,bench_cycles,79072
+lane_eco,bench_lane_min_mbps,7520
+lane_eco,bench_ring_mbps,30082
+lane_eco,cell_area_um2,335776
+lane_eco,core_area_um2,863165
+lane_eco,die_area_um2,879077
+lane_eco,excepted_endpoints,3976
+lane_eco,exceptions,7
+lane_eco,hold_slack_ns,0.056129
+lane_eco,max_delays_ns,4.5
+lane_eco,period_ns,8.51
+lane_eco,power_mw,39.581
+lane_eco,setup_slack_ns,0.058548
+lane_eco,synth_cells,17579
+lane_eco,timed_endpoints,12679
+lane_eco,wire_length_um,1.40318e+06
 node,bench_cycles,79072
 node,bench_lane_min_mbps,7520
 node,bench_ring_mbps,30082
