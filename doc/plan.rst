@@ -1040,9 +1040,13 @@ The stages are scripts on the released database, the lane's first and then the t
        still left has its cone copied from the new netlist down to nets that the released one already has. The
        whole result is proved equal to the new netlist at every register input and output port.
    * - change
-     - the copied cells go into the released database with every released cell held, each beside the pins that it
-       joins. A touched net over the Liberty fanout limit of 8 gets a ``sg13g2_buf_2`` for each group of 8 loads.
-       Released cells left driving nothing are removed. The padding rule is read back on every new cell.
+     - the new cells go into the released database with every released cell held, each where its wire length is
+       least with the other pins fixed (the median of the ends of its nets' spans), then legalized into free sites.
+       A touched net over the Liberty fanout limit of 8 gets a ``sg13g2_buf_2`` for each group of 8 loads.
+       Released cells left driving nothing are removed. Then timing repair for the change alone: every released
+       cell and every untouched net is marked don't-touch, and the resizer's electrical and setup repair on
+       placement parasitics may only size new cells and buffer touched nets. The padding rule is read back on
+       every new cell.
    * - spares
      - the spare groups below, again with every other cell held
    * - route
@@ -1054,8 +1058,8 @@ The stages are scripts on the released database, the lane's first and then the t
      - release 1.1's final stage and stream-out, then the lane's abstract and one timing view per corner
        in a session of its own
 
-The change repairs no timing beyond the fanout buffers. Its timing is taken from the final stage's extracted report,
-and a violation there stops the release. With rectification the lane's change is 11 cells (5 clear decodes and 6
+The change repairs timing only on its own cells and nets. Its timing is taken from the final stage's extracted
+report, and a violation there stops the release. With rectification the lane's change is 11 cells (5 clear decodes and 6
 AND-OR gates) in place of the 229 that copied cones took, and it routes clean in 4 iterations (run E6); the top's is
 199 cells and 50 fanout buffers in place of 2,362 (run E7). Runs, Counter change, layout, has the runs.
 

@@ -69,44 +69,51 @@ for move in change["moves"]:
     iterm.connect(net)
     touched.add(net.getName())
 
-# A new cell starts at the mean of the placed pins that it joins, and one with none of them at the mean of its new
-# neighbours, so that the legalizer puts it in free sites beside the logic that it joins.
+# A new cell starts where its wire length is least with the other pins held: at the median of the ends of the spans
+# of the nets that it joins (other new cells at their current targets), so that a cell on one wide net and two
+# local ones sits beside the local pins. The legalizer then puts it in free sites nearby.
+def median(values):
+    values = sorted(values)
+    middle = len(values) // 2
+    return values[middle] if len(values) % 2 else (values[middle - 1] + values[middle]) / 2
+
+
 def place_targets():
     position.clear()
-    neighbours = {}
+    nets_of = {}
     for inst in new_insts:
-        xs, ys, links = [], [], []
-        for iterm in inst.getITerms():
-            net = iterm.getNet()
-            if net is None or net.getSigType() in ("POWER", "GROUND"):
-                continue
-            for other in net.getITerms():
-                other_inst = other.getInst()
-                if other_inst.getName() == inst.getName():
-                    continue
-                if other_inst.getName() in change["cells"]:
-                    links.append(other_inst.getName())
-                else:
+        nets_of[inst.getName()] = [iterm.getNet() for iterm in inst.getITerms() if iterm.getNet() is not None
+                                   and iterm.getNet().getSigType() not in ("POWER", "GROUND")]
+    for _ in range(20):
+        for inst in new_insts:
+            name = inst.getName()
+            ends_x, ends_y, fixed = [], [], 0
+            for net in nets_of[name]:
+                xs, ys = [], []
+                for other in net.getITerms():
+                    other_name = other.getInst().getName()
+                    if other_name == name:
+                        continue
+                    if other_name in change["cells"]:
+                        if other_name in position:
+                            xs.append(position[other_name][0])
+                            ys.append(position[other_name][1])
+                        continue
                     found, x, y = other.getAvgXY()
                     if found:
                         xs.append(x)
                         ys.append(y)
-            for bterm in net.getBTerms():
-                box = bterm.getBBox()
-                xs.append((box.xMin() + box.xMax()) // 2)
-                ys.append((box.yMin() + box.yMax()) // 2)
-        neighbours[inst.getName()] = links
-        if xs:
-            position[inst.getName()] = (sum(xs) / len(xs), sum(ys) / len(ys), len(xs))
-    for _ in range(20):
-        for inst in new_insts:
-            name = inst.getName()
-            known = [position[link] for link in neighbours[name] if link in position]
-            own = [position[name]] * 2 if name in position and position[name][2] > 0 else []
-            points = own + known
-            if points:
-                position[name] = (sum(p[0] for p in points) / len(points), sum(p[1] for p in points) / len(points),
-                                  position[name][2] if name in position else 0)
+                        fixed += 1
+                for bterm in net.getBTerms():
+                    box = bterm.getBBox()
+                    xs.append((box.xMin() + box.xMax()) // 2)
+                    ys.append((box.yMin() + box.yMax()) // 2)
+                    fixed += 1
+                if xs:
+                    ends_x += [min(xs), max(xs)]
+                    ends_y += [min(ys), max(ys)]
+            if ends_x:
+                position[name] = (median(ends_x), median(ends_y), fixed)
 
 
 position = {}
@@ -237,6 +244,49 @@ for inst in block.getInsts():
         held.append(inst)
 design.evalTclString("pad_masters")
 design.evalTclString("detailed_placement")
+
+# Timing repair for the change alone: every released cell and every net that the change does not touch is marked
+# don't-touch, so that the resizer only sizes new cells and buffers touched nets, on placement parasitics. Its
+# buffers take the change's prefix and are legalized with the released cells held.
+repaired = []
+if os.environ.get("ECO_REPAIR", "1") == "1":
+    design.evalTclString("read_slow_corner")
+    design.evalTclString("read_constraints")
+    if int(design.evalTclString("llength [get_libs *]")) == 0:
+        raise SystemExit("error: no Liberty library read for the change's timing repair")
+    design.evalTclString(f"set_dont_use {{{os.environ['PLACE_DONT_USE']}}}")
+    marks = {}
+    for inst in block.getInsts():
+        marks[("inst", inst.getName())] = inst.isDoNotTouch()
+        if inst.getName() not in change["cells"]:
+            inst.setDoNotTouch(True)
+    for net in block.getNets():
+        marks[("net", net.getName())] = net.isDoNotTouch()
+        if net.getName() not in touched:
+            net.setDoNotTouch(True)
+    design.evalTclString("estimate_parasitics -placement")
+    design.evalTclString(f"repair_design -slew_margin {os.environ['SLEW_MARGIN']} -cap_margin {os.environ['CAP_MARGIN']}")
+    design.evalTclString("repair_timing -setup -verbose")
+    for inst in block.getInsts():
+        inst.setDoNotTouch(marks.get(("inst", inst.getName()), False))
+    for net in block.getNets():
+        net.setDoNotTouch(marks.get(("net", net.getName()), False))
+    for inst in list(block.getInsts()):
+        name = inst.getName()
+        if name in placed_before or name in change["cells"]:
+            continue
+        new_name = f"{prefix}repair_{len(repaired)}"
+        inst.rename(new_name)
+        repaired.append(new_name)
+        new_insts.append(inst)
+        change["cells"][new_name] = {"master": inst.getMaster().getName()}
+        for iterm in inst.getITerms():
+            if iterm.getNet() is not None and iterm.getNet().getSigType() not in ("POWER", "GROUND"):
+                touched.add(iterm.getNet().getName())
+    resized = [inst.getName() for inst in new_insts if inst.getName() in change["cells"]
+               and change["cells"][inst.getName()]["master"] != inst.getMaster().getName()]
+    print(f"repair: {len(repaired)} buffers added, {len(resized)} new cells resized")
+    design.evalTclString("detailed_placement")
 for inst in held:
     inst.setPlacementStatus("PLACED")
 design.evalTclString("check_placement -verbose")
@@ -296,6 +346,7 @@ print(f"cells_added {len(new_insts)}", file=report)
 print(f"cells_removed {len(removed_at)}", file=report)
 print(f"endpoints_moved {len(change['moves'])}", file=report)
 print(f"fanout_buffers {split}", file=report)
+print(f"repair_buffers {len(repaired)}", file=report)
 print(f"nets_touched {len(touched)}", file=report)
 print(f"nets_emptied {len(emptied)}", file=report)
 print(f"released_cells_moved {len(moved)}", file=report)

@@ -120,6 +120,16 @@ Runs
        first iteration, 136 after the third optimization pass and none after the fourth iteration; no antenna
        violation. Final stage setup +0.059 ns, hold +0.052 ns. Sign-off: SIGNOFF PASS (lane_eco, with ``frozen``,
        ``equiv`` and ``rtl`` passing), setup +0.059 ns and hold +0.056 ns; the lane's own checks pass on its views.
+   * - E7, top
+     - the top's change derived by rectification (199 cells) on E6's lane views; spares; route as E5
+     - 249 cells added (50 fanout buffers), 97 removed, 284 pins moved, none moved, largest legalization 49.1 um;
+       1,251 nets routed again; 32 violations after the third optimization pass and none after the fourth
+       iteration; two antenna rounds, then none. Final stage setup -4.925 ns (TNS -746.2 ns), hold +0.048 ns, slew
+       up to 3.08 ns on new cells. The worst path runs from ``u_config_regs.lane_access`` through the new read-clear
+       decode (``eco_17``, a ``sg13g2_nor4_1`` driving 0.119 pF with 3.08 ns of slew, then ``eco_33``, a
+       ``sg13g2_nor2_1`` driving 0.176 pF) to the AND-OR gate before a counter's bit 0: each new cell stood at the
+       mean of all pins on its nets, so a gate on the wide clear and event nets sat far from the flop that it
+       feeds, and the unsized cells drove the long wires.
 
 Cause of E1 to E4, and what E6 changed
 ---------------------------------------

@@ -744,3 +744,13 @@ macros.
      - 0 after 4 iterations, no antenna round needed
      - as L39b, with the change's 11 cells less 5 removed
      - `Counter change, layout <counter-eco.rst>`_
+   * - E7
+     - node
+     - the top's change derived by rectification (199 cells and 50 fanout buffers) on E6's lane views, spares, route, final stage
+     - -4.925
+     - -746.2
+     - +0.048
+     - full route with congestion
+     - 0 after 4 iterations and two antenna rounds
+     - as N20, with the change's cells
+     - `Counter change, layout <counter-eco.rst>`_
