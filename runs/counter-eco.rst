@@ -130,6 +130,12 @@ Runs
        ``sg13g2_nor2_1`` driving 0.176 pF) to the AND-OR gate before a counter's bit 0: each new cell stood at the
        mean of all pins on its nets, so a gate on the wide clear and event nets sat far from the flop that it
        feeds, and the unsized cells drove the long wires.
+   * - E8, lane
+     - E6 with the change stage's new placement (median of the nets' span ends) and its repair for the change alone
+     - 11 cells added, 5 removed, no repair buffer or resize needed, largest legalization 39.3 um; route clean after
+       the fourth iteration, no antenna violation. Final stage setup +0.058 ns, hold +0.053 ns. Sign-off: SIGNOFF
+       PASS (lane_eco, with ``frozen``, ``equiv`` and ``rtl`` passing), setup +0.058 ns, hold +0.057 ns; its figures
+       are those in runs/signoff.csv.
 
 Cause of E1 to E4, and what E6 changed
 ---------------------------------------

@@ -754,3 +754,13 @@ macros.
      - 0 after 4 iterations and two antenna rounds
      - as N20, with the change's cells
      - `Counter change, layout <counter-eco.rst>`_
+   * - E8
+     - lane
+     - E6 with the change stage's median placement and its repair for the change alone; final stage, views and a full sign-off run
+     - +0.058 (sign-off +0.058)
+     - 0.000
+     - +0.053 (sign-off +0.057)
+     - full route with congestion
+     - 0 after 4 iterations, no antenna round needed
+     - as L39b, with the change's 11 cells less 5 removed
+     - `Counter change, layout <counter-eco.rst>`_

@@ -23,14 +23,14 @@ lane_eco,core_area_um2,863165
 lane_eco,die_area_um2,879077
 lane_eco,excepted_endpoints,3976
 lane_eco,exceptions,7
-lane_eco,hold_slack_ns,0.056129
+lane_eco,hold_slack_ns,0.057016
 lane_eco,max_delays_ns,4.5
 lane_eco,period_ns,8.51
-lane_eco,power_mw,39.581
-lane_eco,setup_slack_ns,0.058548
+lane_eco,power_mw,39.5768
+lane_eco,setup_slack_ns,0.058447
 lane_eco,synth_cells,17579
 lane_eco,timed_endpoints,12679
-lane_eco,wire_length_um,1.40318e+06
+lane_eco,wire_length_um,1.40049e+06
 node,bench_cycles,79072
 node,bench_lane_min_mbps,7520
 node,bench_ring_mbps,30082

@@ -44,9 +44,11 @@ metal only. It is made as an ECO on release 1.1's routed databases: the RTL and 
 applied to a copy, and the stages in flow/change.mk derive the gate-level change, place it beside the logic that it
 joins with no released cell moved, add the spares and route the touched nets, each level with its own sign-off
 configuration (signoff/lane_eco.toml, signoff/node_eco.toml) and frozen table. The bench run `polling` fails on
-release 1.1's RTL and passes on the changed RTL (runs, Counter change). The lane's change does not yet route clean:
-its best run, E4, leaves 149 router violations at the corridor mouth beside bank 1, and the top's first run, E5, was
-clean after 10 router iterations and in its antenna round when this was written (runs, Counter change, layout).
+release 1.1's RTL and passes on the changed RTL (runs, Counter change). The change is derived by rectification: the
+lane's is 11 cells (its five clear decodes and six AND-OR gates at the low counter bits) and the top's 199 and 52
+fanout buffers, each proved equal to the resynthesized RTL's netlist by ABC. The changed lane (run E8) routes clean
+and its sign-off passes; the changed top (run E9) is being closed (runs, Counter change, layout). Release 1.2 needs
+one clean `make signoff` from an empty build folder, which takes longer than the time left in this session.
 
 Release 1.0 was commit 3474dff (lane L37, top N18, release rebuild R2). Its ring and carrier port registers arrived at
 3.350 to 4.010 ns, outside the plan's window, and its figures stay in the run records.
