@@ -1054,6 +1054,12 @@ The stages are scripts on the released database, the lane's first and then the t
        other net keeps its wire and gets its released guides back, and the detailed route keeps those wires. The clock trunk nets are held as special nets. In the lane, the global
        route reduces Metal3 by 0.35 instead of 0.5, because the released setting leaves the corridor mouths over
        capacity (Corridor mouths). Up to 30 iterations, then antenna rounds, then the fill goes back.
+   * - repair on the routes (top)
+     - each new gate whose net spans more than 100 um gets a ``sg13g2_buf_4`` at its output, and each new
+       ``sg13g2_buf_2`` on such a net becomes a ``sg13g2_buf_4``; they are legalized with every other cell held, and
+       only the nets that this changes are routed again as in the route stage. The resizer cannot judge the change
+       here: on placement estimates with the tree's latencies it reads paths that the change does not touch as
+       failing, and on ideal clocks it misses the skew that binds the counters' clock-gate enables (runs E9).
    * - final
      - release 1.1's final stage and stream-out, then the lane's abstract and one timing view per corner
        in a session of its own

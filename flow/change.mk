@@ -144,6 +144,11 @@ NODE_ECO_SETTINGS := \
   SPARE_PITCH_UM=152
 NODE_ECO_CHANGE_STAMP := $(call stamp,$(NODE_ECO_DIR)/2_change.stamp,flow/eco_derive.py,$(NODE_ECO_SETTINGS))
 NODE_ECO_ROUTE_STAMP := $(call stamp,$(NODE_ECO_DIR)/3_route.stamp,flow/common.tcl flow/doors.tcl flow/clock_trunks.tcl flow/eco_apply.py flow/spares.py flow/eco_route.tcl,$(NODE_ROUTE_SETTINGS) $(NODE_ECO_SETTINGS))
+# a buffer at the output of each new gate whose net spans more than this, and the nets that it changes routed again
+NODE_ECO_REPAIR_SETTINGS := \
+  ECO_BUFFER_SPAN_UM=100 \
+  ECO_BUFFER=sg13g2_buf_4
+NODE_ECO_REPAIR_STAMP := $(call stamp,$(NODE_ECO_DIR)/4_route.stamp,flow/common.tcl flow/doors.tcl flow/clock_trunks.tcl flow/eco_repair.tcl flow/eco_route.tcl,$(NODE_ROUTE_SETTINGS) $(NODE_ECO_SETTINGS) $(NODE_ECO_REPAIR_SETTINGS))
 NODE_ECO_FINAL_STAMP := $(call stamp,$(NODE_ECO_DIR)/6_final.stamp,flow/common.tcl flow/rc.tcl flow/corners.tcl flow/final.tcl flow/stream.py,$(NODE_ROUTE_SETTINGS))
 
 .PHONY: node-eco node-eco-change node-eco-route
@@ -172,8 +177,20 @@ $(NODE_ECO_DIR)/3_route.odb: $(NODE_ECO_DIR)/3_route.stamp $(NODE_ECO_DIR)/2_cha
 	cat $(NODE_ECO_DIR)/3_1_change.rpt $(NODE_ECO_DIR)/3_3_route.rpt
 	grep -E "Total wire length|Total number of violations" $(NODE_ECO_DIR)/3_3_route.log | tail -2
 
-$(NODE_ECO_DIR)/6_final.odb: $(NODE_ECO_DIR)/6_final.stamp $(NODE_ECO_DIR)/3_route.odb
-	$(call run,env $(NODE_ECO_VIEWS_ENV) $(NODE_ROUTE_SETTINGS) ROUTED_STAGE=3_route $(OPENROAD) flow/final.tcl,$(NODE_ECO_DIR)/6_5_final.log)
+# The top's change drives some nets across the register block from the resynthesized netlist's small cells (run
+# E9). The repair buffers them on the routed database, and only the nets that it changes are routed again.
+$(NODE_ECO_DIR)/4_route.odb: $(NODE_ECO_DIR)/4_route.stamp $(NODE_ECO_DIR)/3_route.odb
+	$(call run,env $(NODE_ECO_ROUTE_ENV) $(NODE_ECO_REPAIR_SETTINGS) ECO_INPUT=$(CURDIR)/$(NODE_ECO_DIR)/3_route.odb \
+	  ECO_REPAIR_TOUCHED=$(CURDIR)/$(NODE_ECO_DIR)/4_1_touched.txt ECO_REPORT=$(CURDIR)/$(NODE_ECO_DIR)/4_1_repair.rpt \
+	  ECO_OUTPUT=$(CURDIR)/$(NODE_ECO_DIR)/4_1_repair.odb $(OPENROAD) flow/eco_repair.tcl,$(NODE_ECO_DIR)/4_1_repair.log)
+	$(call run,env $(NODE_ECO_ROUTE_ENV) ECO_TOUCHED=$(CURDIR)/$(NODE_ECO_DIR)/4_1_touched.txt \
+	  ECO_INPUT=$(CURDIR)/$(NODE_ECO_DIR)/4_1_repair.odb \
+	  ECO_REPORT=$(CURDIR)/$(NODE_ECO_DIR)/4_2_route.rpt ECO_DRC=$(CURDIR)/$(NODE_ECO_DIR)/4_2_route_drc.rpt \
+	  ECO_OUTPUT=$(CURDIR)/$(NODE_ECO_DIR)/4_route.odb $(OPENROAD_ROUTE) flow/eco_route.tcl,$(NODE_ECO_DIR)/4_2_route.log)
+	cat $(NODE_ECO_DIR)/4_1_repair.rpt $(NODE_ECO_DIR)/4_2_route.rpt
+
+$(NODE_ECO_DIR)/6_final.odb: $(NODE_ECO_DIR)/6_final.stamp $(NODE_ECO_DIR)/4_route.odb
+	$(call run,env $(NODE_ECO_VIEWS_ENV) $(NODE_ROUTE_SETTINGS) ROUTED_STAGE=4_route $(OPENROAD) flow/final.tcl,$(NODE_ECO_DIR)/6_5_final.log)
 	cat $(NODE_ECO_DIR)/6_final.rpt
 
 $(NODE_ECO_DIR)/6_final.gds: $(NODE_ECO_DIR)/6_final.odb $(LANE_ECO_DIR)/6_final.gds

@@ -136,6 +136,25 @@ Runs
        the fourth iteration, no antenna violation. Final stage setup +0.058 ns, hold +0.053 ns. Sign-off: SIGNOFF
        PASS (lane_eco, with ``frozen``, ``equiv`` and ``rtl`` passing), setup +0.058 ns, hold +0.057 ns; its figures
        are those in runs/signoff.csv.
+   * - E9, top
+     - E7 with the change stage's median placement and its repair for the change alone, on E8's lane views
+     - 252 cells added (52 fanout buffers, 1 repair buffer, 1 cell resized), 97 removed, largest legalization
+       13.6 um (E7: 49.1 um); 1,255 nets routed again, none in violation after the fourth iteration and two antenna
+       rounds. Final stage setup -1.328 ns (TNS -22.5 ns), hold +0.047 ns. The worst path now ends at the enable of
+       a counter's clock gate, whose clock comes 1.15 ns before that of the address register that starts it; on it
+       the new ``eco_38`` (``sg13g2_nand2_1``) and ``eco_78`` (``sg13g2_nor2_2``) drive 0.099 and 0.116 pF across the
+       register block, about 1 ns each. The change stage's repair had seen +0.199 ns, because it ran on ideal clocks;
+       with the tree's latencies on placement estimates it reads -2.76 ns at paths that the change does not touch,
+       so it cannot judge the change there.
+   * - E10, top
+     - E9's routed database with the repair on the routes (flow/eco_repair.tcl): a ``sg13g2_buf_4`` at the output of
+       each new gate whose net spans more than 100 um, and ``sg13g2_buf_4`` for each new ``sg13g2_buf_2`` on such a
+       net; only the nets that this changes routed again
+     - 41 buffers added and 13 made stronger, 102 nets to route, largest legalization 25.2 um, no other cell moved;
+       901 nets routed again, none in violation after the fifth iteration, no antenna violation. Final stage setup
+       +0.116 ns, hold +0.047 ns, no slew or capacitance violation; two nets over the fanout limit of 8 only by
+       their antenna diodes (``net16287``: 6 loads and 8 diodes; ``eco_fanout_net_44``: 8 and 4), which sign-off
+       counts as capacitance and not as fanout.
 
 Cause of E1 to E4, and what E6 changed
 ---------------------------------------
@@ -173,6 +192,47 @@ Next
 * Put new cells first into the sites of the cells that the change removes; E6's largest legalization was 41.4 um for
   one of 11 cells, which timing allowed.
 * Spare flops: 30 of the lane's 64 find no site beside their group (plan, Spare cells).
+
+Run time
+--------
+
+The ECO stages, measured in the working build (8 router threads, 4 elsewhere, with other runs beside them):
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - lane (E6, E8)
+     - top (E7, E9)
+   * - resynthesis
+     - not measured (its log keeps no time)
+     - not measured
+   * - derivation
+     - 1 minute
+     - 16 minutes
+   * - change, with its repair
+     - 15 s
+     - 30 s
+   * - spares
+     - 20 s
+     - 40 s
+   * - route of the touched nets, antenna rounds and fill
+     - 7 to 9 minutes
+     - 60 minutes (E7: four router iterations, two antenna rounds)
+   * - final stage and stream-out
+     - 1 minute
+     - 5 minutes
+   * - the lane's LEF and three timing views
+     - 1.5 minutes
+     - none
+   * - sign-off run
+     - 19 minutes
+     - about 30 minutes
+
+With release rebuild R3's 5 h 41 min ahead of them, the measured stages (about 1 h 45 min with both sign-off runs, the lane's
+beside the top's route) and the own checks bring one clean ``make signoff`` to about 7 h 30 min to 8 h, an estimate that no run has measured. It cannot end within
+six hours, so it is to be started first in a session, with nothing else running. The time goes to R3's flow (the
+top's detailed route and repair rounds most of all) and, in the change, to the top's route and its antenna rounds.
 
 Checks of the change's stages
 -----------------------------

@@ -764,3 +764,23 @@ macros.
      - 0 after 4 iterations, no antenna round needed
      - as L39b, with the change's 11 cells less 5 removed
      - `Counter change, layout <counter-eco.rst>`_
+   * - E9
+     - node
+     - E7 with the change stage's median placement and repair, on E8's lane views; final stage
+     - -1.328
+     - -22.5
+     - +0.047
+     - full route with congestion
+     - 0 after 4 iterations and two antenna rounds
+     - as N20, with the change's cells
+     - `Counter change, layout <counter-eco.rst>`_
+   * - E10
+     - node
+     - E9's routes with buffers on the new gates' long nets and those nets routed again; final stage
+     - +0.116
+     - 0.000
+     - +0.047
+     - full route with congestion
+     - 0 after 5 iterations, no antenna round needed
+     - as N20, with the change's cells and 41 repair buffers
+     - `Counter change, layout <counter-eco.rst>`_
