@@ -183,7 +183,7 @@ $(NODE_ECO_DIR)/4_route.odb: $(NODE_ECO_DIR)/4_route.stamp $(NODE_ECO_DIR)/3_rou
 	$(call run,env $(NODE_ECO_ROUTE_ENV) $(NODE_ECO_REPAIR_SETTINGS) ECO_INPUT=$(CURDIR)/$(NODE_ECO_DIR)/3_route.odb \
 	  ECO_REPAIR_TOUCHED=$(CURDIR)/$(NODE_ECO_DIR)/4_1_touched.txt ECO_REPORT=$(CURDIR)/$(NODE_ECO_DIR)/4_1_repair.rpt \
 	  ECO_OUTPUT=$(CURDIR)/$(NODE_ECO_DIR)/4_1_repair.odb $(OPENROAD) flow/eco_repair.tcl,$(NODE_ECO_DIR)/4_1_repair.log)
-	$(call run,env $(NODE_ECO_ROUTE_ENV) ECO_TOUCHED=$(CURDIR)/$(NODE_ECO_DIR)/4_1_touched.txt \
+	$(call run,env $(NODE_ECO_ROUTE_ENV) ECO_TOUCHED=$(CURDIR)/$(NODE_ECO_DIR)/4_1_touched.txt ECO_ROUTE_SPARES=0 \
 	  ECO_INPUT=$(CURDIR)/$(NODE_ECO_DIR)/4_1_repair.odb \
 	  ECO_REPORT=$(CURDIR)/$(NODE_ECO_DIR)/4_2_route.rpt ECO_DRC=$(CURDIR)/$(NODE_ECO_DIR)/4_2_route_drc.rpt \
 	  ECO_OUTPUT=$(CURDIR)/$(NODE_ECO_DIR)/4_route.odb $(OPENROAD_ROUTE) flow/eco_route.tcl,$(NODE_ECO_DIR)/4_2_route.log)

@@ -22,9 +22,12 @@ foreach name $names {
   }
   lappend touched $net
 }
-foreach net [$block getNets] {
-  if {[string match spare_* [$net getName]]} {
-    lappend touched $net
+# the spares' tie nets are routed in the pass that adds the spares, and left alone by a repair's pass
+if {![info exists ::env(ECO_ROUTE_SPARES)] || $::env(ECO_ROUTE_SPARES)} {
+  foreach net [$block getNets] {
+    if {[string match spare_* [$net getName]]} {
+      lappend touched $net
+    }
   }
 }
 set changed_cells {}

@@ -155,6 +155,15 @@ Runs
        +0.116 ns, hold +0.047 ns, no slew or capacitance violation; two nets over the fanout limit of 8 only by
        their antenna diodes (``net16287``: 6 loads and 8 diodes; ``eco_fanout_net_44``: 8 and 4), which sign-off
        counts as capacitance and not as fanout.
+       Sign-off (no release): every check but two passes, ``frozen``, ``equiv``, ``rtl``, ``lvs``, ``drc`` and
+       ``slack`` among them; ``parasitics`` fails on one spare tie net, ``spare_41_tielow_3_net``, which the
+       second route left with a wire but partial parasitics, and ``faults`` fails because the flat timing check
+       fails on that net without a fault. The own clock-insertion and flat timing checks fail on the same net (8
+       loads without parasitics); scan shift, manufacturability and TopMetal2 spacing pass.
+   * - E11, top
+     - E10 with the repair's route leaving the spares' tie nets alone (they were routed in the pass that added
+       the spares); the repair itself repeats E10's
+     - 102 nets routed again, none in violation, no antenna violation; see the rows below for its sign-off.
 
 Cause of E1 to E4, and what E6 changed
 ---------------------------------------
@@ -179,10 +188,16 @@ E6 derives the change by rectification. Its 11 cells replace the five clear deco
 AND-OR gate before six low counter bits, so the corridor mouth carries 192 rerouted nets in place of E3's
 1,059, and the route is clean after four iterations.
 
-.. figure:: images/lane_change_E6.png
+.. figure:: images/lane_change_E8.png
 
-   The lane of E6 after its route, with the 11 new cells and the 612 spares marked in white (624 instances; the tie
-   cells are not marked). Grid hidden, cells by unit, macros outlined, clock trunks drawn.
+   The lane of E8 after its route, with the 11 new cells and the 612 spares marked in white (624 instances; the
+   tie cells are not marked). Grid hidden, cells by unit, macros outlined, clock trunks drawn.
+
+.. figure:: images/node_change_E10.png
+
+   The top of E10 after its routes, with the change's 301 cells and the 2,803 spares marked in white (3,104
+   instances). The change sits in the register block and the spare groups cover the
+   standard-cell rows below the lanes.
 
 Next
 ----

@@ -784,3 +784,13 @@ macros.
      - 0 after 5 iterations, no antenna round needed
      - as N20, with the change's cells and 41 repair buffers
      - `Counter change, layout <counter-eco.rst>`_
+   * - E11
+     - node
+     - E10 with the repair's route leaving the spares' tie nets alone; final stage and a full sign-off run
+     - +0.118
+     - 0.000
+     - +0.048
+     - full route with congestion
+     - 0, no antenna round needed
+     - as N20, with the change's cells and 41 repair buffers
+     - `Counter change, layout <counter-eco.rst>`_
