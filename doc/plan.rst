@@ -1057,7 +1057,8 @@ The stages are scripts on the released database, the lane's first and then the t
    * - repair on the routes (top)
      - each new gate whose net spans more than 100 um gets a ``sg13g2_buf_4`` at its output, and each new
        ``sg13g2_buf_2`` on such a net becomes a ``sg13g2_buf_4``; they are legalized with every other cell held, and
-       only the nets that this changes are routed again as in the route stage. The resizer cannot judge the change
+       only the nets that this changes are routed again as in the route stage, with every net that the extraction
+       of the first route leaves without parasitics or with partial ones (an open). The resizer cannot judge the change
        here: on placement estimates with the tree's latencies it reads paths that the change does not touch as
        failing, and on ideal clocks it misses the skew that binds the counters' clock-gate enables (runs E9).
    * - final

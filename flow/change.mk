@@ -148,7 +148,7 @@ NODE_ECO_ROUTE_STAMP := $(call stamp,$(NODE_ECO_DIR)/3_route.stamp,flow/common.t
 NODE_ECO_REPAIR_SETTINGS := \
   ECO_BUFFER_SPAN_UM=100 \
   ECO_BUFFER=sg13g2_buf_4
-NODE_ECO_REPAIR_STAMP := $(call stamp,$(NODE_ECO_DIR)/4_route.stamp,flow/common.tcl flow/doors.tcl flow/clock_trunks.tcl flow/eco_repair.tcl flow/eco_route.tcl,$(NODE_ROUTE_SETTINGS) $(NODE_ECO_SETTINGS) $(NODE_ECO_REPAIR_SETTINGS))
+NODE_ECO_REPAIR_STAMP := $(call stamp,$(NODE_ECO_DIR)/4_route.stamp,flow/common.tcl flow/doors.tcl flow/clock_trunks.tcl flow/eco_opens.tcl flow/eco_repair.tcl flow/eco_route.tcl,$(NODE_ROUTE_SETTINGS) $(NODE_ECO_SETTINGS) $(NODE_ECO_REPAIR_SETTINGS))
 NODE_ECO_FINAL_STAMP := $(call stamp,$(NODE_ECO_DIR)/6_final.stamp,flow/common.tcl flow/rc.tcl flow/corners.tcl flow/final.tcl flow/stream.py,$(NODE_ROUTE_SETTINGS))
 
 .PHONY: node-eco node-eco-change node-eco-route
@@ -180,8 +180,11 @@ $(NODE_ECO_DIR)/3_route.odb: $(NODE_ECO_DIR)/3_route.stamp $(NODE_ECO_DIR)/2_cha
 # The top's change drives some nets across the register block from the resynthesized netlist's small cells (run
 # E9). The repair buffers them on the routed database, and only the nets that it changes are routed again.
 $(NODE_ECO_DIR)/4_route.odb: $(NODE_ECO_DIR)/4_route.stamp $(NODE_ECO_DIR)/3_route.odb
+	$(call run,env $(NODE_ECO_ROUTE_ENV) ECO_INPUT=$(CURDIR)/$(NODE_ECO_DIR)/3_route.odb \
+	  ECO_OUTPUT=$(CURDIR)/$(NODE_ECO_DIR)/4_0_opens.odb ECO_OPEN_NETS=$(CURDIR)/$(NODE_ECO_DIR)/4_0_opens.txt \
+	  $(OPENROAD) flow/eco_opens.tcl,$(NODE_ECO_DIR)/4_0_opens.log)
 	$(call run,env $(NODE_ECO_ROUTE_ENV) $(NODE_ECO_REPAIR_SETTINGS) ECO_INPUT=$(CURDIR)/$(NODE_ECO_DIR)/3_route.odb \
-	  ECO_REPAIR_TOUCHED=$(CURDIR)/$(NODE_ECO_DIR)/4_1_touched.txt ECO_REPORT=$(CURDIR)/$(NODE_ECO_DIR)/4_1_repair.rpt \
+	  ECO_OPEN_NETS=$(CURDIR)/$(NODE_ECO_DIR)/4_0_opens.txt ECO_REPAIR_TOUCHED=$(CURDIR)/$(NODE_ECO_DIR)/4_1_touched.txt ECO_REPORT=$(CURDIR)/$(NODE_ECO_DIR)/4_1_repair.rpt \
 	  ECO_OUTPUT=$(CURDIR)/$(NODE_ECO_DIR)/4_1_repair.odb $(OPENROAD) flow/eco_repair.tcl,$(NODE_ECO_DIR)/4_1_repair.log)
 	$(call run,env $(NODE_ECO_ROUTE_ENV) ECO_TOUCHED=$(CURDIR)/$(NODE_ECO_DIR)/4_1_touched.txt ECO_ROUTE_SPARES=0 \
 	  ECO_INPUT=$(CURDIR)/$(NODE_ECO_DIR)/4_1_repair.odb \

@@ -8,6 +8,17 @@ source $::env(FLOW_DIR)/common.tcl
 read_db $::env(ECO_INPUT)
 set block [ord::get_db_block]
 set db [ord::get_db]
+
+# nets that the first route left open, found by flow/eco_opens.tcl in a session of its own, since the extraction
+# changes the database's wires
+set open_nets [dict create]
+set handle [open $::env(ECO_OPEN_NETS)]
+foreach name [split [string trim [read $handle]] "\n"] {
+  if {$name ne ""} {
+    dict set open_nets $name 1
+  }
+}
+close $handle
 remove_fillers
 
 set span_limit [dbu $::env(ECO_BUFFER_SPAN_UM)]
@@ -121,6 +132,9 @@ foreach inst $changed {
     }
   }
 }
+foreach name [dict keys $open_nets] {
+  dict set routed $name 1
+}
 set handle [open $::env(ECO_REPAIR_TOUCHED) w]
 foreach name [lsort [dict keys $routed]] {
   puts $handle $name
@@ -129,6 +143,7 @@ close $handle
 set report [open $::env(ECO_REPORT) w]
 puts $report "buffers_added $added"
 puts $report "buffers_made_stronger $swapped"
+puts $report "nets_left_open_by_the_first_route [dict size $open_nets] [lsort [dict keys $open_nets]]"
 puts $report "nets_to_route [dict size $routed]"
 close $report
 write_db $::env(ECO_OUTPUT)

@@ -163,7 +163,13 @@ Runs
    * - E11, top
      - E10 with the repair's route leaving the spares' tie nets alone (they were routed in the pass that added
        the spares); the repair itself repeats E10's
-     - 102 nets routed again, none in violation, no antenna violation; see the rows below for its sign-off.
+     - 102 nets routed again, none in violation, no antenna violation; final stage setup +0.118 ns, hold
+       +0.048 ns. The own clock-insertion check still found ``spare_41_tielow_3_net`` without parasitics, so the
+       open came from the first route (E9), and the sign-off run was stopped.
+   * - E12, top
+     - E11 with the repair stage also extracting the routed database and routing again every net whose driver
+       the extraction leaves without parasitics, or with partial ones
+     - the extraction finds exactly ``spare_41_tielow_3_net``; 103 nets to route. Its route and sign-off were running when this row was written.
 
 Cause of E1 to E4, and what E6 changed
 ---------------------------------------
@@ -207,6 +213,15 @@ Next
 * Put new cells first into the sites of the cells that the change removes; E6's largest legalization was 41.4 um for
   one of 11 cells, which timing allowed.
 * Spare flops: 30 of the lane's 64 find no site beside their group (plan, Spare cells).
+
+Working build
+-------------
+
+E8 to E11 ran in the working build, on release 1.1's databases of R3 (``make release-base`` passes there). Its dates
+do not follow content, since the checkout is laid anew: make was given ``-o`` for the released lane views and top
+stages, whose stamps were rewritten by later edits of flow files that do not change them, and for the changed
+levels' first route (3_route) once flow/eco_route.tcl had gained its switch for the repair's pass, which the first
+pass does not set. A clean ``make signoff`` in a fresh clone has not been run on these stages.
 
 Run time
 --------

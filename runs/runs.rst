@@ -786,7 +786,7 @@ macros.
      - `Counter change, layout <counter-eco.rst>`_
    * - E11
      - node
-     - E10 with the repair's route leaving the spares' tie nets alone; final stage and a full sign-off run
+     - E10 with the repair's route leaving the spares' tie nets alone; final stage, sign-off stopped (one tie net still open)
      - +0.118
      - 0.000
      - +0.048

@@ -46,9 +46,14 @@ joins with no released cell moved, add the spares and route the touched nets, ea
 configuration (signoff/lane_eco.toml, signoff/node_eco.toml) and frozen table. The bench run `polling` fails on
 release 1.1's RTL and passes on the changed RTL (runs, Counter change). The change is derived by rectification: the
 lane's is 11 cells (its five clear decodes and six AND-OR gates at the low counter bits) and the top's 199 and 52
-fanout buffers, each proved equal to the resynthesized RTL's netlist by ABC. The changed lane (run E8) routes clean
-and its sign-off passes; the changed top (run E9) is being closed (runs, Counter change, layout). Release 1.2 needs
-one clean `make signoff` from an empty build folder, which takes longer than the time left in this session.
+fanout buffers, each proved equal to the resynthesized RTL's netlist by ABC; the top's also takes 41 buffers on the
+long nets of its new gates from a repair stage on the routes. In the working build the changed lane (run E8) routes
+clean and passes sign-off (SIGNOFF PASS, lane_eco, setup +0.058 ns), and the changed top meets timing at its final
+stage (run E11: setup +0.118 ns, hold +0.048 ns). The top's sign-off (run E10) passed every check, `frozen`, `equiv`,
+`rtl`, `lvs` and `drc` among them, except `parasitics` (and the fault check that depends on it), on one spare tie net
+that the first route left open; run E12 routes that net again and its sign-off is in runs, Counter change, layout. Release 1.2 still needs one
+clean `make signoff` from an empty build folder in a fresh clone, started first in a session because it takes about
+7.5 to 8 hours by estimate (runs, Counter change, layout, Run time), then the release runs and the hand-off.
 
 Release 1.0 was commit 3474dff (lane L37, top N18, release rebuild R2). Its ring and carrier port registers arrived at
 3.350 to 4.010 ns, outside the plan's window, and its figures stay in the run records.
@@ -100,10 +105,10 @@ The hand-off views of release 1.1 were written from the release rebuild R3 (`mak
 manufacturability reports passing.
 
 Open: nothing in signoff/pending for release 1.1. The installed command reads one list, so bench misses would go
-there too. The counter change of release 1.2 is open: its sign-off configurations have not had a full run, because
-the lane's change leaves router violations (run E4), and the top's change (E5) had not finished routing. Its spare
-cells are counted apart from the design's cells: 612 in each lane (2,448 in the four) and 2,803 at the top, in the
-runs E4 and E5 (the plan, Spare cells). The top's DRC has still not been run with the kit's extra rules.
+there too. The counter change of release 1.2 is open: no clean `make signoff` has been run on its stages, so neither level has
+had `signoff run --release` and no hand-off views of it exist. Its spare cells are counted apart from the design's
+cells: 612 in each lane (2,448 in the four) and 2,803 at the top, in runs E8 and E12 (the plan, Spare cells); 30 of
+each lane's 64 spare flops find no site beside their group. The top's DRC has still not been run with the kit's extra rules.
 
 ## Tools
 
