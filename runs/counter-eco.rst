@@ -7,7 +7,8 @@ netlists and lane views match those of the release rebuild R3 (``make release-ba
 head of each derivation). Runs E1 to E4 took the lane through a change derived as copied cones, and none of them
 closed: the lane's detailed route left violations at the corridor mouth beside bank 1. E5 took the top the same way.
 From E6 on the change is derived by rectification (below): the lane's change is 11 cells, routes clean and passes
-sign-off (E6), and E7 takes the top on E6's lane views.
+sign-off (E6, E8), and the top's, on E8's lane views, passes sign-off after a repair stage on its routes (E12). These
+are runs of the working build; release 1.2 still needs one clean ``make signoff`` in a fresh clone.
 
 Derivation
 ----------
@@ -169,7 +170,13 @@ Runs
    * - E12, top
      - E11 with the repair stage also extracting the routed database and routing again every net whose driver
        the extraction leaves without parasitics, or with partial ones
-     - the extraction finds exactly ``spare_41_tielow_3_net``; 103 nets to route. Its route and sign-off were running when this row was written.
+     - the extraction finds exactly ``spare_41_tielow_3_net``; 103 nets to route, routed clean after the fifth iteration with
+       no antenna violation. Final stage setup +0.118 ns, hold +0.048 ns. Sign-off: SIGNOFF PASS (node_eco, 32
+       passed, with ``frozen``, ``equiv``, ``rtl``, ``parasitics``, ``lvs`` and ``drc`` passing), setup +0.118 ns
+       and hold +0.042 ns, its figures recorded in runs/signoff.csv. The top's own checks pass on E12's and E8's
+       views: clock insertion (ring and carrier port registers 4.528 to 4.739 ns without derate, inside the plan's
+       4.4 to 4.85 ns; 4.976 ns with derate at most, against 5.1 ns), flat timing in both modes at both corners,
+       scan shift through every chain, manufacturability and TopMetal2 spacing.
 
 Cause of E1 to E4, and what E6 changed
 ---------------------------------------
@@ -282,5 +289,5 @@ Each of these was seen to fail once on a bad input.
 Not run
 -------
 
-No full sign-off run of the changed levels, no own check on their views and no ``make signoff`` of release 1.2.
-The top's DRC with the kit's extra rules was not run, because the machine was not free for it.
+No clean ``make signoff`` of release 1.2 in a fresh clone, so no ``signoff run --release`` of the changed levels and no
+``make handoff-eco``. The top's DRC with the kit's extra rules was not run, because the machine was not free for it.

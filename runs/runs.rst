@@ -794,3 +794,13 @@ macros.
      - 0, no antenna round needed
      - as N20, with the change's cells and 41 repair buffers
      - `Counter change, layout <counter-eco.rst>`_
+   * - E12
+     - node
+     - E11 with the repair stage also routing again the net that the first route left open; final stage and a full sign-off run
+     - +0.118 (sign-off +0.118)
+     - 0.000
+     - +0.048 (sign-off +0.042)
+     - full route with congestion
+     - 0 after 5 iterations, no antenna round needed
+     - as N20, with the change's cells and 41 repair buffers
+     - `Counter change, layout <counter-eco.rst>`_

@@ -55,11 +55,11 @@ node_eco,core_area_um2,6.29941e+06
 node_eco,die_area_um2,6.34627e+06
 node_eco,excepted_endpoints,12166
 node_eco,exceptions,11
-node_eco,hold_slack_ns,0.042381
+node_eco,hold_slack_ns,0.042289
 node_eco,max_delays_ns,8.51
 node_eco,period_ns,8.51
-node_eco,power_mw,191.557
-node_eco,setup_slack_ns,0.115749
+node_eco,power_mw,191.558
+node_eco,setup_slack_ns,0.117811
 node_eco,synth_cells,37589
 node_eco,timed_endpoints,37933
-node_eco,wire_length_um,4.49624e+06
+node_eco,wire_length_um,4.49626e+06

@@ -48,10 +48,10 @@ release 1.1's RTL and passes on the changed RTL (runs, Counter change). The chan
 lane's is 11 cells (its five clear decodes and six AND-OR gates at the low counter bits) and the top's 199 and 52
 fanout buffers, each proved equal to the resynthesized RTL's netlist by ABC; the top's also takes 41 buffers on the
 long nets of its new gates from a repair stage on the routes. In the working build the changed lane (run E8) routes
-clean and passes sign-off (SIGNOFF PASS, lane_eco, setup +0.058 ns), and the changed top meets timing at its final
-stage (run E11: setup +0.118 ns, hold +0.048 ns). The top's sign-off (run E10) passed every check, `frozen`, `equiv`,
-`rtl`, `lvs` and `drc` among them, except `parasitics` (and the fault check that depends on it), on one spare tie net
-that the first route left open; run E12 routes that net again and its sign-off is in runs, Counter change, layout. Release 1.2 still needs one
+clean and passes sign-off (SIGNOFF PASS, lane_eco, setup +0.058 ns). The changed top (run E12), after a repair
+stage on its routes that also routes again one spare tie net that the first route left open, passes sign-off
+(SIGNOFF PASS, node_eco, setup +0.118 ns, hold +0.042 ns), and every own check passes on the changed views (runs,
+Counter change, layout). These are runs of the working build, not a release: release 1.2 still needs one
 clean `make signoff` from an empty build folder in a fresh clone, started first in a session because it takes about
 7.5 to 8 hours by estimate (runs, Counter change, layout, Run time), then the release runs and the hand-off.
 
