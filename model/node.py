@@ -106,17 +106,18 @@ class Counters:
     def __init__(self, node, names):
         self.node = node
         self.values = dict.fromkeys(names, 0)
-        self.cleared = {}
 
     def count(self, name, amount=1):
-        # a clearing write wins over an event in its own cycle
-        if self.cleared.get(name) == self.node.cycle:
-            return
         self.values[name] = min(MASK16, self.values[name] + amount)
 
+    # a read or a write clears the count before the step of its cycle, so the events of that cycle start the new one
     def clear(self, name):
         self.values[name] = 0
-        self.cleared[name] = self.node.cycle
+
+    def take(self, name):
+        value = self.values[name]
+        self.values[name] = 0
+        return value
 
     def __getitem__(self, name):
         return self.values[name]
@@ -440,7 +441,7 @@ class Lane:
             pending = self.line.pending is not None and self.line.pending != self.line.delay
             return int(self.locked) | int(pending) << 1
         if 0x120 <= offset <= 0x124:
-            return self.counters[list(self.counters.values)[offset - 0x120]]
+            return self.counters.take(list(self.counters.values)[offset - 0x120])
         return 0
 
 
@@ -657,15 +658,15 @@ class Node:
         if address == 0x003:
             return equalizer.enable
         if address == 0x004:
-            return self.counters["DROP_CONFLICTS"]
+            return self.counters.take("DROP_CONFLICTS")
         if address == 0x005:
-            return self.counters["INSERT_CONFLICTS"]
+            return self.counters.take("INSERT_CONFLICTS")
         if 0x010 <= address < 0x014:
             return equalizer.round_trip[address & 3]
         if 0x014 <= address < 0x018:
             return equalizer.result[address & 3]
         if 0x018 <= address < 0x020:
-            return equalizer.counters[address & 3]["TIMEOUTS" if address < 0x01C else "REJECTS"]
+            return equalizer.counters[address & 3].take("TIMEOUTS" if address < 0x01C else "REJECTS")
         if 0x020 <= address < 0x028:
             return self.carriers[address & 7].start_depth()
         if 0x028 <= address < 0x030:
@@ -673,7 +674,7 @@ class Node:
             return carrier.state | len(carrier.buffer) << 8
         if 0x030 <= address < 0x050:
             names = ["UNDERRUNS", "OVERRUNS", "REARMS", "RATE_VIOLATIONS"]
-            return self.carriers[address & 7].counters[names[(address - 0x030) >> 3]]
+            return self.carriers[address & 7].counters.take(names[(address - 0x030) >> 3])
         return 0
 
     # crossbars and alignment buffer

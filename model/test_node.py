@@ -377,6 +377,36 @@ def test_insert_crossbar_priority_and_sample_order():
     assert node.read(INSERT_CONFLICTS) == 5
 
 
+def colliding_drops():
+    node = Node()
+    node.write(lane_address(0, 10), field(DROP, 2) | field(DROP, 2) << 8)
+    node.write(lane_address(1, 10), field(DROP_PASS, 2))
+    for lane in (0, 1):
+        node.write(lane_address(lane, ENABLE), 1)
+    return node
+
+
+def test_reads_take_every_count():
+    # a read in every cycle takes the count, and the 2 conflicts of each colliding cycle go to the next read
+    streams = [frames(5, seed=1), frames(5, seed=2)]
+    node = colliding_drops()
+    taken = []
+    for cycle in range(marker_cycle(5)):
+        taken.append(node.read(DROP_CONFLICTS))
+        node.step([stream[cycle] for stream in streams] + [BEFORE_TRAFFIC] * 2)
+    taken.append(node.read(DROP_CONFLICTS))
+    assert [index for index, value in enumerate(taken) if value] == [marker_cycle(frame) + 11 for frame in (2, 3, 4)]
+    assert sum(taken) == 6
+    assert node.read(DROP_CONFLICTS) == 0
+
+
+def test_clearing_write_keeps_the_events_of_its_cycle():
+    streams = [frames(5, seed=1), frames(5, seed=2)]
+    node = colliding_drops()
+    run(node, streams, marker_cycle(5), writes={marker_cycle(3) + 10: [(DROP_CONFLICTS, 0)]})
+    assert node.read(DROP_CONFLICTS) == 4
+
+
 # alignment buffer
 
 def test_carrier_states_and_start_at_frame_start():
@@ -444,8 +474,9 @@ def test_underrun_rearms_the_carrier():
     node.write(lane_address(0, ENABLE), 1)
     stream = frames(6)
     run(node, [stream], len(stream), uplink=periodic_uplink(1, 64), frame_sync=[1])
-    assert node.read(UNDERRUNS + 1) >= 1
-    assert node.read(REARMS + 1) == node.read(UNDERRUNS + 1)
+    underruns = node.read(UNDERRUNS + 1)
+    assert underruns >= 1
+    assert node.read(REARMS + 1) == underruns
     assert node.read(CARRIER_STATUS + 1) & 3 == WAITING
 
 

@@ -66,6 +66,7 @@ module config_regs (
   logic             lane_access;
   logic [1:0]       lane;
   logic             top_write;
+  logic             counter_access;
   logic [7:0]       depth_value;
 
   logic [3:0]       cfg_ack_q;
@@ -112,6 +113,9 @@ module config_regs (
   assign lane_access = address[11];
   assign lane = address[10:9];
   assign top_write = (state == START) && !lane_access && write_flag;
+
+  // a read clears a counter in the cycle in which bank_q takes its value, and only at the counter's own address
+  assign counter_access = top_write || (state == READ_BANK);
 
   // access sequence
   // a request that falls before its access is done gets no acknowledge, which keeps the two sides in step when
@@ -301,7 +305,7 @@ module config_regs (
     .clk(clk),
     .rst_n(rst_n),
     .scan_en(scan_en),
-    .clear(top_write && (address == 12'h004)),
+    .clear(counter_access && (address == 12'h004)),
     .increment(drop_conflicts),
     .count(drop_conflict_count)
   );
@@ -310,7 +314,7 @@ module config_regs (
     .clk(clk),
     .rst_n(rst_n),
     .scan_en(scan_en),
-    .clear(top_write && (address == 12'h005)),
+    .clear(counter_access && (address == 12'h005)),
     .increment(insert_conflicts),
     .count(insert_conflict_count)
   );
@@ -320,7 +324,7 @@ module config_regs (
       .clk(clk),
       .rst_n(rst_n),
       .scan_en(scan_en),
-      .clear(top_write && (address == 12'h018 + 12'(l))),
+      .clear(counter_access && (address == 12'h018 + 12'(l))),
       .increment({2'd0, eq_timeout[l]}),
       .count(timeout_count[l])
     );
@@ -329,7 +333,7 @@ module config_regs (
       .clk(clk),
       .rst_n(rst_n),
       .scan_en(scan_en),
-      .clear(top_write && (address == 12'h01C + 12'(l))),
+      .clear(counter_access && (address == 12'h01C + 12'(l))),
       .increment({2'd0, eq_reject[l]}),
       .count(reject_count[l])
     );
@@ -340,7 +344,7 @@ module config_regs (
       .clk(clk),
       .rst_n(rst_n),
       .scan_en(scan_en),
-      .clear(top_write && (address == 12'h030 + 12'(c))),
+      .clear(counter_access && (address == 12'h030 + 12'(c))),
       .increment({2'd0, underrun[c]}),
       .count(underrun_count[c])
     );
@@ -349,7 +353,7 @@ module config_regs (
       .clk(clk),
       .rst_n(rst_n),
       .scan_en(scan_en),
-      .clear(top_write && (address == 12'h038 + 12'(c))),
+      .clear(counter_access && (address == 12'h038 + 12'(c))),
       .increment({2'd0, overrun[c]}),
       .count(overrun_count[c])
     );
@@ -358,7 +362,7 @@ module config_regs (
       .clk(clk),
       .rst_n(rst_n),
       .scan_en(scan_en),
-      .clear(top_write && (address == 12'h040 + 12'(c))),
+      .clear(counter_access && (address == 12'h040 + 12'(c))),
       .increment({2'd0, rearm[c]}),
       .count(rearm_count[c])
     );
@@ -367,7 +371,7 @@ module config_regs (
       .clk(clk),
       .rst_n(rst_n),
       .scan_en(scan_en),
-      .clear(top_write && (address == 12'h048 + 12'(c))),
+      .clear(counter_access && (address == 12'h048 + 12'(c))),
       .increment({2'd0, rate_violation[c]}),
       .count(violation_count[c])
     );

@@ -22,12 +22,12 @@ module event_counter (
 
   assign sum = {1'b0, count} + {14'd0, increment};
 
-  // a clear in the same cycle as an event wins
+  // the increment of the clearing cycle starts the new count
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       count <= 16'd0;
     end else if (clear) begin
-      count <= 16'd0;
+      count <= {13'd0, increment};
     end else if (sum[16]) begin
       count <= 16'hFFFF;
     end else begin

@@ -10,12 +10,12 @@ module lane_counter (
 
   assign sum = {1'b0, count} + {15'd0, events};
 
-  // a clear in the same cycle drops the event
+  // the events of the clearing cycle start the new count
   always_ff @(posedge clk_core or negedge rst_n) begin
     if (!rst_n) begin
       count <= '0;
     end else if (clear) begin
-      count <= '0;
+      count <= {14'd0, events};
     end else if (sum[16]) begin
       count <= 16'hFFFF;
     end else begin

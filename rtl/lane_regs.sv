@@ -183,8 +183,9 @@ module lane_regs
   assign counter_events[3] = lost_inserts;
   assign counter_events[4] = {1'b0, queue_overflow};
 
+  // a read clears a counter too, in the cycle in which cfg_rdata takes its value
   for (genvar index = 0; index < COUNTERS; index++) begin : g_counter
-    assign counter_clear[index] = register_write & (address_q == COUNTER_BASE + 9'(index));
+    assign counter_clear[index] = register_access & (address_q == COUNTER_BASE + 9'(index));
 
     lane_counter u_counter (
       .clk_core(clk_core),
