@@ -58,7 +58,6 @@ include flow/checks.mk
 include flow/verify.mk
 include flow/signoff.mk
 include flow/handoff.mk
-include flow/change.mk
 
 .PHONY: help
 help:
