@@ -56,7 +56,8 @@
       "+test=collisions",
       "+test=registers",
       "+test=resets +seed=1",
-      "+test=resets +seed=2"
+      "+test=resets +seed=2",
+      "+test=polling"
     ]
   },
   "spec": "doc/plan.rst",
