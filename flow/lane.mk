@@ -6,7 +6,24 @@ LANE_MACROS := \
   SLOT_MAP_MASTER=RM_IHPSG13_1P_256x16_c2_bm_bist
 
 # synthesis
-LANE_RTL ?= rtl/node_pkg.sv $(filter-out rtl/node_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+RTL_FILES_ALL := rtl/node_pkg.sv $(filter-out rtl/node_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+# the lane's own sources, so that an edit of the top's RTL leaves the lane's stages in place
+LANE_RTL ?= rtl/node_pkg.sv \
+  rtl/crc32_pkg.sv \
+  rtl/clock_gate.sv \
+  rtl/reset_sync.sv \
+  rtl/sram_256x16.sv \
+  rtl/sram_512x64.sv \
+  rtl/frame_tracker.sv \
+  rtl/slot_map.sv \
+  rtl/insert_gain.sv \
+  rtl/add_drop.sv \
+  rtl/crc_insert.sv \
+  rtl/delay_events.sv \
+  rtl/delay_line.sv \
+  rtl/lane_counter.sv \
+  rtl/lane_regs.sv \
+  rtl/lane.sv
 LANE_SYNTH_SETTINGS := \
   DESIGN_TOP=lane \
   CLOCK_PERIOD_PS=8510 \

@@ -39,7 +39,7 @@ LANE_MASTER := lane
 ALIGN_MASTER := RM_IHPSG13_1P_256x64_c2_bm_bist
 
 # synthesis
-NODE_RTL := $(filter-out rtl/lane.sv,$(LANE_RTL))
+NODE_RTL := $(filter-out rtl/lane.sv,$(RTL_FILES_ALL))
 NODE_SYNTH_SETTINGS := \
   DESIGN_TOP=node \
   CLOCK_PERIOD_PS=8510 \

@@ -115,23 +115,21 @@ module align_buffer (
     assign take_write = write_now[4 * b + slot];
     assign take_read = read_now[4 * b + slot];
 
-    // memory inputs come straight from registers
-    always_ff @(posedge clk or negedge rst_n) begin
+    // memory inputs come straight from registers with no asynchronous clear, so that a reset inside the macro's
+    // setup or hold window cannot change them under a write, and the enables clear on the clock edge instead
+    always_ff @(posedge clk) begin
       if (!rst_n) begin
         memory_enable <= 1'b0;
         memory_write <= 1'b0;
-        memory_address <= 8'd0;
       end else begin
         memory_enable <= take_write || take_read;
         memory_write <= take_write;
-        memory_address <= {slot, take_write ? write_address[4 * b + slot] : read_address[4 * b + slot]};
       end
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
-      if (!rst_n) begin
-        memory_data <= 64'd0;
-      end else if (take_write) begin
+    always_ff @(posedge clk) begin
+      memory_address <= {slot, take_write ? write_address[4 * b + slot] : read_address[4 * b + slot]};
+      if (take_write) begin
         memory_data <= write_data[4 * b + slot];
       end
     end

@@ -55,14 +55,17 @@ module crc_insert
   // crc insert register
   always_ff @(posedge clk_core or negedge rst_n) begin
     if (!rst_n) begin
-      line_data <= '0;
       line_valid <= 1'b0;
       line_marker <= 1'b0;
     end else begin
-      line_data <= stage_header ? {header_crc, stage_data[31:0]} : stage_data;
       line_valid <= stage_valid;
       line_marker <= stage_marker;
     end
+  end
+
+  // data goes straight to the pins of delay-line bank 1, so it has no reset
+  always_ff @(posedge clk_core) begin
+    line_data <= stage_header ? {header_crc, stage_data[31:0]} : stage_data;
   end
 
 endmodule

@@ -409,38 +409,46 @@ module delay_line
     end
   end
 
-  // pointers and memory address, one access per bank in every cycle
+  // pointers
   always_ff @(posedge clk_core or negedge rst_n) begin
     if (!rst_n) begin
       write_pointer <= 10'd0;
       read_pointer <= 10'h3FF;
-      sram_enable <= 1'b0;
-      sram_write <= 1'b0;
-      sram_address <= 9'd0;
-      high_address <= 9'd0;
     end else begin
       write_pointer <= write_pointer + 10'd1;
       read_pointer <= next_read_pointer;
+    end
+  end
+
+  // memory enables and address, one access per bank in every cycle
+  // no asynchronous clear at the macro inputs, so that a reset inside the macro's setup or hold window cannot
+  // change them under a write, and the enables clear on the clock edge instead
+  always_ff @(posedge clk_core) begin
+    if (!rst_n) begin
+      sram_enable <= 1'b0;
+      sram_write <= 1'b0;
+    end else begin
       sram_enable <= 1'b1;
       sram_write <= ~write_pointer[0];
-      if (!write_pointer[0]) begin
-        sram_address <= write_pointer[9:1];
-        high_address <= write_pointer[9:1];
-      end else begin
-        sram_address <= next_read_pointer[9:1];
-        high_address <= next_read_pointer[9:1];
-        if (late_high & read_pointer[0]) begin
-          high_address <= read_pointer[9:1];
-        end
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (!write_pointer[0]) begin
+      sram_address <= write_pointer[9:1];
+      high_address <= write_pointer[9:1];
+    end else begin
+      sram_address <= next_read_pointer[9:1];
+      high_address <= next_read_pointer[9:1];
+      if (late_high & read_pointer[0]) begin
+        high_address <= read_pointer[9:1];
       end
     end
   end
 
   // even word waits a cycle for its pair
-  always_ff @(posedge clk_core or negedge rst_n) begin
-    if (!rst_n) begin
-      low_word <= 64'd0;
-    end else if (!write_pointer[0]) begin
+  always_ff @(posedge clk_core) begin
+    if (!write_pointer[0]) begin
       low_word <= in_data;
     end
   end

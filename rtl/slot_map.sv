@@ -54,19 +54,22 @@ module slot_map
   assign slot_busy = |slot_issue_q;
   assign slot_hit = slot_request & ~slot_busy & (~lookahead_active | (lookahead_address == slot_address));
 
-  always_ff @(posedge clk_core or negedge rst_n) begin
+  // no asynchronous clear at the macro inputs, so that a reset inside the macro's setup or hold window cannot
+  // change them under a write, and the enables clear on the clock edge instead
+  always_ff @(posedge clk_core) begin
     if (!rst_n) begin
       sram_enable_q <= 1'b0;
       sram_write_q <= 1'b0;
-      sram_address_q <= '0;
-      sram_write_data_q <= '0;
     end else begin
       sram_enable_q <= lookahead_active | slot_hit;
       sram_write_q <= slot_hit & slot_write;
-      sram_address_q <= lookahead_active ? lookahead_address : slot_address;
-      if (slot_hit) begin
-        sram_write_data_q <= slot_write_data;
-      end
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    sram_address_q <= lookahead_active ? lookahead_address : slot_address;
+    if (slot_hit) begin
+      sram_write_data_q <= slot_write_data;
     end
   end
 
