@@ -11,7 +11,7 @@ CHECK_CORNERS := slow fast
 CHECK_LIBS_slow = $(STDCELL_SLOW_LIB) $(MACRO_SLOW_LIBS)
 CHECK_LIBS_fast = $(STDCELL_LIB_fast) $(MACRO_LIBS_fast)
 CHECK_FLAT := $(foreach mode,$(CHECK_MODES),$(foreach corner,$(CHECK_CORNERS),checks-flat-$(mode)-$(corner)))
-CHECK_STEPS := checks-lane-manufacturability checks-node-manufacturability checks-lane-tm2-spacing \
+CHECK_STEPS := checks-lane-macro-inputs checks-node-macro-inputs checks-lane-manufacturability checks-node-manufacturability checks-lane-tm2-spacing \
   checks-node-tm2-spacing checks-lane-clock-insertion checks-node-clock-insertion $(CHECK_FLAT)
 
 # A check runs under a time limit and keeps its whole output as a report. Its exit status is the check's.
@@ -32,6 +32,16 @@ checks-manufacturability: checks-lane-manufacturability checks-node-manufacturab
 checks-tm2-spacing: checks-lane-tm2-spacing checks-node-tm2-spacing
 checks-clock-insertion: checks-lane-clock-insertion checks-node-clock-insertion
 checks-flat-timing: $(CHECK_FLAT)
+
+# registers at SRAM macro inputs, none with an asynchronous set or reset
+.PHONY: checks-macro-inputs checks-lane-macro-inputs checks-node-macro-inputs
+checks-macro-inputs: checks-lane-macro-inputs checks-node-macro-inputs
+
+checks-lane-macro-inputs:
+	$(call check,python3 scripts/macro_inputs.py --design designs/lane.json --out $(CHECKS_DIR)/lane_macro_inputs,lane_macro_inputs)
+
+checks-node-macro-inputs:
+	$(call check,python3 scripts/macro_inputs.py --design design.json --out $(CHECKS_DIR)/node_macro_inputs,node_macro_inputs)
 
 # trunk layers and reserved tracks, the node read with its partitions
 checks-lane-manufacturability:

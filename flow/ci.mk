@@ -6,7 +6,7 @@ SIGNOFF := signoff run
 # mutants joined once the bench passed, and coverage at RTL freeze
 NODE_FUNCTION_CHECKS := lock,design,bench,mutants
 
-CI_STEPS := ci-model ci-node-function ci-lane-function ci-coverage ci-lane-place ci-lane-early ci-node-early ci-floorplan \
+CI_STEPS := ci-model ci-node-function ci-lane-function ci-macro-inputs ci-coverage ci-lane-place ci-lane-early ci-node-early ci-floorplan \
   ci-pin-tables
 
 .PHONY: ci $(CI_STEPS)
@@ -29,6 +29,8 @@ ci-node-function:
 
 ci-lane-function:
 	$(SIGNOFF) signoff/lane.toml --only lock,design,bench --out $(CI_DIR)/lane_function -j $(CI_CORES)
+
+ci-macro-inputs: checks-macro-inputs
 
 ci-lane-place: lane-place
 

@@ -113,3 +113,9 @@ needs = ["build/lane/6_final.v", "build/lane/6_final_slow.spef"]
 what = "unread_input"
 names = ["cfg_wdata[16]", "cfg_wdata[17]", "cfg_wdata[18]", "cfg_wdata[19]", "cfg_wdata[20]", "cfg_wdata[21]", "cfg_wdata[22]", "cfg_wdata[23]", "cfg_wdata[24]", "cfg_wdata[25]", "cfg_wdata[26]", "cfg_wdata[27]", "cfg_wdata[28]", "cfg_wdata[29]", "cfg_wdata[30]", "cfg_wdata[31]"]
 reason = "the lane's registers take at most the low 16 bits of the 32-bit configuration bus, the rest read as zero"
+
+[[fault]]
+name = "cleared_macro_input"
+build = "python3 tests/faults/cleared_macro_input.py rtl/delay_line.sv rtl/delay_line.sv"
+command = "make checks-lane-macro-inputs"
+says = "macro inputs: FAIL"

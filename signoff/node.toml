@@ -143,3 +143,9 @@ build = "openroad -python -no_splash -exit tests/faults/cut_scan_chain.py build/
 command = "make scan-shift-node"
 says = "chain breaks"
 needs = ["build/node/6_final.odb", "build/lane/6_final.odb"]
+
+[[fault]]
+name = "cleared_macro_input"
+build = "python3 tests/faults/cleared_macro_input.py rtl/align_buffer.sv rtl/align_buffer.sv"
+command = "make checks-node-macro-inputs"
+says = "macro inputs: FAIL"
