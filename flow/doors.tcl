@@ -162,6 +162,7 @@ proc door_repeater {block master name input_net x y} {
 # banks), and with the crossings that this pass adds it overflowed onto the banks (run L29). Metal2 keeps more of its
 # tracks in the corridor than elsewhere: the layer's reduction is the corridor's, and a region east of the corridor
 # brings the rest of the lane back to the global one. A region's reduction applies to what the layer's has left.
+# Metal3 keeps 11 tracks a tile at the corridor mouth, where 8 left the global route 3 short (run L39c).
 proc lane_routing_adjustments {} {
   set block [ord::get_db_block]
   lassign [bank_boxes] lower upper
@@ -169,7 +170,7 @@ proc lane_routing_adjustments {} {
   set edge [expr {min([lindex $lower 0], [lindex $upper 0]) - [dbu $::env(MACRO_HALO)]}]
   set corridor $::env(CORRIDOR_METAL2_ADJUSTMENT)
   set_global_routing_layer_adjustment Metal2 $corridor
-  set_global_routing_layer_adjustment Metal3 0.5
+  set_global_routing_layer_adjustment Metal3 0.35
   set_global_routing_layer_adjustment Metal4-$::env(TOP_SIGNAL_LAYER) 0.15
   close_sram_metal4
   set_global_routing_region_adjustment [list [microns $edge] [microns [$core yMin]] [microns [$core xMax]] \
