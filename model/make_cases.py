@@ -6,9 +6,8 @@ from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent.parent))
 
-from model.node import (BURST_REQUESTS, BURST_WINDOW, CARRIERS, DROP, DROP_PASS, FRAME_WORDS, GAIN_WIDTH,
-                        HEAD_REQUESTS, HEAD_WINDOW, LANES, PASS, REPLACE, REQUEST_LEAD, RUNNING, SUM, Node, scale,
-                        split_sample)
+from model.node import (CARRIERS, DROP, DROP_PASS, FRAME_WORDS, GAIN_WIDTH, HEAD_REQUESTS, HEAD_WINDOW, LANES, PASS,
+                        REPLACE, REQUEST_LEAD, RUNNING, SUM, Node, scale, split_sample)
 from model.stream import lane_stream
 
 CASE_DIRECTORY = Path(__file__).resolve().parent.parent / "tests" / "cases" / "model"
@@ -238,8 +237,7 @@ def check(node, maps, fill, uplink):
                f"carrier {number} fill {min(fill[number], default=0)} to {max(fill[number], default=0)}")
         expect(len(node.downlink[number]) > 100, f"carrier {number} has {len(node.downlink[number])} downlink samples")
         expect(not carrier.head_breaks, f"carrier {number} requested more than {HEAD_REQUESTS} times within "
-                                        f"{HEAD_WINDOW} cycles or more than {BURST_REQUESTS} times within "
-                                        f"{BURST_WINDOW} at cycles {carrier.head_breaks[:4]}")
+                                        f"{HEAD_WINDOW} cycles at cycles {carrier.head_breaks[:4]}")
     last_drop = max(cycle for cycle, _, _ in node.drop_log)
     expect(CYCLES - last_drop >= END_MARGIN, f"a drop {CYCLES - last_drop} cycles before the end")
     dropped_words = {word for _, _, word in node.drop_log}

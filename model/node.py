@@ -22,12 +22,10 @@ LOCK_TIMEOUT_WORDS = 1280
 EVENT_QUEUE_DEPTH = 8
 CARRIER_DEPTH = 128
 CARRIER_SPACING = 8
-# a carrier's read head serves at most 4 requests within 32 cycles and 3 within 12, and beyond either its answers are
-# open
+# a carrier's read head serves at most 4 requests within 32 cycles, counted over all lanes, and beyond that its
+# answers are open
 HEAD_REQUESTS = 4
 HEAD_WINDOW = 32
-BURST_REQUESTS = 3
-BURST_WINDOW = 12
 TIME_WIDTH = 24
 RETURN_TIMEOUT = 1 << 20
 BLOCK_ID = 0x41444E01
@@ -306,6 +304,10 @@ class Lane:
                 self.run = 0
             self.position = 0
             self.has_position = True
+            # each header moves the requested sets on, whether or not ENABLE is set, and the lookup made with it
+            # belongs to the new frame
+            self.requested_before = self.requested
+            self.requested = set()
         elif self.has_position:
             self.position += 1
             if self.locked and self.position == LOCK_TIMEOUT_WORDS:
@@ -379,8 +381,6 @@ class Lane:
         self.lookups[cycle + REQUEST_LEAD] = lookup
         if position == 0:
             self.frame_start = True
-            self.requested_before = self.requested
-            self.requested = set()
             return
         for half in (0, 1):
             field = (entry >> (8 * half)) & 0xFF
@@ -494,8 +494,7 @@ class Carrier:
         self.request_cycles.append(cycle)
         while self.request_cycles[0] <= cycle - HEAD_WINDOW:
             self.request_cycles.popleft()
-        burst = sum(1 for request in self.request_cycles if request > cycle - BURST_WINDOW)
-        if len(self.request_cycles) > HEAD_REQUESTS or burst > BURST_REQUESTS:
+        if len(self.request_cycles) > HEAD_REQUESTS:
             self.head_breaks.append(cycle)
 
         if not self.buffer:

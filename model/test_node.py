@@ -497,9 +497,9 @@ def test_requests_beyond_four_in_32_cycles_are_flagged(burst, breaks):
     assert flagged_requests(burst) == 2 * breaks
 
 
-@pytest.mark.parametrize("burst, breaks", [([20, 21, 22], 0), ([20, 21, 22, 32], 0), ([20, 21, 22, 31], 1),
-                                           (range(20, 24), 1), (range(20, 25), 2)])
-def test_requests_beyond_three_in_12_cycles_are_flagged(burst, breaks):
+@pytest.mark.parametrize("burst, breaks", [(range(20, 24), 0), ([20, 49, 50, 51], 0), ([20, 49, 50, 51, 52], 0),
+                                           (range(20, 25), 1)])
+def test_four_requests_in_a_row_are_within_the_rule(burst, breaks):
     assert flagged_requests(burst) == 2 * breaks
 
 
@@ -520,6 +520,38 @@ def test_lock_loss_or_realignment_rearms_requested_carriers(event):
     assert node.read(CARRIER_STATUS + 1) & 3 == WAITING
     assert node.read(REARMS + 2) == 0
     assert node.read(lane_address(0, LOST_INSERTS)) == (1 if event == "slip" else 0)
+
+
+@pytest.mark.parametrize("slip_frame, rearms", [(6, 1), (7, 0), (8, 0)])
+def test_requests_of_a_disabled_lane_age_with_its_headers(slip_frame, rearms):
+    # ENABLE is cleared after the request for word 228 of frame 5, and a re-alignment re-arms carrier 0 only in the
+    # frame after
+    stream = frames(10)
+    del stream[marker_cycle(slip_frame) + 30]
+    node = Node()
+    node.write(CARRIER_CONFIG, 1 << 31 | 2)
+    fill_map(node, 0, (100, 164, 228), field(REPLACE, 0))
+    node.write(lane_address(0, ENABLE), 1)
+    disable = {marker_cycle(5) + 240: [(lane_address(0, ENABLE), 0)]}
+    run(node, [stream], len(stream), uplink=periodic_uplink(0, 32), frame_sync=[1], writes=disable)
+    assert node.read(lane_address(0, SLIPS)) == 1
+    assert node.read(REARMS) == rearms
+    assert node.read(CARRIER_STATUS) & 3 == (WAITING if rearms else RUNNING)
+
+
+@pytest.mark.parametrize("word, rearms", [(8, 0), (9, 1)])
+def test_lookup_made_with_the_header_belongs_to_the_new_frame(word, rearms):
+    # the lookup for word 8 of frame 5 is made in frame 4, and the one for word 9 with the header of frame 5
+    stream = frames(10)
+    del stream[marker_cycle(6) + 30]
+    node = Node()
+    node.write(CARRIER_CONFIG, 1 << 31 | 2)
+    fill_map(node, 0, (word,), field(REPLACE, 0))
+    node.write(lane_address(0, ENABLE), 1)
+    disable = {marker_cycle(5) + 40: [(lane_address(0, ENABLE), 0)]}
+    run(node, [stream], len(stream), uplink=periodic_uplink(0, 32), frame_sync=[1], writes=disable)
+    assert node.read(REARMS) == rearms
+    assert node.read(CARRIER_STATUS) & 3 == (WAITING if rearms else RUNNING)
 
 
 def test_idle_and_waiting_carriers_are_not_rearmed():

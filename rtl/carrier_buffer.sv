@@ -41,6 +41,7 @@ module carrier_buffer (
   logic [5:0]       write_pointer;
   logic [5:0]       read_pointer;
   logic             in_flight;
+  logic             half_taken;
   logic [2:0]       head_count;
   logic [1:0]       head_write;
   logic [1:0]       head_read;
@@ -60,6 +61,9 @@ module carrier_buffer (
   logic             restart;
   logic             clear;
   logic             push_pair;
+  logic             room_for_pair;
+  logic             push_both;
+  logic             word_done;
   logic [2:0]       push_count;
   logic [1:0]       collect_second;
   logic [31:0]      oldest;
@@ -75,7 +79,10 @@ module carrier_buffer (
   // a start depth below a few samples is served without waiting for a write and a read slot
   assign bypass = active && line_empty && (head_count != 3'd4) && (collect_count != 2'd0);
   assign write_now = active && write_slot && collect_count[1] && !bypass;
-  assign read_now = active && read_slot && (word_count != 7'd0) && !in_flight && (head_count <= 3'd2);
+
+  // a read starts while the head holds 3 or fewer, so that one request cannot leave it a round short. Where the pair
+  // then finds room for one sample only, that sample lands and the word stays in the memory for its upper half.
+  assign read_now = active && read_slot && (word_count != 7'd0) && !in_flight && (head_count != 3'd4);
   assign write_address = write_pointer;
   assign read_address = read_pointer;
   assign write_data = {second, oldest};
@@ -142,7 +149,10 @@ module carrier_buffer (
 
   // read head, four entries used in turn
   assign push_pair = read_return && in_flight;
-  assign push_count = push_pair ? 3'd2 : {2'd0, bypass};
+  assign room_for_pair = (head_count - {2'd0, pop}) <= 3'd2;
+  assign push_both = push_pair && !half_taken && room_for_pair;
+  assign word_done = push_pair && (half_taken || room_for_pair);
+  assign push_count = push_both ? 3'd2 : {2'd0, push_pair || bypass};
   assign head_sample = head[head_read];
   assign head_ready = running && (head_count != 3'd0);
 
@@ -155,11 +165,11 @@ module carrier_buffer (
 
     assign first = (head_write == 2'(k));
     assign next = (head_write + 2'd1 == 2'(k));
-    assign entry_value = bypass ? oldest : (first ? read_data[31:0] : read_data[63:32]);
+    assign entry_value = bypass ? oldest : ((first && !half_taken) ? read_data[31:0] : read_data[63:32]);
 
     clock_gate u_gate (
       .clk(clk),
-      .enable((push_pair && (first || next)) || (bypass && first) || !rst_n),
+      .enable(((push_pair || bypass) && first) || (push_both && next) || !rst_n),
       .test_enable(scan_en),
       .gated_clk(entry_clk)
     );
@@ -198,18 +208,23 @@ module carrier_buffer (
       write_pointer <= 6'd0;
       read_pointer <= 6'd0;
       in_flight <= 1'b0;
+      half_taken <= 1'b0;
       fill <= 8'd0;
     end else if (clear) begin
       word_count <= 7'd0;
       write_pointer <= 6'd0;
       read_pointer <= 6'd0;
       in_flight <= 1'b0;
+      half_taken <= 1'b0;
       fill <= 8'd0;
     end else begin
-      word_count <= word_count + {6'd0, write_now} - {6'd0, read_now};
+      word_count <= word_count + {6'd0, write_now} - {6'd0, word_done};
       write_pointer <= write_pointer + {5'd0, write_now};
-      read_pointer <= read_pointer + {5'd0, read_now};
+      read_pointer <= read_pointer + {5'd0, word_done};
       in_flight <= read_now || (in_flight && !read_return);
+      if (push_pair) begin
+        half_taken <= !word_done;
+      end
       fill <= fill + {7'd0, store} - {7'd0, pop};
     end
   end

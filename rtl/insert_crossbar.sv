@@ -6,6 +6,7 @@ module insert_crossbar (
   input  logic [3:0]       lane_frame_start,
   input  logic [3:0]       lane_locked,
   input  logic [3:0]       lane_realigned,
+  input  logic [3:0]       lane_header_in,
   input  logic [7:0][31:0] head_sample,
   input  logic [7:0]       head_ready,
   output logic [3:0][63:0] lane_sample,
@@ -21,6 +22,8 @@ module insert_crossbar (
   logic [3:0]       locked_q;
   logic [3:0]       locked_last;
   logic [3:0]       realigned_q;
+  logic [3:0]       header_q;
+  logic [2:0][3:0]  header_delay;
 
   logic [7:0][7:0]  hit;
   logic [7:0]       win;
@@ -43,6 +46,7 @@ module insert_crossbar (
       locked_q <= '0;
       locked_last <= '0;
       realigned_q <= '0;
+      header_q <= '0;
     end else begin
       for (int l = 0; l < 4; l++) begin
         request_q[2 * l] <= lane_request[l][0];
@@ -54,6 +58,7 @@ module insert_crossbar (
       locked_q <= lane_locked;
       locked_last <= locked_q;
       realigned_q <= lane_realigned;
+      header_q <= lane_header_in;
     end
   end
 
@@ -120,6 +125,16 @@ module insert_crossbar (
   end
 
   // carriers requested by each lane in its current and last frame
+  // a frame runs from one header that the lane receives to the next, whether or not ENABLE is set, so a disabled
+  // lane's sets empty within two frames. The header is delayed until the request of its own look-ahead arrives.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      header_delay <= '0;
+    end else begin
+      header_delay <= {header_delay[1:0], header_q};
+    end
+  end
+
   always_comb begin
     for (int l = 0; l < 4; l++) begin
       lane_hits[l] = hit[2 * l] | hit[2 * l + 1];
@@ -146,7 +161,7 @@ module insert_crossbar (
         if (lane_restart[l]) begin
           requested_frame[l] <= '0;
           requested_last[l] <= '0;
-        end else if (frame_start_q[l]) begin
+        end else if (header_delay[2][l]) begin
           requested_frame[l] <= lane_hits[l];
           requested_last[l] <= requested_frame[l];
         end else begin

@@ -372,6 +372,7 @@ module node (
     .lane_frame_start(lane_insert_frame_start),
     .lane_locked(lane_locked),
     .lane_realigned(lane_realigned),
+    .lane_header_in(lane_header_in),
     .head_sample(head_sample),
     .head_ready(head_ready),
     .lane_sample(lane_insert_sample),

@@ -19,6 +19,7 @@ module register_port (
 );
 
   logic request;
+  logic withdrawn;
   logic ack_sync;
   logic accept;
   logic answer;
@@ -31,9 +32,12 @@ module register_port (
   assign accept = reg_req && !request && !reg_ack && !ack_sync;
   assign answer = request && ack_sync;
 
+  // when reg_req falls before the answer, the request stays with the core until the core answers it. That answer
+  // raises no reg_ack, so it cannot acknowledge the next request, which is taken only after it.
   always_ff @(posedge clk_reg or negedge rst_reg_n) begin
     if (!rst_reg_n) begin
       request <= 1'b0;
+      withdrawn <= 1'b0;
       reg_ack <= 1'b0;
     end else begin
       if (accept) begin
@@ -42,6 +46,11 @@ module register_port (
         request <= 1'b0;
       end
       if (answer) begin
+        withdrawn <= 1'b0;
+      end else if (request && !reg_req) begin
+        withdrawn <= 1'b1;
+      end
+      if (answer && reg_req && !withdrawn) begin
         reg_ack <= 1'b1;
       end else if (!reg_req && !ack_sync) begin
         reg_ack <= 1'b0;
@@ -50,10 +59,11 @@ module register_port (
   end
 
   // held request fields, read in clk_core only after the request is synchronized
-  // they have no reset, so a clk_reg reset during a transfer cannot change what the core is reading
+  // they have no reset and do not load while rst_reg_n is asserted, so a clk_reg reset during a transfer cannot
+  // change what the core is reading
   clock_gate u_hold_gate (
     .clk(clk_reg),
-    .enable(accept),
+    .enable(accept && rst_reg_n),
     .test_enable(scan_en),
     .gated_clk(hold_clk)
   );

@@ -19,13 +19,13 @@ module node_tb;
   // drops belong to the discarding word or the 4 words after it
   localparam int REQUEST_SETTLED = 4;
 
-  // the read head holds 4 samples and takes 2 in an 8-cycle round once it holds 2 or fewer, so it can be left at 3.
-  // Up to 4 requests within 32 cycles and 3 within 12 are served. Past either limit the head may run dry at any
-  // request, and 11 requests within 12 cycles, which meet at most 3 rounds, must find it empty.
+  // the read head holds 4 samples and reads a word in each 8-cycle round once it holds 3 or fewer, keeping the upper
+  // half back for the next read when only one sample has room. Up to 4 requests within 32 cycles, counted over all
+  // lanes, are served. Past that limit the head may run dry at any request, and 11 requests within 12 cycles, which
+  // meet at most 2 landed words, must find it empty.
   localparam int HEAD_WINDOW = 32;
   localparam int HEAD_SAFE = 4;
   localparam int BURST_WINDOW = 12;
-  localparam int BURST_SAFE = 3;
   localparam int HEAD_CERTAIN = 11;
   localparam logic [65:0] FILLER = {1'b1, 1'b0, 64'd0};
   localparam logic [65:0] IDLE_WORD = 66'd0;
@@ -901,6 +901,11 @@ module node_tb;
       end
       position[lane] = 0;
       have_previous[lane] = 1'b1;
+
+      // each header moves the requested sets on, whether or not ENABLE is set, and the look-ahead made with it
+      // belongs to the new frame
+      requested_last[lane] = requested_current[lane];
+      requested_current[lane] = '0;
     end else begin
       if (have_previous[lane]) begin
         position[lane]++;
@@ -1023,8 +1028,6 @@ module node_tb;
     target = position[lane] + REQUEST_LEAD;
     if (target == FRAME_WORDS) begin
       frame_start_now = 1'b1;
-      requested_last[lane] = requested_current[lane];
-      requested_current[lane] = '0;
       return;
     end
     word = target % FRAME_WORDS;
@@ -1131,7 +1134,7 @@ module node_tb;
         if (carrier_state[carrier] == CARRIER_RUNNING) begin
           load = head_load(carrier, n);
           burst = burst_load(carrier, n);
-          if ((load > HEAD_SAFE || burst > BURST_SAFE) && !head_open[carrier]) begin
+          if (load > HEAD_SAFE && !head_open[carrier]) begin
             head_open[carrier] = 1'b1;
             note($sformatf("carrier %0d requested %0d times in %0d cycles and %0d times in %0d", carrier, load,
                            HEAD_WINDOW, burst, BURST_WINDOW));
@@ -3404,6 +3407,201 @@ module node_tb;
     end
   endtask
 
+  // first frame_sync from a given cycle after which a carrier reaches its start depth well clear of the word-0
+  // requests of the lanes in lanes_mask
+  function automatic int clear_sync(int carrier, int from, int depth, int lanes_mask);
+    int reach;
+    int count;
+    bit clear;
+    for (int sync_cycle = from; sync_cycle < from + FRAME_WORDS; sync_cycle++) begin
+      reach = sync_cycle;
+      count = 0;
+      while (count < depth) begin
+        reach++;
+        count += int'(uplink_due(carrier, reach));
+      end
+      clear = 1'b1;
+      for (int lane = 0; lane < lane_count; lane++) begin
+        if (lanes_mask[lane] && circular_distance(reach, last_in_header_cycle[lane] - REQUEST_LEAD) <= START_MARGIN + 8) begin
+          clear = 1'b0;
+        end
+      end
+      if (clear) begin
+        return sync_cycle;
+      end
+    end
+    return from;
+  endfunction
+
+  // a disabled lane's requests age with the headers that it receives
+  task automatic disabled_lane_rearm_test();
+    int sync_cycle;
+    int slips;
+    logic [15:0] entry;
+
+    // lane 0 alone requests carrier 0, at words 90, 150 and 210
+    for (int word = 1; word <= 40; word++) begin
+      write_register(lane_address(0, 12'(word)), {16'd0, pass_entry(), pass_entry()});
+    end
+    entry = {pass_entry(), position_entry(ACTION_REPLACE, 0)};
+    write_register(lane_address(0, 12'd90), {16'd0, entry});
+    write_register(lane_address(0, 12'd150), {16'd0, entry});
+    write_register(lane_address(0, 12'd210), {16'd0, entry});
+    write_enable(0, 1'b1);
+
+    // carrier 0 runs from a start depth of 2 with a sample every 32 cycles
+    set_uplink(0, 32, modulo(cycle, 32), cycle, NEVER);
+    arm_carrier(0, 2);
+    sync_cycle = clear_sync(0, cycle + 8, 2, 4'h1);
+    add_sync_pulse(sync_cycle);
+    wait_until_cycle(sync_cycle + 2 * FRAME_WORDS);
+    check(carrier_state[0] == CARRIER_RUNNING, "carrier 0 does not run from lane 0");
+
+    // ENABLE cleared, and a re-alignment three frames later finds no request in the lane's last two frames
+    write_enable(0, 1'b0);
+    wait_cycles(3 * FRAME_WORDS);
+    slips = model_slips[0];
+    generator_plan[0].push_back(200);
+    wait_cycles(2 * FRAME_WORDS);
+    check(model_slips[0] == slips + 1, "lane 0 did not re-align on a frame of 200 words");
+    expect_register(ADDRESS_REARMS, 32'h0, "REARMS 0 after a re-alignment of lane 0 three frames after its ENABLE was cleared");
+    expect_carrier_state(0, CARRIER_RUNNING, "after a re-alignment of lane 0 three frames after its ENABLE was cleared");
+
+    // ENABLE cleared after the request for word 210, and a re-alignment in the next frame still re-arms carrier 0
+    write_enable(0, 1'b1);
+    wait_cycles(FRAME_WORDS);
+    acquire_port();
+    while (word_of_input(0, cycle) != 212) begin
+      @(posedge clk_core);
+    end
+    raw_write(lane_address(0, OFFSET_ENABLE), 32'd0);
+    release_port();
+    check(generator_word[0] > 212, "the ENABLE write of lane 0 ended after its next header");
+    generator_plan[0].push_back(200);
+    wait_cycles(2 * FRAME_WORDS);
+    expect_register(ADDRESS_REARMS, 32'h1, "REARMS 0 after a re-alignment of lane 0 in the frame after its last request");
+    expect_carrier_state(0, CARRIER_WAITING, "after a re-alignment of lane 0 in the frame after its last request");
+
+    // the request for word 8 is made in the frame before that word's, and the one for word 9 with its header, so with
+    // ENABLE cleared after the word and a re-alignment in the next frame only word 9 re-arms carrier 0
+    for (int word = 90; word <= 210; word += 60) begin
+      write_register(lane_address(0, 12'(word)), {16'd0, pass_entry(), pass_entry()});
+    end
+    for (int word = 8; word <= 9; word++) begin
+      write_register(lane_address(0, 12'(word)), {16'd0, entry});
+      write_register(lane_address(0, 12'(17 - word)), {16'd0, pass_entry(), pass_entry()});
+      write_enable(0, 1'b1);
+      arm_carrier(0, 2);
+      sync_cycle = clear_sync(0, cycle + 8, 2, 4'h1);
+      add_sync_pulse(sync_cycle);
+      wait_until_cycle(sync_cycle + 2 * FRAME_WORDS);
+      check(carrier_state[0] == CARRIER_RUNNING, "carrier 0 does not run from lane 0");
+      write_enable(0, 1'b0);
+      check(word_of_input(0, cycle) > word && word_of_input(0, cycle) < 200,
+            $sformatf("the ENABLE write of lane 0 ended at word %0d", word_of_input(0, cycle)));
+      generator_plan[0].push_back(200);
+      wait_cycles(2 * FRAME_WORDS);
+      expect_register(ADDRESS_REARMS, word - 8, $sformatf("REARMS 0 after a re-alignment in the frame after a request for word %0d", word));
+      expect_carrier_state(0, word == 9 ? CARRIER_WAITING : CARRIER_RUNNING,
+                           $sformatf("after a re-alignment in the frame after a request for word %0d", word));
+    end
+  endtask
+
+  // requests at 4 in 32 cycles, counted over all lanes, never find the read head empty. Lane 0 asks carrier 0 for
+  // words 1, 30 to 33, 66, 95 to 98, 131, 160 to 163, 196 and 225 to 228, and in every phase of the read round one of
+  // these bursts of four takes the last sample of the head with its last request. Carrier 1 gets the same pattern 6
+  // words later in lane 0's frame, with each burst shared between lanes 0 and 1, and carriers 2 to 7 get the
+  // patterns of carriers 0 and 1 a further 8, 16 and 24 words later.
+  task automatic head_rule_test();
+    int single_words [4] = '{1, 66, 131, 196};
+    int single_offsets [3] = '{0, 6, 6};
+    int burst_offsets [2][4] = '{'{29, 30, 31, 32}, '{35, 36, 37, 38}};
+    int offset;
+    int released;
+    int shift;
+    int lane;
+    int word;
+    int part;
+    int sync_cycle;
+    logic [15:0] lane_map [2][FRAME_WORDS];
+    bit map_used [2][FRAME_WORDS][2];
+    logic [31:0] data;
+
+    // lanes 0 and 1 are held unlocked while their maps and ENABLE change, and lane 1 moves its frames to 64 cycles
+    // after lane 0's, where none of its requests falls on its header
+    offset = 64;
+    released = cycle + 3 * FRAME_WORDS;
+    for (lane = 0; lane < 2; lane++) begin
+      invalid_start[lane].push_back(cycle + 2);
+      invalid_stop[lane].push_back(NEVER);
+    end
+    if (modulo(last_in_header_cycle[1] - last_in_header_cycle[0], FRAME_WORDS) != offset) begin
+      generator_plan[1].push_back(FRAME_WORDS + modulo(offset - last_in_header_cycle[1] + last_in_header_cycle[0], FRAME_WORDS));
+    end
+    wait_cycles(4);
+
+    // requests placed by their cycle in lane 0's frame, with lane 1 taking every other request of an odd carrier's
+    // burst
+    for (int index = 0; index < FRAME_WORDS; index++) begin
+      for (lane = 0; lane < 2; lane++) begin
+        lane_map[lane][index] = {pass_entry(), pass_entry()};
+        map_used[lane][index] = '{1'b0, 1'b0};
+      end
+    end
+    for (int carrier = 0; carrier < carrier_count; carrier++) begin
+      shift = 8 * (carrier / 2) + single_offsets[carrier % 2];
+      foreach (single_words[index]) begin
+        for (int step = 0; step < 5; step++) begin
+          word = single_words[index] + shift + (step == 0 ? 0 : burst_offsets[carrier % 2][step - 1] - single_offsets[carrier % 2]);
+          lane = (carrier % 2 == 1 && step % 2 == 0 && step > 0) ? 1 : 0;
+          word = modulo(word - (lane == 1 ? offset : 0), FRAME_WORDS);
+          part = map_used[lane][word][0] ? 1 : 0;
+          check(word != 0 && !map_used[lane][word][part], $sformatf("carrier %0d has no room on lane %0d word %0d", carrier, lane, word));
+          lane_map[lane][word][8*part +: 8] = position_entry((index + step) % 2 ? ACTION_SUM : ACTION_REPLACE, carrier);
+          map_used[lane][word][part] = 1'b1;
+        end
+      end
+    end
+    for (int index = 1; index < FRAME_WORDS; index++) begin
+      if (map_used[0][index][0] || map_used[0][index][1] || index <= 40 || index == 90 || index == 150 || index == 210) begin
+        write_register(lane_address(0, 12'(index)), {16'd0, lane_map[0][index]});
+      end
+      if (map_used[1][index][0] || map_used[1][index][1]) begin
+        write_register(lane_address(1, 12'(index)), {16'd0, lane_map[1][index]});
+      end
+    end
+    write_register(lane_address(0, OFFSET_ENABLE), 32'd1);
+    write_register(lane_address(1, OFFSET_ENABLE), 32'd1);
+    wait_until_cycle(released);
+    for (lane = 0; lane < 2; lane++) begin
+      invalid_stop[lane][0] = cycle + 2;
+    end
+    wait_cycles(4 * FRAME_WORDS);
+    check(all_locked(4'h3), "lanes 0 and 1 did not lock again");
+    check(modulo(last_in_header_cycle[1] - last_in_header_cycle[0], FRAME_WORDS) == offset,
+          "the frames of lane 1 do not follow lane 0's by 64 cycles");
+
+    // every carrier starts at a depth of 32 with a sample every 13 cycles, a little under its 20 requests a frame
+    for (int carrier = 0; carrier < carrier_count; carrier++) begin
+      set_uplink(carrier, 13, modulo(cycle, 13), cycle, NEVER);
+      arm_carrier(carrier, 32);
+    end
+    sync_cycle = clear_sync(0, cycle + 8, 32, 4'h3);
+    add_sync_pulse(sync_cycle);
+    wait_until_cycle(sync_cycle + 3 * FRAME_WORDS);
+    wait_cycles(10 * FRAME_WORDS);
+    for (int carrier = 0; carrier < carrier_count; carrier++) begin
+      check(!head_open[carrier], $sformatf("the model counts more than 4 requests of carrier %0d within 32 cycles", carrier));
+      read_register(ADDRESS_CARRIER_STATUS + 12'(carrier), data);
+      check(data[1:0] == 2'(CARRIER_RUNNING) && data[15:8] >= 8'd16 && data[15:8] <= 8'd64,
+            $sformatf("carrier %0d reads state %0d with %0d samples after 10 frames of requests at the limit", carrier,
+                      data[1:0], data[15:8]));
+      expect_register(ADDRESS_UNDERRUNS + 12'(carrier), 32'h0, $sformatf("UNDERRUNS %0d after requests at the limit", carrier));
+      expect_register(ADDRESS_REARMS + 12'(carrier), 32'h0, $sformatf("REARMS %0d after requests at the limit", carrier));
+    end
+    expect_register(ADDRESS_INSERT_CONFLICTS, saturated(model_insert_conflicts), "INSERT_CONFLICTS after requests at the limit");
+  endtask
+
   // uplink alignment, re-arming and the fixed uplink latency
   task automatic uplink_test();
     int start;
@@ -3583,10 +3781,9 @@ module node_tb;
     // carrier 6 keeps word 2 and takes words 37 to 39 and 49, 3 requests in 3 words and a fourth 12 words after the
     // first, with no fifth within 32 words, and every request must be served. The request for word 37 reaches the
     // buffer one cycle ahead of a read slot of carrier 6, so the refill that the burst needs lands as late as the rule
-    // allows. Word 250 loses carrier 6, so that a frame holds an odd number of its requests and the burst meets a head
-    // of 3 and of 4 samples in turn. Requests are removed before the burst grows, so the map keeps the rule while it
-    // changes. Carrier 6 slows to one sample in 9 cycles and carrier 5 loses 6 requests a frame, to keep both buffers
-    // away from full and empty.
+    // allows. Word 250 loses carrier 6, so that a frame holds an odd number of its requests. Requests are removed
+    // before the burst grows, so the map keeps the rule while it changes. Carrier 6 slows to one sample in 9 cycles
+    // and carrier 5 loses 6 requests a frame, to keep both buffers away from full and empty.
     set_uplink(6, 9, uplink_phase[6], cycle + 1, NEVER);
     for (int word = 10; word <= 66; word += 8) begin
       write_slot_timed(3, word,
@@ -3936,6 +4133,186 @@ module node_tb;
     write_register(ADDRESS_INSERT_CONFLICTS, 32'h0);
     read_register(ADDRESS_INSERT_CONFLICTS, data);
     check(data > 0 && data < 32'd600, $sformatf("INSERT_CONFLICTS reads %0d after clearing", data));
+  endtask
+
+  // a request lowered before its reg_ack, then the next request one cycle of clk_reg later
+  task automatic withdrawn_request(input bit first_write, input logic [11:0] first_address, input logic [31:0] first_data,
+                                   input int held, input bit second_write, input logic [11:0] second_address,
+                                   input logic [31:0] second_data, input logic [31:0] expected, input string what);
+    bit completed;
+    int waited;
+    int limit;
+
+    acquire_port();
+    @(negedge clk_reg);
+    reg_write = first_write;
+    reg_addr = first_address;
+    reg_wdata = first_data;
+    reg_req = 1'b1;
+    repeat (held) @(negedge clk_reg);
+    completed = reg_ack;
+    reg_req = 1'b0;
+
+    // an acknowledged access ends its handshake, and a withdrawn one gets no reg_ack
+    waited = 0;
+    do begin
+      @(negedge clk_reg);
+      waited++;
+      check(completed || !reg_ack, $sformatf("%s: reg_ack for a request withdrawn after %0d cycles", what, held));
+    end while (completed && reg_ack && waited < 30);
+
+    reg_write = second_write;
+    reg_addr = second_address;
+    reg_wdata = second_data;
+    reg_req = 1'b1;
+    limit = access_limit(first_address) + access_limit(second_address);
+    waited = 0;
+    do begin
+      @(negedge clk_reg);
+      waited++;
+    end while (!reg_ack && waited < limit);
+    check(reg_ack, $sformatf("%s: no reg_ack within %0d cycles of clk_reg", what, limit));
+    check(reg_rdata == expected, $sformatf("%s: the request after one withdrawn after %0d cycles reads %08h, expected %08h",
+                                           what, held, reg_rdata, expected));
+    reg_req = 1'b0;
+    waited = 0;
+    while (reg_ack && waited < 30) begin
+      @(negedge clk_reg);
+      waited++;
+    end
+    check(!reg_ack, $sformatf("%s: reg_ack still high 30 cycles after reg_req fell", what));
+    release_port();
+  endtask
+
+  // the withdrawn access is done by the core, and only the next request is acknowledged
+  task automatic withdrawn_requests_test();
+    logic [31:0] value;
+
+    write_register(ADDRESS_EQ_TARGET, 32'h0001_2345);
+    for (int held = 1; held <= 8; held++) begin
+      value = 32'h0000_0ABC + 32'((held - 1) << 12);
+      withdrawn_request(1'b0, ADDRESS_ID, '0, held, 1'b1, ADDRESS_EQ_TARGET, value, 32'h0, "a read of ID, then a write");
+      expect_register(ADDRESS_EQ_TARGET, value, "EQ_TARGET written after a withdrawn read");
+      withdrawn_request(1'b1, ADDRESS_EQ_TARGET, value ^ 32'h000F_0000, held, 1'b0, ADDRESS_EQ_TARGET, '0,
+                        value ^ 32'h000F_0000, "a write of EQ_TARGET, then a read of it");
+      withdrawn_request(1'b0, lane_address(held % 4, OFFSET_GAIN), '0, held, 1'b0, ADDRESS_ID, '0, IDENTIFIER,
+                        "a read of GAIN, then of ID");
+      withdrawn_request(1'b0, lane_address(held % 4, 12'(29 * held)), '0, held, 1'b0, ADDRESS_EQ_TARGET, '0,
+                        value ^ 32'h000F_0000, "a read of a slot map entry, then of EQ_TARGET");
+    end
+    withdrawn_request_reset();
+  endtask
+
+  // one read of ID, timed in cycles of clk_reg from the raise of reg_req to reg_ack
+  task automatic timed_read(output int waited);
+    @(negedge clk_reg);
+    reg_write = 1'b0;
+    reg_addr = ADDRESS_ID;
+    reg_req = 1'b1;
+    waited = 0;
+    do begin
+      @(negedge clk_reg);
+      waited++;
+    end while (!reg_ack && waited < 30);
+    check(reg_ack && reg_rdata == IDENTIFIER, $sformatf("a read of ID reads %08h after %0d cycles", reg_rdata, waited));
+    reg_req = 1'b0;
+    while (reg_ack) begin
+      @(negedge clk_reg);
+    end
+  endtask
+
+  // a withdrawn request that rst_reg_n cuts leaves nothing behind, so a later read takes the time of a plain one
+  task automatic withdrawn_request_reset();
+    int plain;
+    int waited;
+
+    acquire_port();
+    timed_read(plain);
+    @(negedge clk_reg);
+    reg_write = 1'b0;
+    reg_addr = ADDRESS_ID;
+    reg_req = 1'b1;
+    @(negedge clk_reg);
+    reg_req = 1'b0;
+    @(negedge clk_reg);
+    rst_reg_n = 1'b0;
+    #80.0;
+    rst_reg_n = 1'b1;
+    repeat (4) @(negedge clk_reg);
+    timed_read(waited);
+    check(waited <= plain + 2, $sformatf("a read after a withdrawn request cut by rst_reg_n took %0d cycles, a plain one %0d",
+                                         waited, plain));
+    release_port();
+  endtask
+
+  real core_edge_time = 0.0;
+
+  always @(posedge clk_core) begin
+    core_edge_time = $realtime;
+  end
+
+  // a write taken at a clk_reg edge in the given eighth of the clk_core period, with rst_reg_n falling a given delay
+  // later for 120 ns, and a second write raised and lowered while the reset holds
+  task automatic write_across_register_reset(input int phase_step, input real delay, output logic [31:0] data);
+    real phase;
+    real reset_time;
+
+    acquire_port();
+    do begin
+      @(negedge clk_reg);
+      phase = $realtime + 10.0 - core_edge_time;
+      while (phase >= period_ns) begin
+        phase -= period_ns;
+      end
+    end while (int'($floor(phase * 8.0 / period_ns)) != phase_step);
+    reg_write = 1'b1;
+    reg_addr = ADDRESS_EQ_TARGET;
+    reg_wdata = 32'h0001_1111;
+    reg_req = 1'b1;
+    @(posedge clk_reg);
+    #(delay);
+
+    // the master shares the reset
+    rst_reg_n = 1'b0;
+    reg_req = 1'b0;
+    reset_time = $realtime;
+    @(posedge clk_core);
+    reg_wdata = 32'h0002_2222;
+    reg_req = 1'b1;
+    #(reset_time + 90.0 - $realtime);
+    reg_req = 1'b0;
+    #30.0;
+    check(!reg_ack, "reg_ack high while rst_reg_n is low");
+    rst_reg_n = 1'b1;
+    repeat (4) begin
+      @(negedge clk_reg);
+      check(!reg_ack, "reg_ack with no request after a register port reset");
+    end
+    release_port();
+
+    read_register(ADDRESS_EQ_TARGET, data);
+    check(data == 32'h0 || data == 32'h0001_1111,
+          $sformatf("EQ_TARGET reads %08h after a write cut by rst_reg_n %.2f ns after its edge at clk_core phase %.2f ns",
+                    data, delay, phase));
+    if (data != 32'h0) begin
+      write_register(ADDRESS_EQ_TARGET, 32'h0);
+    end
+  endtask
+
+  // writes during rst_reg_n over every eighth of the clk_core period and reset delays of 2 to 10 ns
+  task automatic register_reset_writes_test();
+    logic [31:0] data;
+    int outcomes [3];
+
+    outcomes = '{0, 0, 0};
+    write_register(ADDRESS_EQ_TARGET, 32'h0);
+    for (int phase_step = 0; phase_step < 8; phase_step++) begin
+      for (int delay_step = 0; delay_step < 8; delay_step++) begin
+        write_across_register_reset(phase_step, 2.0 + real'(delay_step) * 8.0 / 7.0, data);
+        outcomes[data == 32'h0 ? 0 : (data == 32'h0001_1111 ? 1 : 2)]++;
+      end
+    end
+    note($sformatf("writes cut by rst_reg_n: %0d not done, %0d done, %0d wrong", outcomes[0], outcomes[1], outcomes[2]));
   endtask
 
   // counters polled by reads alone, with traffic running
@@ -4799,6 +5176,8 @@ module node_tb;
       "realign": begin
         watchdog_cycles = 80000;
         realign_test();
+        disabled_lane_rearm_test();
+        head_rule_test();
       end
       "uplink": begin
         watchdog_cycles = 80000;
@@ -4807,10 +5186,12 @@ module node_tb;
       "collisions": begin
         watchdog_cycles = 80000;
         collisions_test();
+        register_reset_writes_test();
       end
       "registers": begin
         watchdog_cycles = 120000;
         registers_test();
+        withdrawn_requests_test();
       end
       "resets": begin
         watchdog_cycles = 120000;
