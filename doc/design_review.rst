@@ -67,7 +67,7 @@ Plan review
        and a lane unlocked for 600 cycles leaves its carrier 75 samples late for good.
      - high
      - Arming empties the buffer, writes start at ``frame_sync`` and reads at the start depth. Underrun, overrun and
-       loss of lock of a requesting lane re-arm the carrier and are counted.
+       loss of lock or re-alignment of a requesting lane re-arm the carrier and are counted.
      - bench run ``uplink``: arming at several phases to ``frame_sync`` and the unlock of an inserting lane, with a
        fixed uplink latency checked. It passes in the release rebuild R2 at both levels.
    * - R6
@@ -146,6 +146,58 @@ Plan review
        the change that drops the events of a clearing cycle fails it on the five counters of lane 0 and on four top
        counters (Counter change). The model tests of the new rule pass. The mutant checks of both levels pass with
        ``polling`` among the bench runs, with release 1.1's three survivors at the node and none in the lane.
+   * - R13
+     - A register read is withdrawn one cycle after ``reg_req`` rises, and a write to ``EQ_TARGET`` follows at once.
+       The port keeps the withdrawn request, answers it with the read's data (0x41444E01), and the master takes that
+       as the write's acknowledge, so the write is lost. Release 1.1 has this fault.
+     - high
+     - The port marks a request withdrawn when ``reg_req`` is seen low before the answer. The core completes that
+       access, its answer raises no ``reg_ack``, and the next request is taken only after it (Interface
+       specification, Register port).
+     - bench run ``registers`` (withdrawn requests of reads and writes, top, lane and slot map registers): it fails
+       on the RTL before the repair with 33 errors and passes after it (RTL repairs)
+   * - R14
+     - A write is taken, ``rst_reg_n`` is asserted 2 to 10 ns later, and the master raises a second write during the
+       reset. The held write fields load the second write during the reset while the first request is still crossing,
+       so the core performs it: ``EQ_TARGET`` reads 0x22222 in 23 of 64 phases. In gates the capture can also meet
+       the fields as they change. Release 1.1 has this fault.
+     - high
+     - The held fields load only while the synchronized ``rst_reg_n`` is high (Interface specification, Collisions).
+     - bench run ``collisions``, 64 phases of ``clk_core`` and reset delay: 23 wrong before the repair, none after
+       (RTL repairs)
+   * - R15
+     - Lane 0 requests carrier 0 and then has its ``ENABLE`` cleared. Three frames later, still locked, it slips once,
+       and carrier 0 is re-armed and answers zero until the next ``frame_sync``, although lane 0 requested nothing in
+       its current or previous frame. The lane's re-arm sets moved on only at its frame starts, which ``ENABLE``
+       gates, so they kept the carriers of the last enabled frames for good. Release 1.1 has this fault.
+     - medium
+     - The sets move on at each header that the lane receives while locked, enabled or not, delayed to the request
+       of that header's own look-ahead (Interface specification, Carrier ports).
+     - bench run ``realign`` (a disabled lane's slip, a slip just after the last request, and the frame boundary at
+       words 8 and 9): it fails on the RTL before the repair and passes after it (RTL repairs)
+   * - R16
+     - ``rst_core_n`` falls in the cycle of a slot map write. The registers at the slot map SRAM's inputs are cleared
+       asynchronously, so the macro can see its enables high while address and data are partly cleared, and it
+       writes a partly zeroed entry into another word. The delay-line and alignment-buffer SRAMs have the same
+       pattern, which does no harm there because their pointers empty them at reset. Release 1.1 has this fault.
+     - medium
+     - No register that drives an SRAM input has an asynchronous clear. Address and data registers have no reset,
+       and the enables are cleared on the clock edge (Interface specification, Resets).
+     - own check ``checks-macro-inputs``, which walks every SRAM input back to its registers: it fails on the RTL
+       before the repair (10 registers in the lane, 48 at the node) and passes after it, and it fails on a planted
+       asynchronous clear (sign-off fault ``cleared_macro_input``). A zero-delay bench cannot show the hazard.
+   * - R17
+     - Carrier 0 is requested at words 1, 30 to 33, 66, 95 to 98 and so on, 4 times within any 32 words, with about 32
+       samples in its buffer. The read head refilled a word only when it held 2 or fewer, so one request left it at 3
+       with no read, and four requests in a row emptied it: an underrun and a re-arm. The specification had narrowed
+       the limit to 3 requests within 12 words instead. Release 1.1 has this fault.
+     - medium
+     - The head reads while it holds 3 or fewer and keeps a word's upper half back when only one sample fits, so
+       any 4 requests of one carrier within 32 cycles, counted over all lanes, are served while the buffer holds
+       samples (the plan, Alignment buffer, with the worst case; Interface specification, Carrier ports)
+     - bench run ``realign`` (the pattern above on carrier 0, the same shared between lanes 0 and 1 on carrier 1,
+       and copies on carriers 2 to 7, each at zero margin): it fails on the RTL before the repair with an underrun on
+       every carrier and passes after it (RTL repairs)
 
 Second review
 -------------
@@ -214,7 +266,7 @@ the section named in the fix.
        R = 976 instead of 2,000 and moves the lane delay by up to 1,023 words, with a second jump back at the next
        measurement.
      - medium
-     - A returned header N is accepted only if the next header follows 256 words later with frame number N+1
+     - A returned header N is accepted only if the next header follows 256 cycles later with frame number N+1
        (Equalizer).
      - bench run ``equalizer``: a returned header with a corrupted frame number, counted in ``EQ_REJECTS`` with D
        unchanged. It passes in the release rebuild R2 at both levels.

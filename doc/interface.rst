@@ -174,15 +174,20 @@ The tracker counts the word position from each marker. It is in one of two state
 * Locked. A marker at any position other than 256 (word 0 of the next frame) re-aligns the position to 0 at once and
   counts a slip. Four misplaced markers in a row lose lock. After word 255 the position keeps counting, and words pass
   unchanged with no drop and no insert request until the next marker. If no marker has arrived when the position
-  reaches 1,280, lock is lost. A low ``ringL_in_valid`` loses lock at once. Each loss of lock is counted.
+  reaches 1,280, lock is lost, but a marker at position 1,280 still re-aligns. A low ``ringL_in_valid`` loses lock at
+  once. Each loss of lock is counted.
 
 While a lane is unlocked, or its ``ENABLE`` bit is 0, every word passes unchanged, nothing is dropped and no insert
 request is made. After lock is gained and after each re-alignment, the header and the 8 words after it pass unchanged,
-because their slot map entries were not looked up, and word 9 is the first acted on. After ``ENABLE`` is set, the first 8 words pass unchanged for the same reason. Requests already made for words
-that then pass unchanged (after a re-alignment, a loss of lock, ``ENABLE`` cleared, or past word 255 when the marker is
-late) are discarded, and each is counted as a lost insert whatever the carrier answered. A word with valid low does not count as a position, and an unlocked lane starts its lock count again after one. The
-header CRC is regenerated in every state, which returns the received CRC wherever nothing was changed. Only valid words
-enter a CRC, and the marker that gains lock is not checked.
+because their slot map entries were not looked up, and word 9 is the first acted on. After ``ENABLE`` is set, the first
+8 words pass unchanged for the same reason. Requests already made for words that then pass unchanged are discarded, and
+each is counted in ``LOST_INSERTS`` whatever the carrier answered. A re-alignment or a loss of lock discards the
+requests for the word on which it acts and for the 5 words after it, and the next 3 words make none. Clearing ``ENABLE``
+discards the requests for the 5 words after the last word acted on. When the marker is late, the requests for positions
+257 to 264, made from the entries of words 1 to 8, are discarded. A word with valid low does not count as a position,
+and an unlocked lane starts its lock count again after one. The header CRC is regenerated in every state, which returns
+the received CRC wherever nothing was changed. Only valid words enter a CRC, and the marker that gains lock is not
+checked.
 
 Only one node on a lane loop may have equalization enabled at a time. The others hold their programmed delay.
 
@@ -236,10 +241,11 @@ signed coefficient for that carrier (``GAIN_WIDTH`` bits, 12 in this build, 1.0 
 rounded by adding 2^(GAIN_WIDTH-3) and shifting right arithmetically by GAIN_WIDTH-2, then saturated to -32,768 and
 32,767.
 
-Outgoing CRC. The header of each outgoing frame carries the CRC of the words as sent since the previous header XOR
-the received frame's syndrome (the received CRC XOR the CRC computed over the received words). A lane that changes
-nothing therefore passes the CRC unchanged, and an error upstream still fails downstream. A CRC error is counted at
-each header received while locked whose CRC does not match.
+Outgoing CRC. The header of each outgoing frame carries the CRC of the words since the previous header, as they enter
+the delay line, XOR the received frame's syndrome (the received CRC XOR the CRC computed over the received words). A
+lane that changes nothing therefore passes the CRC unchanged, an error upstream still fails downstream, and the frame
+across any delay change fails its CRC once downstream. A CRC error is counted at each header received while locked whose
+CRC does not match.
 
 Delay line
 ~~~~~~~~~~
@@ -248,21 +254,27 @@ A new delay is requested by a write to ``DELAY`` or by the equalizer, and takes 
 line's output.
 
 * An increase of k takes effect at the next header that leaves. k zero filler words (valid high, marker low, data
-  zero) leave ahead of it, so the frame before it is k words longer.
+  zero) leave ahead of it, so the frame before it is k words longer. An increase that reaches the line less than
+  6 cycles before a header is due to leave takes effect only at the following header.
 * A decrease of k, with k = 256 f + m and m below 256, takes effect at the first header that enters the line at least
   2 cycles after the request reaches it. The read jumps k words forward onto that header, so it leaves m words early
   and the f headers before it are skipped. The frame before the boundary is m words shorter. At a large delay this
   boundary can come up to four frames after the next header that leaves, because the line can only jump onto a header
   that it has kept aside as it entered.
-* A request equal to the delay in force cancels a pending change, and no change is reported.
-* While no header has entered the line for 1,280 cycles the stream counts as unframed, and a change takes effect at
-  once (filler starts with the current valid state, or the read jumps from the next word).
+* A request while a decrease waits for its landing header replaces it. A request equal to the delay in force cancels a
+  pending change, and no change is reported.
+* An increase requested while the filler of an earlier increase is leaving takes effect, and shows in ``DELAY`` and
+  ``STATUS``, once that filler has left. A decrease requested then can land within that filler, which ends at the
+  landing header.
+* While no header has entered the line for 1,280 cycles, and after reset until the first header enters the line, the
+  stream counts as unframed. A change then takes effect at once (filler starts with the current valid state, or the
+  read jumps from the next word).
 
-Output valid and marker are stored with the data, so they follow it exactly through re-alignments upstream and
-through delay changes. An event queue of 8 entries holds the write address of every header and of every change of the
-input valid. When it is full, output valid is held low until the line has drained, and an overflow is counted. Words
-skipped by a decrease take their valid events with them, and the output continues with the valid state of the last
-skipped event.
+Output valid and marker are stored with the data, so they follow it exactly through re-alignments upstream and through
+delay changes. An event queue of 8 entries holds the write address of every header and of every change of the input
+valid. When it is full, an overflow is counted, and output valid is held low from the overflow until the last word whose
+event was lost leaves, which leaves with its own valid state. Words skipped by a decrease take their valid events with
+them, and the output continues with the valid state of the last skipped event.
 
 Carrier ports
 -------------
@@ -305,19 +317,27 @@ Carrier states:
 
 A write to ``CARRIER_CONFIG`` with bit 31 set arms the carrier: its buffer is emptied and it enters waiting. The first
 ``frame_sync`` pulse after the write's cycle moves it to filling. It enters running at the first insert request for
-word 0 from a locked lane (the look-ahead at the header) once the fill has reached the start depth. In running, a request that finds the carrier's read head empty answers zero and counts an underrun, and a full
-buffer drops the arriving sample and counts an overrun. The head holds 4 samples and is refilled with 2 in an
-8-cycle round once it holds 2 or fewer, so it can be left holding 3. A slot map must therefore request one carrier at most
-4 times within any 32 consecutive words and at most 3 times within any 12. Under both limits the head does not run
-empty while the buffer holds samples. Beyond either limit the answers are
-not specified, except that a request that finds the head empty is an underrun.
-An overrun while filling is counted and re-arms too, so a start depth must leave room for the samples
-that arrive before the next word-0 request. Either event re-arms the carrier, as does a loss of lock or a
-re-alignment on a lane that requested the carrier in its current or previous frame. Only a carrier in filling or
-running is re-armed and counted; an idle or waiting carrier is left as it is. An uplink sample in the cycle of
-the starting ``frame_sync`` pulse is discarded, and a carrier that enters running answers the word-0 request that
-started it. Each re-arm is counted. The latency from uplink port to ring is fixed by the start depth and by
-the phase of the lane frames against ``frame_sync``.
+word 0 from a locked lane (the look-ahead at the header) once the fill has reached the start depth. In running, a
+request that finds the carrier's read head empty answers zero and counts an underrun, and a full buffer drops the
+arriving sample and counts an overrun. The head holds 4 samples. In each 8-cycle round it reads a word of 2 samples
+from the buffer once it holds 3 or fewer, and where only one sample has room when the word arrives, the other follows
+at the next read. The requests of all lanes for one carrier together must number at most 4 within any 32 consecutive
+cycles of ``clk_core``, each counted in the cycle in which its word arrives on ``ringL_in_*``. Under that limit the
+head never runs empty while the buffer holds samples. Beyond it the answers are not specified, except that a request
+that finds the head empty is an underrun. An overrun while filling is counted and re-arms too, so a start depth must
+leave room for the samples that arrive before the next word-0 request.
+
+Either event re-arms the carrier, and so does a loss of lock or a re-alignment on a lane that requested the carrier in
+its current or previous frame. A lane's frame starts at each header that the lane receives while locked, whether it is
+enabled or not, and it holds the requests for its words 9 to 255 and for words 1 to 8 of the next frame, which the
+look-ahead makes within it. Requests already on their way to the top at the event belong to its set, and the set is
+cleared at each re-alignment as well as at each loss of lock. The carrier is re-armed 5 cycles after the event word is
+on ``ringL_in_*``, so a request for a word that arrives on any lane 8 or more cycles after the event word is answered
+with zero, and a carrier that a ``frame_sync`` pulse moves from waiting to filling in between is re-armed. Otherwise
+only a carrier in filling or running is re-armed, and an idle or waiting carrier is left as it is. Each re-arm is
+counted. An uplink sample in the cycle of the starting ``frame_sync`` pulse is discarded. Requests in the cycle of the
+word-0 request that starts a carrier are answered with zero and count no underrun. The latency from uplink port to
+ring is fixed by the start depth and by the phase of the lane frames against ``frame_sync``.
 
 Where several positions request one carrier in one cycle, the lowest position gets the sample and the others get
 zero, and one insert conflict is counted for each.
@@ -328,20 +348,22 @@ Register port
 The port is a four-phase handshake on ``clk_reg``. The master raises ``reg_req`` with ``reg_write``, ``reg_addr`` and
 ``reg_wdata`` held. The node raises ``reg_ack`` when the access is done, with ``reg_rdata`` valid after a read. The
 master then lowers ``reg_req``, and the node lowers ``reg_ack``. ``reg_rdata`` is 0 after a write. An access to the
-top's registers completes within 12 cycles of ``clk_reg``. A slot map access waits for its entry's look-ahead, up to
-one frame (256 cycles of ``clk_core``), and completes within 30 cycles of ``clk_reg`` after that. An address that
+top's registers completes within 12 cycles of ``clk_reg``, and one to a lane's registers other than the slot map
+(``GAIN``, ``ENABLE``, ``DELAY``, ``STATUS`` and the counters) within 10. A slot map access waits for its entry's
+look-ahead, up to one frame (256 cycles of ``clk_core``), or up to 1,280 cycles when the lane re-aligns meanwhile,
+because each re-alignment restarts the look-ahead. It then completes within 30 cycles of ``clk_reg``. An address that
 no register uses reads 0, ignores writes and clears no counter.
 
 Counters are 16 bits and stop at 65,535. A read returns a counter's value and clears the counter. Both happen in one
 cycle of ``clk_core`` between the request and the acknowledge, and the events of that cycle are the first of the new
 count, so software polls a counter with one read and loses no event. A write also clears a counter, and the events
-of the write's cycle are likewise the first of the new count. Release 1.1 clears a counter only on a write. Software
-then had to read a counter and clear it with a write, and it lost the events between the read and the write and
-those of the write's cycle.
+of the write's cycle are likewise the first of the new count.
 
-A read that is cut short can still clear the counter, and its value is then lost. This happens when ``reg_req``
-falls before ``reg_ack`` rises, or when ``rst_reg_n`` is asserted during the read, once the core has taken the
-request. The core completes the access, and only its acknowledge is dropped.
+A request withdrawn by lowering ``reg_req`` before ``reg_ack`` rises gets no ``reg_ack``, except one that the node had
+already raised at the ``clk_reg`` edge at which ``reg_req`` fell. Once the core has taken a request, it completes the
+access even when the request is withdrawn or ``rst_reg_n`` is asserted, and only the acknowledge is dropped. The next
+request waits until the core has completed the withdrawn access, up to the time of a slot map access. A read that is
+cut short in either way can therefore still clear the counter, and its value is then lost.
 
 Top registers
 ~~~~~~~~~~~~~
@@ -363,7 +385,8 @@ Top registers
      - ``TIME``
      - ro
      - 0
-     - 23:0 free-running timestamp
+     - 23:0 free-running timestamp, 1 after the third rising edge of ``clk_core`` after ``rst_core_n`` rises, counting
+       every edge from there
    * - 0x002
      - ``EQ_TARGET``
      - rw
@@ -413,7 +436,8 @@ Top registers
      - ``CARRIER_STATUS``
      - ro
      - 0
-     - 1:0 state, 15:8 fill in samples
+     - 1:0 state, 15:8 fill in samples. The fill counts a sample once it is stored and a request once it reaches the
+       top, so it can differ from a count at the pins by a few cycles.
    * - 0x030 + C
      - ``UNDERRUNS``
      - counter
@@ -505,16 +529,22 @@ Equalizer
 A 24-bit timestamp counts every cycle from reset and wraps. For each lane with its ``EQ_ENABLE`` bit set, the
 equalizer takes the first header that leaves on ``ringL_out_*`` after the lane's last delay change took effect,
 with frame number N, at time t_out. It waits for a header with frame number N on ``ringL_in_*``, at time t_in, and
-accepts it only if the next header arrives 256 words later with frame number N+1. R = t_in - t_out modulo 2^24,
+accepts it only if the next header arrives 256 cycles later with frame number N+1. R = t_in - t_out modulo 2^24,
 measured between the ports. The new delay is D' = T - R - 8, clamped to 0 and 1,023. If D' differs from the delay in
 force it is sent to the lane, which applies it at its next output frame boundary, and the next measurement starts
-after that. A header not back within 2^20 cycles, or rejected, is counted and a new measurement starts.
+after that. When D' equals the delay in force, the next measurement takes the first header that leaves 4 or more
+cycles after header N+1 is on ``ringL_in_*``. A header not back within 2^20 cycles, or rejected, is counted, and a new
+measurement starts with the next header that leaves, not with the header at which the fault was found.
 
-The timed header must itself be followed on ``ringL_out_*`` by frame number N+1 256 words later, or the measurement is
+The timed header must itself be followed on ``ringL_out_*`` by frame number N+1 256 cycles later, or the measurement is
 rejected. Without this, a header that arrived with a corrupted number leaves with it, and the real header N, returning
-first, would give a wrong R. Measurements run only while the lane's ``EQ_ENABLE`` bit is set. A delay change that takes
-effect, from any source, restarts the measurement. If a sent D' has not taken effect after three more headers have
-left, measuring resumes, so a request cancelled in the lane cannot stall the equalizer.
+first, would give a wrong R. Both next-header checks count cycles, so a gap in valid between the two headers rejects the
+measurement. Measurements run only while the lane's ``EQ_ENABLE`` bit is set, and a write that leaves the bit set does
+not restart its measurement. A delay change that takes effect, from any source, restarts the measurement and counts no
+rejection, even when a next-header check fails in that cycle. After an increase, the header that ends its filler is the
+first one timed. After a decrease, it is the header after the one on which the decrease lands. If a sent D' has not
+taken effect after three more headers have left, measuring resumes, so a request cancelled in the lane cannot stall the
+equalizer.
 
 Collisions
 ----------
@@ -544,10 +574,16 @@ Collisions
      - the counter can be cleared, and its value is then lost
    * - arming write and ``frame_sync`` in one cycle
      - the pulse does not start the carrier, the next one does
+   * - arming write and a request for its carrier in one cycle
+     - the request is answered as before the write
+   * - underrun or overrun in the cycle of a ``frame_sync`` pulse
+     - the carrier is re-armed, and that pulse does not move it to filling, the next one does
    * - register access during ``rst_reg_n``
      - ``reg_req`` is ignored and ``reg_ack`` stays low
    * - register access during ``rst_core_n``
-     - ``reg_ack`` stays low. A request still held when the core leaves reset is then served once.
+     - ``reg_ack`` rises for no access that the core has not completed. An access completed before the reset keeps its
+       ``reg_ack`` until ``reg_req`` falls, and that ``reg_ack`` can still rise in the first 3 cycles of ``clk_reg`` of
+       the reset. Such an access is not served again. A request not yet completed is served once after the release.
 
 Resets
 ------
@@ -566,7 +602,8 @@ the slower clock.
    * - ``rst_core_n``
      - every core register, the lanes, the equalizer, the crossbars and the alignment buffer state. SRAM contents are
        kept but the slot map is not used until ``ENABLE`` is set.
-     - lanes emit valid low and marker low, carrier ports emit no valid and take no samples, ``reg_ack`` stays low
+     - lanes emit valid low and marker low, carrier ports emit no valid and take no samples, and register accesses
+       behave as Collisions states
      - lanes unlocked, every carrier idle, registers at their reset values. The first access after release is served
        normally.
    * - ``rst_reg_n``

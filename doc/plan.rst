@@ -100,11 +100,11 @@ thus costs one slip and keeps lock, and a ring whose markers stop while valid st
 Slot map and enable
 ~~~~~~~~~~~~~~~~~~~
 
-The slot map SRAM is not reset and powers up with random contents. The register port gives no acknowledge while the
+The slot map SRAM is not reset and powers up with random contents. The register port serves no new request while the
 core is in reset, so the map can be loaded only afterwards. Each lane therefore has an ``ENABLE`` bit, cleared by
 reset. While it is 0, or while the lane is unlocked, all words pass unchanged, nothing is dropped and no insert
 request is made. Software loads the 256 entries and then sets ``ENABLE``. Each entry waits up to one frame for its
-look-ahead cycle, so a full load can take 256 x 256 cycles (0.56 ms) per lane.
+look-ahead cycle, so a full load can take 256 x 256 cycles (0.56 ms) per lane while the lane keeps its alignment.
 
 The map is read K = 8 words ahead of the action stage (``LOOKAHEAD``), from the position counter plus 8. The entry
 drives the insert request to the top and then moves through a K-stage shift register beside the word, so it reaches the
@@ -151,7 +151,8 @@ re-alignment the requests in flight are discarded, and each is counted in ``LOST
 
 The SRAM has one port and the look-ahead reads it in each cycle. A configuration access waits for the cycle whose
 look-ahead address equals the address of the access, or for a cycle without a lookup, as the Interface specification,
-Collisions, states. A write then takes effect within one frame.
+Collisions, states. A write then takes effect within one frame (256 cycles of ``clk_core``), or within 1,280 cycles
+when the lane re-aligns meanwhile, because each re-alignment restarts the look-ahead.
 
 Gain, actions and CRC
 ~~~~~~~~~~~~~~~~~~~~~
@@ -165,8 +166,9 @@ that moves the cell count most.
 The action stage applies the code of each position (pass, drop, drop and pass, replace, sum) as the Interface
 specification, Slot map and actions, defines. Header entries are ignored. The CRC check accumulates the CRC of the
 received words of each frame and compares it with the CRC in the next header, counting a mismatch while locked. The
-outgoing header carries the CRC of the words as sent XOR the received syndrome, so an error upstream still fails at the
-next node and a lane that changes nothing passes the CRC unchanged. Both CRC units update 64 bits per cycle.
+outgoing header carries the CRC of the words as they enter the delay line XOR the received syndrome, so an error
+upstream still fails at the next node and a lane that changes nothing passes the CRC unchanged. The frame across any
+change of D fails its CRC once downstream. Both CRC units update 64 bits per cycle.
 
 Delay line
 ~~~~~~~~~~
@@ -218,7 +220,7 @@ The line stores data only. An event queue of eight entries holds the write addre
 of the input valid, with the new valid state. Output marker and output valid are raised or dropped when the read
 address reaches the stored address, so they follow the data through re-alignments upstream and through changes of D.
 At D = 1,023 the line holds at most five headers, which leaves three entries for a link fault (two valid changes) and
-one more. A full queue holds output valid low until the line has drained, and counts an overflow. After reset the queue
+one more. A full queue counts an overflow and holds output valid low until the last word whose event was lost leaves. After reset the queue
 is empty and output valid is low, so the random contents of the banks never leave as valid words.
 
 A new D, from a write to ``DELAY`` or from the equalizer, takes effect at a frame boundary on the line output, as the
@@ -351,8 +353,10 @@ round. A bank thus makes one access per cycle, as a single-port macro allows.
 
 A slot moves two samples per 8 cycles, twice the peak carrier rate, so a carrier at one sample every 8 cycles does not
 wait. Each carrier has a write collector of three samples, because a completed pair waits at most one round for its
-slot and at most one more sample can arrive meanwhile. Each carrier also has a read head of four samples (two words),
-one word being answered from and one fetched ahead. The head loads from the SRAM in filling and in running. A sample
+slot and at most one more sample can arrive meanwhile. Each carrier also has a read head of four samples, which reads a
+word in each round while it holds 3 or fewer and keeps the word's upper half back for the next read when only one
+sample fits. A full head then meets 4 requests within 12 cycles before the next word lands, so any 4 requests of one
+carrier within 32 cycles, over all lanes, find a sample while the buffer holds one. The head loads from the SRAM in filling and in running. A sample
 needs up to about 26 cycles from the port to the head (pairing 8, write slot 8, read slot 8, read 2), a little over
 three sample periods at the peak rate. Start depths below 4 are therefore legal but can underrun at the peak rate. The
 fill counts the samples in the collector, the SRAM and the head, and is at most 128.
@@ -364,10 +368,12 @@ thus fix the uplink latency. In running, an empty head answers zero and counts a
 the arriving sample and counts an overrun.
 
 A carrier is re-armed, and the re-arm counted, on an underrun, an overrun, or a loss of lock or a re-alignment of a
-lane that requested it in its last locked frame. A re-alignment discards the requests in flight, which can leave two
+lane that requested it in its current or previous frame. A re-alignment discards the requests in flight, which can leave two
 carriers of one lane a sample apart for good with no underrun or overrun to show it. Re-arming starts both again at a
 lane frame start. For this the top keeps, for each lane, the set of carriers that the lane requested since the start of
-the previous frame (the last complete frame and the current one). The set is cleared when lock is lost.
+the previous frame, where a frame starts at each header that the lane receives while locked, enabled or not. The
+header is delayed 4 cycles to the arrival of the request that its own look-ahead makes. The set is cleared when lock
+is lost and at each re-alignment.
 
 Equalizer
 ~~~~~~~~~
@@ -381,7 +387,7 @@ there while R holds.
 
 A measurement takes the first header that leaves on the lane output after the last change of D took effect, with frame
 number N at time t_out. It waits for a header with frame number N on the lane input at time t_in, and accepts it only if
-the next header arrives 256 words later with frame number N+1. R is t_in - t_out modulo 2^24, with the fixed offsets of
+the next header arrives 256 cycles later with frame number N+1. R is t_in - t_out modulo 2^24, with the fixed offsets of
 ``header_in`` and ``header_out`` removed so that R is measured between the node pins. The frame number has no CRC, and
 a single bit error in it would otherwise give a false R and a delay step of up to 1,023 words. With the check, such a
 header is rejected and counted (``EQ_REJECTS``) and a new measurement starts. A header not back within 2^20 cycles
@@ -699,11 +705,11 @@ bands and along the inside of the bank edges beside them (Lane congestion).
      - 83%
      - 54%
 
-Release 1.1 reduces Metal3 by 0.5 for the global router, and its layout keeps that setting through the counter
-change. The next full implementation of the lane reduces Metal3 by 0.35 over the whole lane. The detailed router of
-L39b routed both mouths with the Metal3 tracks that the reduction of 0.5 held back, and a global route of L39b's
-placement, taken from R3, with Metal3 at 0.35 leaves no overflow (run L39c, a global route only). The reduction is set for the layer, because a region
-adjustment of Metal3 made the router's Metal3 resource overflow its counter.
+The lane reduces Metal3 by 0.35 over the whole lane for the global router. Release 1.1 reduced it by 0.5, and the
+detailed router of L39b then routed both mouths with the Metal3 tracks that the reduction held back. With 0.35 the
+global route of L39b's placement leaves no overflow (run L39c, a global route only), and so does that of the repaired
+RTL (run L40b), where 0.5 left 330 tracks over capacity (run L40a). The reduction is set for the layer, because a
+region adjustment of Metal3 made the router's Metal3 resource overflow its counter.
 
 The floorplan stays as it is. The outline is frozen, and the south band, the only band with spare horizontal tracks
 at the mouth, is also the densest in cells, so it cannot give height to the other two.
@@ -1011,9 +1017,13 @@ read together with its partitions.
 Counter change
 --------------
 
-Release 1.2 changes the counters at both levels (the Interface specification, Register port): a read clears the
-counter in the cycle in which it takes the value, and the events of a clearing cycle start the new count. The change is
-made as an ECO on release 1.1's routed databases. Release 1.1's RTL, benches and flow stay as they are, so that make
+The counters at both levels clear on a read (the Interface specification, Register port): a read clears the
+counter in the cycle in which it takes the value, and the events of a clearing cycle start the new count. This change
+is now part of the RTL and of every full implementation. It was first made as an ECO on release 1.1's routed
+databases, with spare cells for a later change in metal only, and that ECO is described below. Its stages
+(flow/change.mk, the flow/eco_* and flow/spares.py scripts, the patches in eco/ and the configurations
+signoff/*_eco*.toml) are kept outside the build and CI, and they run at commit 28c412a. The layout of the repaired
+RTL has no spare cells. Release 1.1's RTL, benches and flow stay as they are, so that make
 rebuilds its databases, and the change to the RTL and the benches is a set of patches that make applies to a copy.
 Each level has its own sign-off configuration with the same limits and a frozen table whose start is release 1.1's
 database.
@@ -1073,8 +1083,8 @@ AND-OR gates) in place of the 229 that copied cones took, and it routes clean in
 Spare cells
 ~~~~~~~~~~~
 
-Groups of spare cells are placed at both levels in the counter change's stages, so that the next change can be made
-in the metal layers alone. Every group holds the same mix, 22 cells in 193 sites (92.6 um of row) with their
+Groups of spare cells are placed at both levels in the counter ECO's stages, so that the next change can be made
+in the metal layers alone. The full flow places none. Every group holds the same mix, 22 cells in 193 sites (92.6 um of row) with their
 padding.
 
 .. list-table::
