@@ -804,3 +804,24 @@ macros.
      - 0 after 5 iterations, no antenna round needed
      - as N20, with the change's cells and 41 repair buffers
      - `Counter change, layout <counter-eco.rst>`_
+   * - L40a
+     - lane
+     - the repaired RTL with the counter change, on L39b's flow; stopped at the global route
+     - -0.847 on the global routes (-0.058 after the tree)
+     - -3.702
+     - +0.047
+     - 330 tracks after the global route
+     - not run
+     - as L40b
+     - `RTL repairs <rtl-repairs.rst>`_
+   * - L40b
+     - lane
+     - L40a with Metal3 reduced by 0.35 for the global router; routing, two repair rounds, final views and GDS;
+       SIGNOFF PASS (30 passed)
+     - +0.028 extracted (-0.031 on the global routes, -0.703 after detailed routing, -0.049 after the first round)
+     - 0.0
+     - +0.059 in the sign-off run
+     - 0 after the global route
+     - 0 after detailed routing
+     - 327,976 cell area in the sign-off run
+     - `RTL repairs <rtl-repairs.rst>`_

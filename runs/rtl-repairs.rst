@@ -1,0 +1,120 @@
+RTL repairs
+===========
+
+Five defects of release 1.1's RTL, each shown with legal input against a rule of the Interface specification, are
+repaired in the RTL, which also takes the counter change (design review rows R12 to R17). The repairs add registers
+(the register port's withdrawn flag, four delay stages of each lane's header at the top) and take the asynchronous
+clear off 568 registers at SRAM inputs, so the repaired RTL is laid out as a full implementation of both levels and
+not as an ECO. The counter ECO's stages (flow/change.mk, eco/) are kept outside the build and CI, and run at commit
+28c412a on release 1.1.
+
+Bench cases
+-----------
+
+Each case was run on the RTL before its repair (commit 81376d5 with only the case added) and after it. The four
+bench cases sit inside existing runs, so each level keeps twelve runs, which took 25.2 s of simulation together at
+the node after the repairs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - defect
+     - case (bench run)
+     - before the repair
+     - after
+   * - a withdrawn register access is acknowledged, and its acknowledge answers the next access
+     - requests withdrawn after 1 to 8 cycles, followed by a read or a write, on top, lane and slot map registers
+       (``registers``)
+     - ``BENCH FAIL: 33 errors in test registers``; the first: ``a read of ID, then a write: the request after one
+       withdrawn after 1 cycles reads 41444e01, expected 00000000``
+     - ``BENCH PASS``
+   * - a write raised while ``rst_reg_n`` is asserted is done
+     - a write cut by ``rst_reg_n`` 2 to 10 ns after its edge and a second write raised during the reset, over 8
+       phases of ``clk_core`` and 8 reset delays (``collisions``)
+     - ``writes cut by rst_reg_n: 21 not done, 20 done, 23 wrong``, then ``BENCH FAIL: 23 errors in test
+       collisions``
+     - ``21 not done, 43 done, 0 wrong``, ``BENCH PASS``
+   * - a lane's re-arm set goes stale while its ``ENABLE`` is 0
+     - lane 0 requests carrier 0, ``ENABLE`` is cleared, and a slip comes three frames later; with a slip right
+       after the last request, and the frame boundary at words 8 and 9, as controls (``realign``)
+     - ``REARMS 0 after a re-alignment of lane 0 three frames after its ENABLE was cleared (040) reads 00000001,
+       expected 00000000``
+     - ``BENCH PASS``
+   * - the carrier read head runs empty under 4 requests within 32 words
+     - 20 requests a frame on carrier 0 in bursts of four, the same shared between lanes 0 and 1 on carrier 1, copies
+       on carriers 2 to 7, start depth 32, 10 frames (``realign``)
+     - an underrun and a re-arm on every carrier in the first running frame; ``BENCH FAIL: 1986 errors in test
+       realign``
+     - ``BENCH PASS``
+
+The model follows the new re-arm sets and the restored request limit, and its tests pass (53 passed); 6 of its new
+cases fail on the model before the change.
+
+The SRAM inputs are checked by ``make checks-macro-inputs`` (scripts/macro_inputs.py), which walks every SRAM input
+of the elaborated RTL back to its registers. A zero-delay bench cannot show the hazard, since it lies in the macro's
+setup and hold window.
+
+.. code-block:: text
+
+   before, lane:  macro inputs: FAIL (10 registers with an asynchronous set or reset)
+   before, node:  macro inputs: FAIL (48 registers with an asynchronous set or reset)
+   after, lane:   macro inputs: PASS (658 pins of 3 macros, 476 tied, 10 registers of 174 bits)
+   after, node:   macro inputs: PASS (3196 pins of 14 macros, 2316 tied, 48 registers of 844 bits)
+   planted clear in the alignment buffer's enables: macro inputs: FAIL (4 registers with an asynchronous set or reset)
+
+The first repair of the slot map, delay line and alignment buffer left the delay line's CRC stage (``line_data`` in
+crc_insert.sv), which drives bank 1's data pins, and the check found it.
+
+Lane layout
+-----------
+
+The lane's flow is that of L39b. Run L40a used it unchanged and was stopped at the global route, which left 330
+tracks over capacity (Metal3 140, Metal5 137) with setup at -0.847 ns on an insert-gain product path. Run L40b
+reduces Metal3 by 0.35 in place of 0.5, as the plan had set for the next full implementation after L39c, and its
+global route leaves no overflow. Placement and the clock tree are the same in both runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - L40a
+     - L40b
+   * - synthesis
+     - 17,568 cells
+     - 17,568 cells
+   * - placement, setup (estimate)
+     - -0.156 ns
+     - -0.156 ns
+   * - clock tree, setup and hold
+     - -0.058 ns, +0.048 ns
+     - -0.058 ns, +0.048 ns
+   * - global route: overflow, setup
+     - 330 tracks, -0.847 ns
+     - 0, -0.031 ns
+   * - detailed route
+     - not run
+     - no violation
+   * - extracted, before the first repair round
+     - not run
+     - -0.703 ns (TNS -11.4 ns)
+   * - after the first and second round
+     - not run
+     - -0.049 ns, then +0.028 ns with hold +0.049 ns; no router or antenna violation
+   * - time to GDS
+     - stopped
+     - 62 minutes
+
+The sign-off run of L40b:
+
+.. code-block:: text
+
+   SIGNOFF PASS lane: 30 passed; not applicable: frozen, rebuilt, levels, record
+   figures: setup_slack_ns=0.027626 hold_slack_ns=0.058812 synth_cells=17565 cell_area_um2=3.2798e+05
+            wire_length_um=1.3653e+06 power_mw=39.371
+
+The record check was not applicable because the run wrote the new figures (``--record``). The lane's own checks pass
+on L40b's views: macro inputs, manufacturability, TopMetal2 spacing, clock insertion and the scan shift.
+
+.. figure:: images/lane_route_L40b.png
+
+   The lane of run L40b after routing and the repair rounds, with the power grid hidden.
