@@ -745,4 +745,6 @@ the same cycle as the header on ``ring_out_*``. ``header_in`` is high 2 cycles a
 
 On the configuration bus, if ``cfg_req`` is high in cycle t - 1 and low in cycle t, ``cfg_ack`` is still high in cycle
 t + 1 and low in cycle t + 2. This holds for a master that lowers ``cfg_req`` in any cycle after the one in which it
-sees ``cfg_ack``, the next one included.
+sees ``cfg_ack``, the next one included. The master must hold ``cfg_req`` until ``cfg_ack`` rises, because a slot map
+access that it withdraws is still acknowledged when the slot map completes it. The top's configuration registers
+never withdraw a request.
