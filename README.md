@@ -33,7 +33,8 @@ before it and passes after it, and the macro-input check fails before the repair
 out as a full implementation of both levels:
 
 - The lane, run L40b, gets SIGNOFF PASS (30 passed: setup +0.028 ns, hold +0.059 ns), and its own checks pass.
-- TOP_STATUS
+- The top, run N21 on L40b's views, is not yet signed off (runs, RTL repairs). Until it is, the repaired RTL is
+  not a release, and release 1.1 stays the release.
 
 The counter change was first made as an ECO on release 1.1's routed databases, with spare cells (runs, Counter
 change). Its stages (flow/change.mk, the flow/eco_* and flow/spares.py scripts, the patches in eco/ and
