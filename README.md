@@ -90,11 +90,12 @@ window at both levels, the lane (L39b) and the top (N20) signed off and released
 The hand-off views of release 1.1 were written from the release rebuild R3 (`make handoff`), with both
 manufacturability reports passing.
 
-Open: nothing in signoff/pending for release 1.1. The installed command reads one list, so bench misses would go
-there too. The counter change of release 1.2 is open: no clean `make signoff` has been run on its stages, so neither level has
-had `signoff run --release` and no hand-off views of it exist. Its spare cells are counted apart from the design's
-cells: 612 in each lane (2,448 in the four) and 2,803 at the top, in runs E8 and E12 (the plan, Spare cells); 30 of
-each lane's 64 spare flops find no site beside their group. The top's DRC has still not been run with the kit's extra rules.
+Open: nothing in signoff/pending. The installed command reads one list, so bench misses would go there too. The top
+of the repaired RTL (run N21) has not been signed off, so no `signoff run --release` and no hand-off views of the
+repaired RTL exist. The top's DRC has still not been run with the kit's extra rules. The registers at the SRAM inputs
+keep one residual hazard: an assertion of `rst_core_n` inside the setup window of an enable register can still meet
+address or data registers whose inputs change with the reset, because the constraints bound the assertion only by a
+maximum delay (runs, RTL repairs).
 
 ## Tools
 
