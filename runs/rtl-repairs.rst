@@ -118,3 +118,27 @@ on L40b's views: macro inputs, manufacturability, TopMetal2 spacing, clock inser
 .. figure:: images/lane_route_L40b.png
 
    The lane of run L40b after routing and the repair rounds, with the power grid hidden.
+
+Weaknesses and what was not checked
+-----------------------------------
+
+- The registers at the SRAM inputs no longer clear asynchronously, so an assertion of ``rst_core_n`` can no longer
+  change a macro input inside its window. The hazard moves to the inputs of those registers: if the assertion falls
+  inside an enable register's setup window, address and data registers whose inputs come from reset registers can
+  capture a mix. Their inputs change only after a clear-to-output delay and logic, so an old access or none is what
+  the timing gives, but the constraints bound the assertion only by a maximum delay and do not guarantee that order.
+- Synthesis maps the registers without a reset to ``sg13g2_dfrbp_1`` with ``RESET_B`` tied high, which adds 106 loads
+  to a tie net in each lane and 144 at the top.
+- The lane's configuration port still acknowledges a slot map access that its master withdrew. The top's
+  configuration registers hold ``cfg_req`` until ``cfg_ack``, so this cannot happen in the node, and the Interface
+  specification, Lane partition ports, states the rule for the lane's pins.
+- The bench and the model re-arm a carrier in the event word's own cycle, one cycle earlier than the RTL. No case
+  requests a carrier on another lane exactly 8 cycles after the event word, where they would differ.
+- With the new read rule the head reads at nearly every slot of its round (about 2,550 single-sample landings per
+  carrier in the workload run), which adds SRAM read power to the top's figure.
+- The read head's argument holds while the buffer holds a word at each read slot, which a fill of 7 or more
+  guarantees. Below that the bypass serves the head, and only the bench covers it.
+- The carrier case at the limit reads ``UNDERRUNS``, ``REARMS``, ``CARRIER_STATUS`` and ``INSERT_CONFLICTS`` at its
+  end, and not the lanes' counters, because its maps are too dense to stop the lanes without cutting requests.
+- The lane's sign-off run L40b started before the last bench edits of the top's carrier cases. Its bench, gate
+  simulation and mutant results are for that earlier bench, and the layout checks do not depend on it.
