@@ -615,11 +615,16 @@ Each lane takes its first word from ``ringL_in_*`` at the fifth rising edge of `
 rises, and that word is the first to leave with valid high, 8 cycles later (D is 0 after reset). Words at the first
 four edges are dropped. A release less than 1 ns ahead of an edge may be taken at the next edge instead.
 
+The registers that drive the SRAM inputs have no asynchronous reset, so an assertion of ``rst_core_n`` never changes
+an SRAM input inside its setup and hold window. Their enables are cleared at the first edge of ``clk_core`` with the
+reset asserted, and their address and data registers are not reset. An access launched before the assertion
+completes on the word that it addressed.
+
 Resets in test mode
 ~~~~~~~~~~~~~~~~~~~
 
 With ``test_mode`` high, each reset pin bypasses its synchronizers and drives the asynchronous reset of every register
-in its domain directly, so that a tester controls the reset as it controls the scan chains. A change of ``rst_core_n``
+that has one in its domain directly, and the SRAM enables clear at the next clock edge, so that a tester controls the reset as it controls the scan chains. A change of ``rst_core_n``
 or ``rst_reg_n`` must then reach every register of its domain, past the recovery time, within 8.51 ns of the pin. This
 is the bound that applies to every asynchronous input of the node, and it lets the tester release the reset on one
 shift clock edge and capture on the next at the core clock period as well as at the 25 MHz shift clock. A reset pin

@@ -459,8 +459,9 @@ Resets and crossings
 ~~~~~~~~~~~~~~~~~~~~
 
 ``rst_core_n`` and ``rst_reg_n`` are asynchronous and active low, and each is synchronized in its domain by a
-``reset_sync`` wrapper. ``test_mode`` bypasses the reset synchronizers, so the reset pins control every flop during
-test. The top sends each lane a separate reset on ``lane_rst_n``, asserted asynchronously and released on ``clk_core``,
+``reset_sync`` wrapper. ``test_mode`` bypasses the reset synchronizers, so the reset pins control every flop with an
+asynchronous reset during test. The registers at the SRAM inputs have none, and their enables clear on the clock
+edge. The top sends each lane a separate reset on ``lane_rst_n``, asserted asynchronously and released on ``clk_core``,
 and the lane synchronizes it again at its edge. What each reset clears, what the ports do while it is asserted and its
 minimum length are given in the Interface specification, Resets.
 
