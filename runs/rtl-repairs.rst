@@ -112,7 +112,15 @@ The sign-off run of L40b:
    figures: setup_slack_ns=0.027626 hold_slack_ns=0.058812 synth_cells=17565 cell_area_um2=3.2798e+05
             wire_length_um=1.3653e+06 power_mw=39.371
 
-The record check was not applicable because the run wrote the new figures (``--record``). The lane's own checks pass
+The record check was not applicable because the run wrote the new figures (``--record``). That run started before
+the last bench edits of the top's carrier cases, so the sign-off command was run again on L40b's views at commit
+daa6f75, with the benches as committed:
+
+.. code-block:: text
+
+   SIGNOFF PASS lane: 31 passed; not applicable: frozen, rebuilt, levels
+   bench 15 of 15, gatesim 24 of 24, coverage 99.7% of lines and 99.6% of branches, mutants 96.7% of all and
+   100% of control by the lane's own bench, faults 5 of 5 (cleared_macro_input among them), record 18 of 18 The lane's own checks pass
 on L40b's views: macro inputs, manufacturability, TopMetal2 spacing, clock insertion and the scan shift.
 
 .. figure:: images/lane_route_L40b.png
@@ -140,5 +148,3 @@ Weaknesses and what was not checked
   guarantees. Below that the bypass serves the head, and only the bench covers it.
 - The carrier case at the limit reads ``UNDERRUNS``, ``REARMS``, ``CARRIER_STATUS`` and ``INSERT_CONFLICTS`` at its
   end, and not the lanes' counters, because its maps are too dense to stop the lanes without cutting requests.
-- The lane's sign-off run L40b started before the last bench edits of the top's carrier cases. Its bench, gate
-  simulation and mutant results are for that earlier bench, and the layout checks do not depend on it.

@@ -32,7 +32,8 @@ after release 1.1 repairs them and also clears a counter on a read (row R12). Ea
 before it and passes after it, and the macro-input check fails before the repair (runs, RTL repairs). This RTL is laid
 out as a full implementation of both levels:
 
-- The lane, run L40b, gets SIGNOFF PASS (30 passed: setup +0.028 ns, hold +0.059 ns), and its own checks pass.
+- The lane, run L40b, gets SIGNOFF PASS (31 passed: setup +0.028 ns, hold +0.059 ns, port skew 0.110 ns, IR drop
+  0.187%), with the locked limits compared and its figures recorded, and its own checks pass.
 - The top, run N21 on L40b's views, is not yet signed off (runs, RTL repairs). Until it is, the repaired RTL is
   not a release, and release 1.1 stays the release.
 
