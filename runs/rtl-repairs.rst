@@ -120,8 +120,9 @@ daa6f75, with the benches as committed:
 
    SIGNOFF PASS lane: 31 passed; not applicable: frozen, rebuilt, levels
    bench 15 of 15, gatesim 24 of 24, coverage 99.7% of lines and 99.6% of branches, mutants 96.7% of all and
-   100% of control by the lane's own bench, faults 5 of 5 (cleared_macro_input among them), record 18 of 18 The lane's own checks pass
-on L40b's views: macro inputs, manufacturability, TopMetal2 spacing, clock insertion and the scan shift.
+   100% of control by the lane's own bench, faults 5 of 5 (cleared_macro_input among them), record 18 of 18
+
+The lane's own checks pass on L40b's views: macro inputs, manufacturability, TopMetal2 spacing, clock insertion and the scan shift.
 
 .. figure:: images/lane_route_L40b.png
 
