@@ -77,19 +77,16 @@ planned 82,000 (the plan, Plan estimates).
 
 ## Status
 
-Done: the specification (doc/), the reference model, the RTL of both levels (frozen), the testbenches (fourteen runs
-pass at the lane and fifteen at the node, with a long run of the equalizer's return timeout outside the sign-off set,
-and a lane bench on the lane's own pins that checks the configuration handshake timing; mutants 30 of 30 over all
-modules and 20 of 20 in control logic at the lane, 29 of 30 by the node's bench alone, whose survivor is proved to
-change nothing at the node; 30 of 30 and 17 of 20 at the node, whose three survivors are proved equivalent; coverage
-99.2% of lines and 99.1% of branches at the node, 99.7% and 99.6% at the lane), the constraints of both modes at both
-levels, the flow of both levels from synthesis to GDS with the clock trunks routed first, a reset tree at each level,
-two repair rounds after detailed routing with the trunks held, the clock tree built to the plan's port-register
-window at both levels, the lane (L39b) and the top (N20) signed off and released as release 1.1, the hand-off views
-(`make handoff`), and the project's own sign-off scripts, each seen to fail on a planted bad input.
-
-The hand-off views of release 1.1 were written from the release rebuild R3 (`make handoff`), with both
-manufacturability reports passing.
+Done: the specification (doc/), the reference model, the RTL of both levels with the repairs after release 1.1, the
+testbenches (fifteen items at the lane and sixteen at the node, twelve runs at each level, with a long run of the
+equalizer's return timeout outside the sign-off set, and a lane bench on the lane's own pins that checks the
+configuration handshake timing; mutants 30 of 30 over all modules and 18 of 20 in control logic at the node, whose two
+survivors (102 and 109) are covered by formal proofs in tests/formal, and 96.7% of all and 100% of control by the lane's
+own bench; coverage 99.2% of lines and 99.1% of branches at the node, 99.7% and 99.6% at the lane), the constraints of
+both modes at both levels, the flow of both levels from synthesis to GDS with the clock trunks routed first, a reset
+tree at each level, two repair rounds after detailed routing with the trunks held, the clock tree built to the plan's
+port-register window at both levels, release 1.1 (L39b and N20) with its hand-off views, the lane of the repaired RTL
+(L40b) signed off, and the project's own sign-off scripts, each seen to fail on a planted bad input.
 
 Open: nothing in signoff/pending. The installed command reads one list, so bench misses would go there too. The top
 of the repaired RTL (run N21) has not been signed off, so no `signoff run --release` and no hand-off views of the
