@@ -149,3 +149,24 @@ Weaknesses and what was not checked
   guarantees. Below that the bypass serves the head, and only the bench covers it.
 - The carrier case at the limit reads ``UNDERRUNS``, ``REARMS``, ``CARRIER_STATUS`` and ``INSERT_CONFLICTS`` at its
   end, and not the lanes' counters, because its maps are too dense to stop the lanes without cutting requests.
+
+Top layout
+----------
+
+Run N21 is the top's flow of N20 on L40b's views, with the repaired RTL. It routed with no overflow at the global route
+(setup -0.149 ns there) and no router violation after detailed routing, and its final stage reports setup +0.122 ns
+and hold +0.050 ns (-0.856 ns extracted before the first repair round). The sign-off run fails:
+
+.. code-block:: text
+
+   FAIL  electrical   fanout: clone_1_u_drop_crossbar.gen_port[2].u_sample_gate.u_cell/GCLK 18 (at most 8), clk_root/X 9
+   FAIL  clocks       slew/func/typ_1p20V_25C: 306.93 ps (at most 150), carrier2_dl_sample[11]$_DFF_PN0_/CLK; 18 of 5851 pins over
+   SIGNOFF FAIL node (not signed off): 29 passed; failed: clocks, electrical
+   figures: setup_slack_ns=0.12204 synth_cells=38073 power_mw=192.6
+
+The own clock insertion check fails for the same cause (latest sink 5.969 ns against 5.1 ns, ring and carrier port
+registers 4.556 to 5.681 ns against the window of 4.4 to 4.85 ns). The other own checks pass on N21 and L40b: macro
+inputs, manufacturability, TopMetal2 spacing, flat timing in both modes at both corners, and the scan shift.
+Timing repair cloned the drop crossbar's sample clock gate of port 2, and the clone drives 18 flops directly with no
+tree below it. The next run keeps timing repair from cloning clock gates, or builds a leaf tree under any clone; it
+was not made in this session. The figures were written to the record with ``--record`` and are those of a failing run.

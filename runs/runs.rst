@@ -825,3 +825,15 @@ macros.
      - 0 after detailed routing
      - 327,976 cell area in the sign-off run
      - `RTL repairs <rtl-repairs.rst>`_
+   * - N21
+     - node
+     - N20's flow on the L40b views with the repaired RTL: routing, two repair rounds, final views and GDS; SIGNOFF
+       FAIL (clocks and electrical, from a clock gate cloned by timing repair)
+     - +0.122 at the final stage, +0.122 in the sign-off run (-0.149 on the global routes, -0.856 after detailed
+       routing)
+     - 0.0
+     - +0.050 at the final stage
+     - 0 after the global route
+     - 0 after the repair rounds
+     - 806,230 cell area in the sign-off run
+     - `RTL repairs <rtl-repairs.rst>`_

@@ -34,8 +34,11 @@ out as a full implementation of both levels:
 
 - The lane, run L40b, gets SIGNOFF PASS (31 passed: setup +0.028 ns, hold +0.059 ns, port skew 0.110 ns, IR drop
   0.187%), with the locked limits compared and its figures recorded, and its own checks pass.
-- The top, run N21 on L40b's views, is not yet signed off (runs, RTL repairs). Until it is, the repaired RTL is
-  not a release, and release 1.1 stays the release.
+- The top, run N21 on L40b's views, routes clean with setup +0.122 ns and hold +0.050 ns at its final stage, but its
+  sign-off run fails (SIGNOFF FAIL, 29 passed; clocks and electrical failed), as does the own clock insertion check:
+  timing repair cloned a clock gate of the drop crossbar that then drives 18 flops with no tree below it, so their
+  clock pins see 307 ps of slew and the latest sink 5.969 ns against the 5.1 ns cap (signoff/pending; runs, RTL
+  repairs). The repaired RTL is therefore not signed off and not a release, and release 1.1 stays the release.
 
 The counter change was first made as an ECO on release 1.1's routed databases, with spare cells (runs, Counter
 change). Its stages (flow/change.mk, the flow/eco_* and flow/spares.py scripts, the patches in eco/ and
@@ -88,8 +91,8 @@ tree at each level, two repair rounds after detailed routing with the trunks hel
 port-register window at both levels, release 1.1 (L39b and N20) with its hand-off views, the lane of the repaired RTL
 (L40b) signed off, and the project's own sign-off scripts, each seen to fail on a planted bad input.
 
-Open: nothing in signoff/pending. The installed command reads one list, so bench misses would go there too. The top
-of the repaired RTL (run N21) has not been signed off, so no `signoff run --release` and no hand-off views of the
+Open: signoff/pending holds three rows, all from run N21's cloned clock gate. The top
+of the repaired RTL (run N21) fails sign-off on the three rows of signoff/pending, so no `signoff run --release` and no hand-off views of the
 repaired RTL exist. The top's DRC has still not been run with the kit's extra rules. The registers at the SRAM inputs
 keep one residual hazard: an assertion of `rst_core_n` inside the setup window of an enable register can still meet
 address or data registers whose inputs change with the reset, because the constraints bound the assertion only by a
