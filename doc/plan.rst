@@ -798,11 +798,12 @@ The root (``sg13g2_buf_16``) feeds these taps.
    * - top
      - the top's registers and clock gates that are on no ring or carrier port path
      - tree builder
-   * - five port groups
+   * - six port groups
      - the top's registers on ring and carrier port paths and the clock gates that drive them, split by side (west,
        middle, east, at 400 um either side of the centre) with gates apart from registers
-     - a tap at the centre of each group on a leg from the root, with repeaters at most 400 um apart, and the tree
-       builder below it
+     - a tap at the centre of each group on its side's leg from the root (one leg a side, so that the root drives six
+       nets, within the fanout limit of 8), with repeaters at most 400 um apart, and the tree builder below it; a clock
+       gate that the tree builder clones gets its registers in clusters of 8, each behind a buffer
 
 The partition clock pins lie 1,588.56 and 530.16 um west and 528.24 and 1,586.64 um east of the die centre, so the lane
 branch is symmetric to within 2.4 um (design review F4). The trunk runs on Metal4, Metal5 and TopMetal1.

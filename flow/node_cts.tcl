@@ -206,14 +206,30 @@ proc leg {name source from_x to_x y stages} {
   return $net
 }
 
-# each port group's tap hangs on a leg from the root with repeaters as on the lane branch
+# The port groups of one side share a leg from the root with repeaters as on the lane branch, and each group's tap
+# hangs on the leg's end. The root drives the three taps and one leg a side, within the Liberty fanout limit of 8: with
+# a leg for each of six groups it drove 9 (run N21).
+set side_groups [dict create]
 dict for {group pins} $port_groups {
-  lassign [dict get $port_centres $group] x y
-  set stages [expr {int(ceil(abs($x - $pin_x) / $spacing))}]
-  set feed [leg clk_${group}_feed $trunk_net $pin_x $x $y $stages]
-  set net [add_buffer clk_${group}_tap $trunk $feed $x $y]
-  move_pins $pins $net
-  dict set tap_nets $group $net
+  regexp {^ports_([a-z]+)_} $group -> side
+  dict lappend side_groups $side $group
+}
+dict for {side groups} $side_groups {
+  set side_x 0.0
+  set side_y 0.0
+  foreach group $groups {
+    lassign [dict get $port_centres $group] x y
+    set side_x [expr {$side_x + $x / [llength $groups]}]
+    set side_y [expr {$side_y + $y / [llength $groups]}]
+  }
+  set stages [expr {max(1, int(ceil(abs($side_x - $pin_x) / $spacing)))}]
+  set feed [leg clk_ports_${side}_feed $trunk_net $pin_x $side_x $side_y $stages]
+  foreach group $groups {
+    lassign [dict get $port_centres $group] x y
+    set net [add_buffer clk_${group}_tap $trunk $feed $x $y]
+    move_pins [dict get $port_groups $group] $net
+    dict set tap_nets $group $net
+  }
 }
 
 set lane_tap_net [dict get $tap_nets lanes]
@@ -257,10 +273,12 @@ clock_tree_synthesis \
   -apply_ndr none \
   -dont_use_dummy_load
 
-# The tree builder clones a clock gate whose registers lie far apart, but when the gate's own clock net was built
-# first the clone's clock pin stays open and its registers hang on it unbuffered. The clone joins the leaf net of its
-# original's tree that is driven nearest to it, since the leaves of one tree arrive together and the original's own
-# leaf can lie 2 mm away (run N6). Its registers are split by position into clusters, each behind a buffer of its own.
+# The tree builder clones a clock gate whose registers lie far apart, and the clone's gated clock net is not among
+# the roots, so its registers hang on it unbuffered: 18 registers on a drop crossbar gate's clone broke the clock slew
+# and fanout limits (run N21). When the gate's own clock net was built first, the clone's clock pin stays open too,
+# and the clone then joins the leaf net of its original's tree that is driven nearest to it, since the leaves of one
+# tree arrive together and the original's own leaf can lie 2 mm away (run N6). A clone's registers are split by
+# position into clusters, each behind a buffer of its own.
 proc nearest_leaf {source_net x y} {
   if {![regexp {^clknet_leaf_\d+_(.*)$} [$source_net getName] -> root]} {
     return $source_net
@@ -281,16 +299,25 @@ proc nearest_leaf {source_net x y} {
   return $best
 }
 
+set root_names [dict create]
+foreach name $roots {
+  dict set root_names $name 1
+}
 foreach inst [$block getInsts] {
   set gated [$inst findITerm GCLK]
-  if {$gated eq "NULL" || [$gated getNet] eq "NULL" || [[$inst findITerm CLK] getNet] ne "NULL"} continue
-  if {![regexp {^clone_\d+_(.*)$} [$inst getName] -> original] || [set source [$block findInst $original]] eq "NULL"} {
-    error "clock gate [$inst getName] has no clock"
+  if {$gated eq "NULL" || [$gated getNet] eq "NULL"} continue
+  set cloned [regexp {^clone_\d+_(.*)$} [$inst getName] -> original]
+  if {[[$inst findITerm CLK] getNet] eq "NULL"} {
+    if {!$cloned || [set source [$block findInst $original]] eq "NULL"} {
+      error "clock gate [$inst getName] has no clock"
+    }
+    lassign [$inst getLocation] clone_x clone_y
+    set leaf [nearest_leaf [[$source findITerm CLK] getNet] $clone_x $clone_y]
+    [$inst findITerm CLK] connect $leaf
+    puts "clock gate [$inst getName] on [$leaf getName]"
+  } elseif {!$cloned || [dict exists $root_names [[$gated getNet] getName]]} {
+    continue
   }
-  lassign [$inst getLocation] clone_x clone_y
-  set leaf [nearest_leaf [[$source findITerm CLK] getNet] $clone_x $clone_y]
-  [$inst findITerm CLK] connect $leaf
-  puts "clock gate [$inst getName] on [$leaf getName]"
   set gated_net [$gated getNet]
   set sinks {}
   foreach iterm [sinks_of $gated_net] {
@@ -312,7 +339,7 @@ foreach inst [$block getInsts] {
     set net [add_buffer [$inst getName]_cluster$first [lindex $::env(CTS_BUFFERS) 0] $gated_net $x $y]
     move_pins [lmap sink $cluster {lindex $sink 2}] $net
   }
-  puts "clock gate [$inst getName] joined to its clock, [llength $sinks] registers in clusters of $size"
+  puts "clock gate [$inst getName]: [llength $sinks] registers in clusters of $size"
 }
 
 set_propagated_clock [all_clocks]

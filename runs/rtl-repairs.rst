@@ -167,6 +167,8 @@ and hold +0.050 ns (-0.856 ns extracted before the first repair round). The sign
 The own clock insertion check fails for the same cause (latest sink 5.969 ns against 5.1 ns, ring and carrier port
 registers 4.556 to 5.681 ns against the window of 4.4 to 4.85 ns). The other own checks pass on N21 and L40b: macro
 inputs, manufacturability, TopMetal2 spacing, flat timing in both modes at both corners, and the scan shift.
-Timing repair cloned the drop crossbar's sample clock gate of port 2, and the clone drives 18 flops directly with no
-tree below it. The next run keeps timing repair from cloning clock gates, or builds a leaf tree under any clone; it
-was not made in this session. The figures were written to the record with ``--record`` and are those of a failing run.
+The tree builder cloned the drop crossbar's sample clock gate of port 2 (the clone is in N21's tree stage database,
+and no repair log names it), and since the clone's gated clock net was not among the tree's roots, the clone drives
+18 flops directly with no tree below it. The clock root drove 9 nets: three taps and a leg for each of six port
+groups. The top's tree script now puts every clone's flops in clusters of 8 behind buffers and gives the port groups
+one leg a side; no top run has been made with it yet. The figures were written to the record with ``--record`` and are those of a failing run.

@@ -36,9 +36,12 @@ out as a full implementation of both levels:
   0.187%), with the locked limits compared and its figures recorded, and its own checks pass.
 - The top, run N21 on L40b's views, routes clean with setup +0.122 ns and hold +0.050 ns at its final stage, but its
   sign-off run fails (SIGNOFF FAIL, 29 passed; clocks and electrical failed), as does the own clock insertion check:
-  timing repair cloned a clock gate of the drop crossbar that then drives 18 flops with no tree below it, so their
-  clock pins see 307 ps of slew and the latest sink 5.969 ns against the 5.1 ns cap (signoff/pending; runs, RTL
-  repairs). The repaired RTL is therefore not signed off and not a release, and release 1.1 stays the release.
+  the tree builder cloned a clock gate of the drop crossbar, and the clone's gated clock got no tree, so its 18 flops'
+  clock pins see 307 ps of slew and the latest sink 5.969 ns against the 5.1 ns cap; the clock root also drives 9
+  nets against the fanout limit of 8 (signoff/pending; runs, RTL repairs). The repaired RTL is therefore not signed
+  off and not a release, and release 1.1 stays the release.
+- The top's clock tree script now gives such a clone's flops clusters behind buffers and lets the port groups of one
+  side share a leg from the root. That change has not been run yet: no top run has been made since N21.
 
 The counter change was first made as an ECO on release 1.1's routed databases, with spare cells (runs, Counter
 change). Its stages (flow/change.mk, the flow/eco_* and flow/spares.py scripts, the patches in eco/ and
