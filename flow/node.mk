@@ -192,7 +192,7 @@ $(LANE_DIR)/lane.lef: $(ABSTRACT_DIR)/abstract.stamp $(ABSTRACT_DIR)/lane_source
 	cat $(ABSTRACT_DIR)/lane_lef.rpt
 
 # each corner in a session of its own, so that no view takes another corner's delays
-$(LANE_DIR)/lane_%.lib: $(ABSTRACT_DIR)/abstract.stamp $(ABSTRACT_DIR)/lane_source.stamp $(LANE_SOURCE_FILE) $(LANE_SDC_FILES)
+$(LANE_DIR)/lane_%.lib: $(ABSTRACT_DIR)/abstract.stamp $(ABSTRACT_DIR)/lane_source.stamp $(LANE_SOURCE_FILE)
 	$(call run,env $(ABSTRACT_ENV) ABSTRACT_VIEW=$* LANE_VIEW=$(CURDIR)/$@ CORNER_STDCELL_LIB=$(STDCELL_LIB_$*) \
 	  CORNER_MACRO_LIBS="$(MACRO_LIBS_$*)" LANE_SPEF=$(LANE_SPEF_$*) $(OPENROAD) flow/abstract.tcl,$(ABSTRACT_DIR)/lib_$*.log)
 	cat $(ABSTRACT_DIR)/lane_$*_clock.rpt
@@ -234,7 +234,7 @@ $(NODE_DIR)/3_pdn.odb: $(NODE_DIR)/3_pdn.stamp $(NODE_DIR)/2_floorplan.odb
 	$(call run,env $(NODE_ENV) $(NODE_PDN_SETTINGS) $(OPENROAD) flow/pdn_check.tcl,$(NODE_DIR)/3_5_pdn_check.log)
 	cat $(NODE_DIR)/3_1_lane_vias.rpt $(NODE_DIR)/3_pdn.rpt $(NODE_DIR)/3_4_tm2_spacing.rpt
 
-$(NODE_DIR)/4_place.odb: $(NODE_DIR)/4_place.stamp $(NODE_DIR)/3_pdn.odb $(NODE_SDC_FILES)
+$(NODE_DIR)/4_place.odb: $(NODE_DIR)/4_place.stamp $(NODE_DIR)/3_pdn.odb
 	$(call run,env $(NODE_ENV) $(NODE_PLACE_SETTINGS) $(OPENROAD) flow/node_place_global.tcl,$(NODE_DIR)/4_1_global_place.log)
 	$(call run,env $(NODE_ENV) $(NODE_PLACE_SETTINGS) $(OPENROAD_PYTHON) flow/stitch.py,$(NODE_DIR)/4_2_stitch.log)
 	$(call run,env $(NODE_ENV) $(NODE_PLACE_SETTINGS) PLACED_STAGE=4_2_stitch $(OPENROAD) flow/place_detail.tcl,$(NODE_DIR)/4_3_detail_place.log)
@@ -243,7 +243,7 @@ $(NODE_DIR)/4_place.odb: $(NODE_DIR)/4_place.stamp $(NODE_DIR)/3_pdn.odb $(NODE_
 	cat $(NODE_DIR)/4_2_stitch.rpt $(NODE_DIR)/4_place.rpt
 	grep -A12 "Final congestion report" $(NODE_DIR)/4_5_route_estimate.log
 
-$(NODE_DIR)/5_cts.odb: $(NODE_DIR)/5_cts.stamp $(NODE_DIR)/lane_views.stamp $(NODE_DIR)/4_place.odb $(LANE_VIEWS) $(NODE_SDC_FILES)
+$(NODE_DIR)/5_cts.odb: $(NODE_DIR)/5_cts.stamp $(NODE_DIR)/lane_views.stamp $(NODE_DIR)/4_place.odb | $(LANE_VIEWS)
 	$(call run,env $(NODE_ENV) $(NODE_CTS_SETTINGS) $(OPENROAD) flow/node_cts.tcl,$(NODE_DIR)/5_1_cts.log)
 	$(call run,env $(NODE_ENV) $(NODE_CTS_SETTINGS) $(OPENROAD) flow/node_antennas.tcl,$(NODE_DIR)/5_2_antennas.log)
 	cat $(NODE_DIR)/5_cts.rpt
