@@ -331,9 +331,10 @@ Either event re-arms the carrier, and so does a loss of lock or a re-alignment o
 its current or previous frame. A lane's frame starts at each header that the lane receives while locked, whether it is
 enabled or not, and it holds the requests for its words 9 to 255 and for words 1 to 8 of the next frame, which the
 look-ahead makes within it. Requests already on their way to the top at the event belong to its set, and the set is
-cleared at each re-alignment as well as at each loss of lock. The carrier is re-armed 5 cycles after the event word is
-on ``ringL_in_*``, so a request for a word that arrives on any lane 8 or more cycles after the event word is answered
-with zero, and a carrier that a ``frame_sync`` pulse moves from waiting to filling in between is re-armed. Otherwise
+cleared at each re-alignment as well as at each loss of lock. With the event word on ``ringL_in_*`` in cycle n, a
+request for a word that arrives on any lane in cycle n + 8 or later is answered with zero, and a ``frame_sync`` pulse
+or an uplink sample in cycle n + 4 or later meets the re-armed carrier. A carrier that a pulse in cycle n + 1 or n + 2
+moves from waiting to filling is re-armed. One that a pulse in cycle n + 3 moves to filling stays filling. Otherwise
 only a carrier in filling or running is re-armed, and an idle or waiting carrier is left as it is. Each re-arm is
 counted. An uplink sample in the cycle of the starting ``frame_sync`` pulse is discarded. Requests in the cycle of the
 word-0 request that starts a carrier are answered with zero and count no underrun. The latency from uplink port to
@@ -543,7 +544,8 @@ measurement. Measurements run only while the lane's ``EQ_ENABLE`` bit is set, an
 not restart its measurement. A delay change that takes effect, from any source, restarts the measurement and counts no
 rejection, even when a next-header check fails in that cycle. After an increase, the header that ends its filler is the
 first one timed. After a decrease, it is the header after the one on which the decrease lands. If a sent D' has not
-taken effect after three more headers have left, measuring resumes, so a request cancelled in the lane cannot stall the
+taken effect after three more headers have left, counting from the first that leaves 4 or more cycles after header
+N+1 is on ``ringL_in_*``, measuring resumes, so a request cancelled in the lane cannot stall the
 equalizer.
 
 Collisions
@@ -576,8 +578,10 @@ Collisions
      - the pulse does not start the carrier, the next one does
    * - arming write and a request for its carrier in one cycle
      - the request is answered as before the write
-   * - underrun or overrun in the cycle of a ``frame_sync`` pulse
-     - the carrier is re-armed, and that pulse does not move it to filling, the next one does
+   * - underrun of a request whose word is on ``ringL_in_*`` in cycle t and a ``frame_sync`` pulse in cycle t - 5, or
+       overrun of a sample on ``ulC_*`` in cycle s and a pulse in cycle s
+     - the carrier is re-armed, and that pulse does not move it to filling, the next one does. A later pulse moves
+       the re-armed carrier to filling.
    * - register access during ``rst_reg_n``
      - ``reg_req`` is ignored and ``reg_ack`` stays low
    * - register access during ``rst_core_n``
@@ -601,7 +605,8 @@ the slower clock.
      - after release
    * - ``rst_core_n``
      - every core register, the lanes, the equalizer, the crossbars and the alignment buffer state. SRAM contents are
-       kept but the slot map is not used until ``ENABLE`` is set.
+       kept, except that an SRAM access in the cycle of the assertion can store a wrong entry, so software writes
+       the slot map again after this reset. The slot map is not used until ``ENABLE`` is set.
      - lanes emit valid low and marker low, carrier ports emit no valid and take no samples, and register accesses
        behave as Collisions states
      - lanes unlocked, every carrier idle, registers at their reset values. The first access after release is served
@@ -617,8 +622,7 @@ four edges are dropped. A release less than 1 ns ahead of an edge may be taken a
 
 The registers that drive the SRAM inputs have no asynchronous reset, so an assertion of ``rst_core_n`` never changes
 an SRAM input inside its setup and hold window. Their enables are cleared at the first edge of ``clk_core`` with the
-reset asserted, and their address and data registers are not reset. An access launched before the assertion
-completes on the word that it addressed.
+reset asserted, and their address and data registers are not reset.
 
 Resets in test mode
 ~~~~~~~~~~~~~~~~~~~

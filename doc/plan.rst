@@ -1020,15 +1020,13 @@ Counter change
 --------------
 
 The counters at both levels clear on a read (the Interface specification, Register port): a read clears the
-counter in the cycle in which it takes the value, and the events of a clearing cycle start the new count. This change
-is now part of the RTL and of every full implementation. It was first made as an ECO on release 1.1's routed
-databases, with spare cells for a later change in metal only, and that ECO is described below. Its stages
-(flow/change.mk, the flow/eco_* and flow/spares.py scripts, the patches in eco/ and the configurations
-signoff/*_eco*.toml) are kept outside the build and CI, and they run at commit 28c412a. The layout of the repaired
-RTL has no spare cells. Release 1.1's RTL, benches and flow stay as they are, so that make
-rebuilds its databases, and the change to the RTL and the benches is a set of patches that make applies to a copy.
-Each level has its own sign-off configuration with the same limits and a frozen table whose start is release 1.1's
-database.
+counter in the cycle in which it takes the value, and the events of a clearing cycle start the new count. The change
+is part of the RTL, and make builds both levels with it through the full flow, which places no spare cells. It was
+first made as an ECO on release 1.1's routed databases, with spare cells for a later change in metal only, and that
+ECO is described below. The ECO applied the change to a copy of release 1.1's RTL and benches as patches, and it had a
+sign-off configuration at each level with the same limits and a frozen table whose start is release 1.1's database.
+Its stages (flow/change.mk, the flow/eco_* and flow/spares.py scripts, the patches in eco/ and the configurations
+signoff/*_eco*.toml) are kept outside the build and CI, and they run at commit 28c412a.
 
 The stages are scripts on the released database, the lane's first and then the top's on the changed lane's views.
 

@@ -96,10 +96,10 @@ port-register window at both levels, release 1.1 (L39b and N20) with its hand-of
 
 Open: signoff/pending holds three rows, all from run N21's cloned clock gate. The top
 of the repaired RTL (run N21) fails sign-off on the three rows of signoff/pending, so no `signoff run --release` and no hand-off views of the
-repaired RTL exist. The top's DRC has still not been run with the kit's extra rules. The registers at the SRAM inputs
-keep one residual hazard: an assertion of `rst_core_n` inside the setup window of an enable register can still meet
-address or data registers whose inputs change with the reset, because the constraints bound the assertion only by a
-maximum delay (runs, RTL repairs).
+repaired RTL exist. The top's DRC has still not been run with the kit's extra rules. An SRAM access in the cycle of an assertion of
+`rst_core_n` can store a wrong entry, because the constraints bound the assertion only by a maximum delay and do not
+order it against the SRAM input registers; the Interface specification, Resets, states this limit and asks software
+to write the slot map again after that reset.
 
 ## Tools
 
