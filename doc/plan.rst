@@ -802,8 +802,11 @@ The root (``sg13g2_buf_16``) feeds these taps.
      - the top's registers on ring and carrier port paths and the clock gates that drive them, split by side (west,
        middle, east, at 400 um either side of the centre) with gates apart from registers
      - a tap at the centre of each group on its side's leg from the root (one leg a side, so that the root drives six
-       nets, within the fanout limit of 8), with repeaters at most 400 um apart, and the tree builder below it; a clock
-       gate that the tree builder clones gets its registers in clusters of 8, each behind a buffer
+       nets, within the fanout limit of 8), with repeaters at most 400 um apart, and the tree builder below it
+
+A clock gate that the tree builder clones, in any group, takes its clock from the leaf net of the original's tree
+nearest to it where the builder leaves its clock input open, and where its gated clock is not a root of the builder's
+tree, its registers go in clusters of 8, each behind a ``sg13g2_buf_8``, so that no clone drives more than 8 loads.
 
 The partition clock pins lie 1,588.56 and 530.16 um west and 528.24 and 1,586.64 um east of the die centre, so the lane
 branch is symmetric to within 2.4 um (design review F4). The trunk runs on Metal4, Metal5 and TopMetal1.
@@ -813,6 +816,11 @@ corrections, and the chain is legalized before each measure. The stage that driv
 ``sg13g2_buf_16``, ``sg13g2_buf_8``, ``sg13g2_buf_4`` and ``sg13g2_buf_2`` to land nearest its target, because a
 stage is about 0.13 ns. Once every chain is in, each branch is corrected once more, since a chain loads the root less
 than the tap that it replaced.
+
+The tree's balance holds only while each trunk net's wire follows its pins. After the two repair rounds, a stage on the
+routed database looks for a top trunk net whose wire is longer than twice the half perimeter of its pins plus 100 um,
+takes its wire away and routes it again, with every other net held, inside its pins' span grown by 30 um on Metal4 to
+TopMetal1 and at its pins on Metal1 to Metal3.
 
 Partition
 ~~~~~~~~~

@@ -172,3 +172,33 @@ and no repair log names it), and since the clone's gated clock net was not among
 18 flops directly with no tree below it. The clock root drove 9 nets: three taps and a leg for each of six port
 groups. The top's tree script now puts every clone's flops in clusters of 8 behind buffers and gives the port groups
 one leg a side; no top run has been made with it yet. The figures were written to the record with ``--record`` and are those of a failing run.
+
+Run N22 is N21's flow with the top's clock tree script as changed after N21 (clones clustered, one leg a side from
+the root) and a new stage on the routed database that routes detoured clock trunk nets again (the plan, Clock tree).
+The placement is N21's, since neither its inputs nor the lane views changed (the lane views were written again and
+came out byte for byte equal).
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - N22
+   * - clock tree
+     - four clones made by the tree builder (a configuration-register enable gate with 2 registers, the drop
+       crossbar's port-2 sample gate with 18, two equalizer capture gates with 24 each), their registers in clusters
+       of 8; no clock net over 8 loads; the root drives 6 nets; setup +0.175 ns, hold +0.037 ns; port groups at
+       4.754 to 4.852 ns, latest sink 4.875 ns with derate, worst clock slew 0.197 ns, all on estimated parasitics
+   * - global route
+     - no overflow; setup +0.037 ns, hold -0.290 ns after the hold repair (N21: -0.149 ns and -0.423 ns)
+   * - detailed route
+     - 1 violation left (a Metal5 spacing against VSS), routed again in the first repair round
+   * - repair rounds
+     - -0.941 ns extracted before the first, -0.426 ns (one endpoint) before the second, no router violation after
+       either
+   * - detoured trunk nets
+     - one: the lane branch's net between the east pair's first and second buffers, 3,690 um of wire over the north
+       edge of the die for pins 368 um apart, as the global route had guided it; routed again in 394.5 um on Metal4
+       and Metal5 with no violation. Before this stage the east lanes' clock pins arrived at 3.745 and 3.732 ns
+       against 2.824 and 2.854 ns in the west, and the own clock insertion check read 5.874 ns at the latest sink.
+   * - final stage
+     - setup +0.091 ns, hold +0.047 ns

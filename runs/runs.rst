@@ -828,7 +828,7 @@ macros.
    * - N21
      - node
      - N20's flow on the L40b views with the repaired RTL: routing, two repair rounds, final views and GDS; SIGNOFF
-       FAIL (clocks and electrical, from a clock gate cloned by timing repair)
+       FAIL (clocks and electrical, from a clock gate cloned by the tree builder)
      - +0.122 at the final stage, +0.122 in the sign-off run (-0.149 on the global routes, -0.856 after detailed
        routing)
      - 0.0
@@ -836,4 +836,16 @@ macros.
      - 0 after the global route
      - 0 after the repair rounds
      - 806,230 cell area in the sign-off run
+     - `RTL repairs <rtl-repairs.rst>`_
+   * - N22
+     - node
+     - N21 with clone clusters and one root leg a side in the tree, and a stage that routes detoured trunk nets
+       again; SIGNOFF PASS (31 passed), release run passed (32); own clock insertion check fails (5.209 ns)
+     - +0.091 at the final stage and in the sign-off run (+0.037 on the global routes, -0.941 after detailed
+       routing)
+     - 0.0
+     - +0.047 in the sign-off run
+     - 0 after the global route
+     - 0 after the repair rounds and the detour stage
+     - 803,130 cell area in the sign-off run
      - `RTL repairs <rtl-repairs.rst>`_

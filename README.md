@@ -8,7 +8,7 @@ times, and a top level (`node`) with the crossbars, the uplink alignment buffer,
 configuration registers. It uses 14 SRAMs: per lane one 256x16 slot map and two 512x64 delay-line banks, and two
 256x64 alignment-buffer banks in the top.
 
-![node after routing and the repair rounds, run N20, with the power grid hidden](runs/images/node_route_N20_small.png)
+![node of the repaired RTL after routing, the repair rounds and the detour stage, run N22, with the power grid hidden](runs/images/node_route_N22_small.png)
 
 ![lane of the repaired RTL after routing, run L40b](runs/images/lane_route_L40b_small.png)
 
@@ -34,14 +34,17 @@ out as a full implementation of both levels:
 
 - The lane, run L40b, gets SIGNOFF PASS (31 passed: setup +0.028 ns, hold +0.059 ns, port skew 0.110 ns, IR drop
   0.187%), with the locked limits compared and its figures recorded, and its own checks pass.
-- The top, run N21 on L40b's views, routes clean with setup +0.122 ns and hold +0.050 ns at its final stage, but its
-  sign-off run fails (SIGNOFF FAIL, 29 passed; clocks and electrical failed), as does the own clock insertion check:
-  the tree builder cloned a clock gate of the drop crossbar, and the clone's gated clock got no tree, so its 18 flops'
-  clock pins see 307 ps of slew and the latest sink 5.969 ns against the 5.1 ns cap; the clock root also drives 9
-  nets against the fanout limit of 8 (signoff/pending; runs, RTL repairs). The repaired RTL is therefore not signed
-  off and not a release, and release 1.1 stays the release.
-- The top's clock tree script now gives such a clone's flops clusters behind buffers and lets the port groups of one
-  side share a leg from the root. That change has not been run yet: no top run has been made since N21.
+- The top, run N22 on L40b's views, gets SIGNOFF PASS (31 passed, setup +0.091 ns; figures recorded), and
+  `signoff run --release` passes at both levels (lane 31 passed, top 32 passed, record included). N22's clock tree
+  clusters the flops of every clock gate that the tree builder clones, and a stage on the routed database routed
+  again the one clock trunk net that the global route had sent over the north edge of the die (runs, RTL repairs).
+- The project's own clock insertion check still fails on N22 (signoff/pending): the latest sink is at 5.209 ns with
+  the 5% late derate against the 5.1 ns cap (4.961 ns without derate), behind one leaf net of the tree builder that
+  joins five clock gates 1.5 mm apart with 3,288 um of wire. The ring and carrier port registers are inside the plan
+  window (4.505 to 4.743 ns). The other own checks pass on N22 (macro inputs, manufacturability, TopMetal2 spacing,
+  flat timing in the functional mode at both corners); flat timing in the shift mode and the top's scan shift were
+  not run on N22, and `make handoff` was not run for it. Until the cap is met the repaired RTL is not a release, and
+  release 1.1 stays the release.
 
 The counter change was first made as an ECO on release 1.1's routed databases, with spare cells (runs, Counter
 change). Its stages (flow/change.mk, the flow/eco_* and flow/spares.py scripts, the patches in eco/ and
@@ -94,9 +97,7 @@ tree at each level, two repair rounds after detailed routing with the trunks hel
 port-register window at both levels, release 1.1 (L39b and N20) with its hand-off views, the lane of the repaired RTL
 (L40b) signed off, and the project's own sign-off scripts, each seen to fail on a planted bad input.
 
-Open: signoff/pending holds three rows, all from run N21's cloned clock gate. The top
-of the repaired RTL (run N21) fails sign-off on the three rows of signoff/pending, so no `signoff run --release` and no hand-off views of the
-repaired RTL exist. The top's DRC has still not been run with the kit's extra rules. An SRAM access in the cycle of an assertion of
+Open: signoff/pending holds one row, the own clock insertion check on N22 (above). The top's DRC has still not been run with the kit's extra rules. An SRAM access in the cycle of an assertion of
 `rst_core_n` can store a wrong entry, because the constraints bound the assertion only by a maximum delay and do not
 order it against the SRAM input registers; the Interface specification, Resets, states this limit and asks software
 to write the slot map again after that reset.
