@@ -912,6 +912,16 @@ high on the alignment SRAMs' clock pins, whose slew it puts at 202 ps at the slo
 that N18 routed from an estimate of 241 ps. Sign-off's figure at the typical corner is the one that counts, and N20's
 worst clock pin comes to 129.16 ps there, against N18's 147.79 ps.
 
+The tree stage applies the 170 ps rule to register clock pins only, so a leaf of the tree builder that drives clock
+gates alone is not looked at there. After the detour stage, a last stage on the routed database applies the rule on the
+extracted wires to register and clock-gate clock pins both: each leaf driver over 170 ps at the slow corner goes one
+size up (``sg13g2_buf_8`` to ``sg13g2_buf_16``), is legalized with the cells within 10 um of it free, and the nets of
+every cell that moved are routed again. In N23 it sized eight leaf drivers, all of them on leaves of clock gates. The
+worst was a leaf that joins five clock gates 1.5 mm apart with 3,288 um of wire, at 0.715 ns of slew at the gates,
+which had put the latest sink at 5.209 ns with derate in N22; N23's latest sink is at 4.984 ns with derate, 116 ps
+under the cap rather than the 140 ps that the table under Targets allows for, because N22's tree stage left its
+latest sink at 4.875 ns, 25 ps over the target, and routing added 109 ps.
+
 SRAM clock pins
 ~~~~~~~~~~~~~~~
 

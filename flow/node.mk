@@ -154,6 +154,12 @@ NODE_DETOUR_SETTINGS := \
   DETOUR_SLACK_UM=100 \
   DETOUR_CORRIDOR_UM=30
 
+# leaf drivers sized on the routed database, with the tree stage's slew target (CLOCK_SLEW_TARGET)
+NODE_SIZING_SETTINGS := \
+  SIZING_INPUT=6_4_detours \
+  SIZING_OUTPUT=6_5_sizing \
+  SIZING_CORRIDOR_UM=30
+
 NODE_ENV := RESULT_DIR=$(CURDIR)/$(NODE_DIR) REPORT_DIR=$(CURDIR)/$(NODE_DIR) SCRATCH_DIR=$(CURDIR)/build/nodeflow \
   MACRO_LEFS="$(NODE_MACRO_LEFS)" MACRO_SLOW_LIBS="$(NODE_MACRO_LIBS)" MACRO_FAST_LIBS="$(NODE_MACRO_FAST_LIBS)" \
   LANE_CLOCK_REPORT=$(CURDIR)/$(ABSTRACT_DIR)/lane_slow_clock.rpt
@@ -167,7 +173,8 @@ NODE_CTS_STAMP := $(call stamp,$(NODE_DIR)/5_cts.stamp,flow/common.tcl flow/rc.t
 NODE_ROUTE_STAMP := $(call stamp,$(NODE_DIR)/6_route.stamp,flow/common.tcl flow/rc.tcl flow/corners.tcl flow/node_route.tcl flow/route_trunks.tcl flow/route_trunks_again.tcl flow/clock_trunks.tcl flow/detail_route.tcl,$(NODE_ROUTE_SETTINGS))
 NODE_ECO_STAMP := $(call stamp,$(NODE_DIR)/6_3_eco.stamp,flow/common.tcl flow/rc.tcl flow/corners.tcl flow/doors.tcl flow/eco_extract.tcl flow/eco.tcl,$(NODE_ROUTE_SETTINGS) $(NODE_ECO_SETTINGS))
 NODE_DETOUR_STAMP := $(call stamp,$(NODE_DIR)/6_4_detours.stamp,flow/common.tcl flow/rc.tcl flow/clock_trunks.tcl flow/trunk_detours.tcl,$(NODE_ROUTE_SETTINGS) $(NODE_DETOUR_SETTINGS))
-NODE_FINAL_STAMP := $(call stamp,$(NODE_DIR)/6_final.stamp,flow/common.tcl flow/rc.tcl flow/corners.tcl flow/final.tcl flow/stream.py,$(NODE_ROUTE_SETTINGS))
+NODE_SIZING_STAMP := $(call stamp,$(NODE_DIR)/6_5_sizing.stamp,flow/common.tcl flow/rc.tcl flow/corners.tcl flow/clock_trunks.tcl flow/eco_extract.tcl flow/clock_sizing.tcl $(NODE_SDC_FILES),$(NODE_ROUTE_SETTINGS) $(NODE_SIZING_SETTINGS))
+NODE_FINAL_STAMP := $(call stamp,$(NODE_DIR)/6_final.stamp,flow/common.tcl flow/rc.tcl flow/corners.tcl flow/final.tcl flow/stream.py,$(NODE_ROUTE_SETTINGS) ROUTED_STAGE=6_5_sizing)
 
 .PHONY: lane-abstract node node-synth node-floorplan node-pdn node-place node-cts node-route node-eco node-final node-clean
 lane-abstract: $(LANE_VIEWS)
@@ -178,7 +185,7 @@ node-pdn: $(NODE_DIR)/3_pdn.odb
 node-place: $(NODE_DIR)/4_place.odb
 node-cts: $(NODE_DIR)/5_cts.odb
 node-route: $(NODE_DIR)/6_2_detail_route.odb
-node-eco: $(NODE_DIR)/6_4_detours.odb
+node-eco: $(NODE_DIR)/6_5_sizing.odb
 node-final: $(NODE_DIR)/6_final.gds
 
 # Files that the flow writes are hashed by these rules once they are up to date, because a clean build has none when
@@ -284,8 +291,13 @@ $(NODE_DIR)/6_4_detours.odb: $(NODE_DIR)/6_4_detours.stamp $(NODE_DIR)/6_4_eco.o
 	$(call run,env $(NODE_ENV) $(NODE_ROUTE_SETTINGS) $(NODE_DETOUR_SETTINGS) $(OPENROAD_ROUTE) flow/trunk_detours.tcl,$(NODE_DIR)/6_4_detours.log)
 	cat $(NODE_DIR)/6_4_detours.rpt
 
-$(NODE_DIR)/6_final.odb: $(NODE_DIR)/6_final.stamp $(NODE_DIR)/6_4_detours.odb
-	$(call run,env $(NODE_ENV) $(NODE_ROUTE_SETTINGS) ROUTED_STAGE=6_4_detours $(OPENROAD) flow/final.tcl,$(NODE_DIR)/6_5_final.log)
+$(NODE_DIR)/6_5_sizing.odb: $(NODE_DIR)/6_5_sizing.stamp $(NODE_DIR)/6_4_detours.odb
+	$(call run,env $(NODE_ENV) $(NODE_ROUTE_SETTINGS) ECO_INPUT=6_4_detours ECO_OUTPUT=6_5_sizing $(OPENROAD) flow/eco_extract.tcl,$(NODE_DIR)/6_5_sizing_extract.log)
+	$(call run,env $(NODE_ENV) $(NODE_ROUTE_SETTINGS) $(NODE_SIZING_SETTINGS) $(OPENROAD_ROUTE) flow/clock_sizing.tcl,$(NODE_DIR)/6_5_sizing.log)
+	grep -v '^changed' $(NODE_DIR)/6_5_sizing.rpt
+
+$(NODE_DIR)/6_final.odb: $(NODE_DIR)/6_final.stamp $(NODE_DIR)/6_5_sizing.odb
+	$(call run,env $(NODE_ENV) $(NODE_ROUTE_SETTINGS) ROUTED_STAGE=6_5_sizing $(OPENROAD) flow/final.tcl,$(NODE_DIR)/6_6_final.log)
 	cat $(NODE_DIR)/6_final.rpt
 
 # the node's GDS holds the routed lane under its own cell name
