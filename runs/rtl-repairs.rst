@@ -202,3 +202,58 @@ came out byte for byte equal).
        against 2.824 and 2.854 ns in the west, and the own clock insertion check read 5.874 ns at the latest sink.
    * - final stage
      - setup +0.091 ns, hold +0.047 ns
+
+N22's sign-off run passed (31 passed, figures recorded), and so did ``signoff run --release`` at the top (32 passed).
+The own clock insertion check failed on it: the latest sink came to 5.209 ns with derate against the 5.1 ns cap (4.961
+ns without derate), at the registers behind five clock gates on one leaf net of the tree builder,
+``clknet_leaf_13_clk_top_tap_net``. That net joins the gates 1.5 mm apart with 3,288 um of wire behind an
+``sg13g2_buf_8``, because the global route took its western branch south over an alignment SRAM, and the gates'
+clock pins saw 0.715 ns of slew at the slow corner. The tree stage sizes leaf drivers by the slew at register clock
+pins only, so a leaf that drives clock gates alone was never looked at. A trial that routed the net again inside its
+pins' span, as the detour stage does, left two Metal5 shorts after three router iterations, and the router's next
+iteration grew past 29 GB; it was stopped.
+
+Run N23 is N22's routed database with one more stage after the detour stage, which applies the tree stage's slew rule
+on the extracted wires to register and clock-gate clock pins alike (the plan, Clock slew). Its first run routed the
+parents of the sized leaves again from the global route's guides, and 13 of their segments came out on Metal2 and
+Metal3, which the own manufacturability check failed; the stage now guides a trunk net that it routes again as the
+detour stage does, and the figures below are those of that second run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - N23
+   * - leaf sizing
+     - eight leaf drivers from ``sg13g2_buf_8`` to ``sg13g2_buf_16``, all on leaves of clock gates, at 0.171 to 0.715
+       ns of slew before; one ``sg13g2_buf_16`` leaf over the target was left (0.242 ns, the tap of the middle port
+       group's clock gates); 23 cells changed or moved (up to 36.06 um), 53 nets routed again, among them six trunk
+       nets, each with no segment below Metal4; no router violation, no antenna round
+   * - final stage
+     - setup +0.097 ns, hold +0.042 ns
+   * - own clock insertion check
+     - PASS: latest sink 4.984 ns with derate (4.747 ns without), ring and carrier port registers 4.505 to 4.744 ns
+       without derate, lane pins 2.823 to 2.897 ns
+   * - sign-off
+     - SIGNOFF PASS (31 passed, figures recorded): setup +0.097 ns, hold +0.044 ns, port skew 0.225 ns at the slow
+       corner, clock-pin slew 89.06 ps at the typical corner, IR drop 0.339% on ``VDD`` (4.07 mV) at 192.2 mW;
+       ``signoff run --release`` passed (32 passed, record compared)
+
+.. code-block:: text
+
+   PASS  clocks       16 of 16 items passed, 750 s
+   PASS  drc          3 of 3 items passed, 1408 s
+   SIGNOFF PASS node: 31 passed; not applicable: frozen, rebuilt, record
+
+The own checks pass on N23 and L40b: macro inputs, manufacturability, TopMetal2 spacing and clock insertion at both
+levels, flat timing in both modes at both corners (N23 with the L40b lanes), and the scan shift through every chain
+at both levels (the top's 28 chains, 13,759 scan flops, longest 525). Each was run on its own. The leaf that the stage
+left over the slew target, the tap net of the middle port group's clock gates at 0.242 ns at the slow corner, is
+already driven by an ``sg13g2_buf_16``; it reaches clock gates only, and sign-off's clock-pin slew at the typical
+corner passes with 89.06 ps. ``make handoff`` wrote every view from L40b and N23 and its manufacturability reports
+passed, and ``make pin-tables`` on its abstracts wrote the pin tables unchanged.
+
+.. figure:: images/node_route_N23_small.png
+
+   The top of run N23 after routing, the repair rounds, the detour stage and the leaf sizing stage, with the power
+   grid hidden.

@@ -849,3 +849,15 @@ macros.
      - 0 after the repair rounds and the detour stage
      - 803,130 cell area in the sign-off run
      - `RTL repairs <rtl-repairs.rst>`_
+   * - N23
+     - node
+     - N22's routed database with a stage that sizes up leaf drivers whose slew at register or clock-gate clock
+       pins is over the slow-corner target on the extracted wires (eight drivers); SIGNOFF PASS (31 passed), release
+       run passed (32); own clock insertion check passes (4.984 ns)
+     - +0.097 at the final stage and in the sign-off run (N22's +0.037 on the global routes)
+     - 0.0
+     - +0.044 in the sign-off run
+     - 0 after the global route (N22's)
+     - 0 after the sizing stage
+     - 803,307 cell area in the sign-off run
+     - `RTL repairs <rtl-repairs.rst>`_

@@ -8,7 +8,7 @@ times, and a top level (`node`) with the crossbars, the uplink alignment buffer,
 configuration registers. It uses 14 SRAMs: per lane one 256x16 slot map and two 512x64 delay-line banks, and two
 256x64 alignment-buffer banks in the top.
 
-![node of the repaired RTL after routing, the repair rounds and the detour stage, run N22, with the power grid hidden](runs/images/node_route_N22_small.png)
+![node of the repaired RTL after routing, the repair rounds, the detour stage and the leaf sizing stage, run N23, with the power grid hidden](runs/images/node_route_N23_small.png)
 
 ![lane of the repaired RTL after routing, run L40b](runs/images/lane_route_L40b_small.png)
 
@@ -34,17 +34,19 @@ out as a full implementation of both levels:
 
 - The lane, run L40b, gets SIGNOFF PASS (31 passed: setup +0.028 ns, hold +0.059 ns, port skew 0.110 ns, IR drop
   0.187%), with the locked limits compared and its figures recorded, and its own checks pass.
-- The top, run N22 on L40b's views, gets SIGNOFF PASS (31 passed, setup +0.091 ns; figures recorded), and
-  `signoff run --release` passes at both levels (lane 31 passed, top 32 passed, record included). N22's clock tree
-  clusters the flops of every clock gate that the tree builder clones, and a stage on the routed database routed
-  again the one clock trunk net that the global route had sent over the north edge of the die (runs, RTL repairs).
-- The project's own clock insertion check still fails on N22 (signoff/pending): the latest sink is at 5.209 ns with
-  the 5% late derate against the 5.1 ns cap (4.961 ns without derate), behind one leaf net of the tree builder that
-  joins five clock gates 1.5 mm apart with 3,288 um of wire. The ring and carrier port registers are inside the plan
-  window (4.505 to 4.743 ns). The other own checks pass on N22 (macro inputs, manufacturability, TopMetal2 spacing,
-  flat timing in the functional mode at both corners); flat timing in the shift mode and the top's scan shift were
-  not run on N22, and `make handoff` was not run for it. Until the cap is met the repaired RTL is not a release, and
-  release 1.1 stays the release.
+- The top, run N23 on L40b's views, gets SIGNOFF PASS (31 passed, setup +0.097 ns, hold +0.044 ns, port skew
+  0.225 ns, IR drop 0.339%; figures recorded), and `signoff run --release` passes at both levels (lane 31 passed
+  in run L40b, top 32 passed). N23 is run N22's routed database with one more stage, which gives a stronger driver
+  to each leaf of the clock tree whose slew at its register or clock-gate clock pins is over the slow-corner target on
+  the extracted wires (runs, RTL repairs).
+- The project's own checks pass on N23 and L40b, 15 of 15: macro inputs, manufacturability and TopMetal2 spacing at
+  both levels, clock insertion at both levels (N23's latest sink at 4.984 ns with derate against the 5.1 ns cap, the
+  ring and carrier port registers at 4.505 to 4.744 ns, inside the plan window), flat timing in both modes at both
+  corners, the scan shift through every chain at both levels, and the four-state reset simulation. Each was run on
+  its own; `make signoff` as one command was not run on these builds. `make handoff` writes every hand-off view from
+  them and its manufacturability reports pass, and the pin tables written from its abstracts equal release 1.1's.
+- The repaired RTL is not yet a release: the integration notes still describe release 1.1, and no rebuild from an
+  empty build folder has been made of L40b and N23. Release 1.1 stays the release.
 
 The counter change was first made as an ECO on release 1.1's routed databases, with spare cells (runs, Counter
 change). Its stages (flow/change.mk, the flow/eco_* and flow/spares.py scripts, the patches in eco/ and
@@ -56,30 +58,29 @@ Release 1.0 was commit 3474dff (lane L37, top N18, release rebuild R2). Its ring
 ## Targets and results
 
 Figures come from the runs named (runs/runs.rst), at the commit that records them. The lane's figures are those of
-L40b, on the repaired RTL. The top's are those of N20 in release 1.1, also repeated by the release rebuild R3, until
-the top of the repaired RTL is signed off. Timing is at the slow corner
+L40b and the top's those of N23 (on N22's placement, tree and routes), both on the repaired RTL. Timing is at the slow corner
 (1.08 V, 125 C) with 5% derate and 250 ps setup uncertainty. Figures after the clock tree rest on propagated clocks and
 estimated parasitics unless they say extracted; at the top they rest on the lane's timing view and are estimates.
 
 | target | required | measured | run |
 |---|---|---|---|
 | core clock, lane | 8.51 ns | -0.031 ns on the global routes, -0.703 ns extracted before the first repair round, -0.049 ns before the second and +0.028 ns after it; in the sign-off run setup +0.028 ns and hold +0.059 ns | L40b |
-| core clock, top, lanes timed through their Liberty view | as above | WNS +0.154 ns after the tree and +0.242 ns on the global routes, -0.560 ns extracted before the first repair round, +0.046 ns before the second and +0.106 ns after it; in the sign-off run setup +0.106 ns and hold +0.043 ns | N20 |
+| core clock, top, lanes timed through their Liberty view | as above | WNS +0.175 ns after the tree and +0.037 ns on the global routes (N22), -0.941 ns extracted before the first repair round, -0.426 ns before the second, +0.091 ns after the detour stage (N22) and +0.097 ns after the leaf sizing stage; in the sign-off run setup +0.097 ns and hold +0.044 ns | N22, N23 |
 | ring throughput | 30,000 Mb/s in all, 7,520 Mb/s on the slowest lane | 30,082 and 7,520 Mb/s | bench run workload |
 | lane-in to lane-out latency at D = 0 | 10 cycles or fewer | 8 cycles | bench run delay |
 | cells per lane at synthesis | about 17,000, GAIN_WIDTH 8 to 16 | 17,565 with GAIN_WIDTH 12 | L40b |
 | top's own cells at synthesis | about 14,000 | 37,272 (about 28,700 without buffers and ties) | N2 |
-| SRAM macros | 14 | 14 | L39b, N20 |
+| SRAM macros | 14 | 14 | L40b, N23 |
 | partition starting utilization | 52% | 51.7% at the floorplan | L22 |
 | outline | 3:1 rectangle, partitions in a row along the north edge | 4,360.8 x 1,455.3 um (2.997:1 on the row grid), lanes 1,020.0 x 861.84 um | N6 |
 | plain channels between partitions | 40 um at most | 38.4 um | N6 |
 | scan chains | 600 flops at most | lane 4 chains of 493 to 494; top 12 chains of up to 523, and the lanes' 16 | L22, N6 |
 | setup and hold uncertainty | 250 ps and 50 ps, hold also at the fast corner | in the SDC of both levels; hold repaired at both corners after the tree | L22, N6 |
-| global routing | no overflow before detailed routing | lane none after the global route with Metal3 reduced by 0.35 (330 tracks with 0.5 in L40a); top none | L40b, N20 |
-| detailed routing | no violation | lane none after detailed routing, top none; none in the sign-off runs' router check on the final databases | L40b, N20 |
-| clock insertion delay | 5.1 ns at most; ring and carrier port registers at 4.4 to 4.85 ns (the plan, Clock tree) | 4.973 ns with derate (4.736 ns without) at the latest sink, flat through the L39b lanes with extracted parasitics; ring and carrier port registers at 4.528 to 4.736 ns without derate, inside the window | N20 |
-| static IR drop | 3% per rail (2.0% lane, 1.0% top) | lane 0.187% on VDD (2.24 mV) at 39.4 mW of workload power; top 0.382% on VDD (4.58 mV) at 191.5 mW | L40b, R3 |
-| manufacturability report | trunks on Metal4 and above, no shape on reserved Metal4 tracks | lane (L40b): passes, no shape on reserved tracks, every trunk on Metal4 (5,833 um) and Metal5 (12,840 um) with only pin stubs below; node (R3): passes, no shape on reserved tracks, every top trunk on Metal4 (32,494 um), Metal5 (68,659 um) and TopMetal1 (723 um) with only pin stubs below, the lanes clean | L40b, R3 |
+| global routing | no overflow before detailed routing | lane none after the global route with Metal3 reduced by 0.35 (330 tracks with 0.5 in L40a); top none | L40b, N22 |
+| detailed routing | no violation | lane none after detailed routing; top none after the repair rounds, the detour stage and the leaf sizing stage; none in the sign-off runs' router check on the final databases | L40b, N23 |
+| clock insertion delay | 5.1 ns at most; ring and carrier port registers at 4.4 to 4.85 ns (the plan, Clock tree) | 4.984 ns with derate (4.747 ns without) at the latest sink, flat through the L40b lanes with extracted parasitics; ring and carrier port registers at 4.505 to 4.744 ns without derate, inside the window | N23 |
+| static IR drop | 3% per rail (2.0% lane, 1.0% top) | lane 0.187% on VDD (2.24 mV) at 39.4 mW of workload power; top 0.339% on VDD (4.07 mV) at 192.2 mW | L40b, N23 |
+| manufacturability report | trunks on Metal4 and above, no shape on reserved Metal4 tracks | lane (L40b): passes, no shape on reserved tracks, every trunk on Metal4 (5,833 um) and Metal5 (12,840 um) with only pin stubs below; node (N23): passes, no shape on reserved tracks, every top trunk on Metal4 (30,146 um), Metal5 (65,821 um) and TopMetal1 (671 um) with only pin stubs below, the lanes clean | L40b, N23 |
 
 The top came out at about twice its planned size, so the node is about 107,500 cells at synthesis rather than the
 planned 82,000 (the plan, Plan estimates).
@@ -94,10 +95,10 @@ survivors (102 and 109) are covered by formal proofs in tests/formal, and 96.7% 
 own bench; coverage 99.2% of lines and 99.1% of branches at the node, 99.7% and 99.6% at the lane), the constraints of
 both modes at both levels, the flow of both levels from synthesis to GDS with the clock trunks routed first, a reset
 tree at each level, two repair rounds after detailed routing with the trunks held, the clock tree built to the plan's
-port-register window at both levels, release 1.1 (L39b and N20) with its hand-off views, the lane of the repaired RTL
-(L40b) signed off, and the project's own sign-off scripts, each seen to fail on a planted bad input.
+port-register window at both levels, release 1.1 (L39b and N20) with its hand-off views, both levels of the repaired
+RTL (L40b and N23) signed off, and the project's own sign-off scripts, each seen to fail on a planted bad input.
 
-Open: signoff/pending holds one row, the own clock insertion check on N22 (above). The top's DRC has still not been run with the kit's extra rules. An SRAM access in the cycle of an assertion of
+Open: signoff/pending is empty. The repaired RTL is not yet a release (above). The top's DRC has still not been run with the kit's extra rules. An SRAM access in the cycle of an assertion of
 `rst_core_n` can store a wrong entry, because the constraints bound the assertion only by a maximum delay and do not
 order it against the SRAM input registers; the Interface specification, Resets, states this limit and asks software
 to write the slot map again after that reset.
