@@ -578,7 +578,7 @@ Collisions
      - the pulse does not start the carrier, the next one does
    * - arming write and a request for its carrier in one cycle
      - the request is answered as before the write
-   * - underrun of a request whose word is on ``ringL_in_*`` in cycle t and a ``frame_sync`` pulse in cycle t - 5, or
+   * - underrun of a request whose word is on ``ringL_in_*`` in cycle t and a ``frame_sync`` pulse in cycle t - 4, or
        overrun of a sample on ``ulC_*`` in cycle s and a pulse in cycle s
      - the carrier is re-armed, and that pulse does not move it to filling, the next one does. A later pulse moves
        the re-armed carrier to filling.
