@@ -1034,6 +1034,31 @@ script on each routed database reports trunk wire length by layer and any shape 
 a trunk has wire below Metal4 other than pin stubs and vias, or when any shape sits on a reserved track. The top is
 read together with its partitions.
 
+Antenna diodes
+--------------
+
+The router's antenna check and the sign-off command's read a hardened block through its LEF, so the metal and gates
+inside a lane or an SRAM are not in their ratios, and a diode or driver protects a gate only from the metal layer
+that joins it on up. A diode beside a lane's pin on the top side is not enough: the top router may join it by a
+higher layer than the one that reaches the pin, so the lane's own gates and wire, and the top's wire below that
+layer, count against a gate with no diode. Both levels therefore put an ``sg13g2_antennanp`` of its own beside each
+gate across a block edge, once the repairs on the global routes are done, and legalize and route it with the rest:
+
+* beside each input pin of a lane (one row above a north pin, four rows below a south pin) and of an SRAM (just
+  outside its halo, at the nearest edge), the clock pins included;
+* beside each standard-cell input driven by an output pin of a lane or an SRAM;
+* beside each standard-cell input driven by an input port of the level, so that a wire of the level above that
+  ends on the pin meets a diode at the gate that it reaches. Inside the lane this protects the lane's gates whatever
+  the top's route does.
+
+An SRAM input driven by a tie cell has no diode of its own: ``repair_tie_fanout`` puts the tie cell beside the pin,
+and its drain is a diode joined by the same short wire. The final stage of each level lists every such gate whose
+net has no diode within 40 um of the place where its diode was put, such as a gate that a later repair added.
+
+The project's antenna check runs the kit's antenna deck on each level's GDS, the lanes and SRAMs included, with the
+diode counted at a layer only where the metal up to that layer joins it to the gate. It fails on a ratio over 220
+against the limit of 200.
+
 Counter change
 --------------
 

@@ -12,7 +12,8 @@ CHECK_LIBS_slow = $(STDCELL_SLOW_LIB) $(MACRO_SLOW_LIBS)
 CHECK_LIBS_fast = $(STDCELL_LIB_fast) $(MACRO_LIBS_fast)
 CHECK_FLAT := $(foreach mode,$(CHECK_MODES),$(foreach corner,$(CHECK_CORNERS),checks-flat-$(mode)-$(corner)))
 CHECK_STEPS := checks-lane-macro-inputs checks-node-macro-inputs checks-lane-manufacturability checks-node-manufacturability checks-lane-tm2-spacing \
-  checks-node-tm2-spacing checks-lane-clock-insertion checks-node-clock-insertion $(CHECK_FLAT)
+  checks-node-tm2-spacing checks-lane-antennas checks-node-antennas checks-lane-clock-insertion checks-node-clock-insertion \
+  $(CHECK_FLAT)
 
 # A check runs under a time limit and keeps its whole output as a report. Its exit status is the check's.
 define check
@@ -24,12 +25,14 @@ define check
   exit $$status
 endef
 
-.PHONY: checks checks-manufacturability checks-tm2-spacing checks-clock-insertion checks-flat-timing
+.PHONY: checks checks-manufacturability checks-tm2-spacing checks-antennas checks-clock-insertion checks-flat-timing
+.PHONY: checks-lane-antennas checks-node-antennas
 .PHONY: checks-lane-manufacturability checks-node-manufacturability checks-lane-tm2-spacing checks-node-tm2-spacing
 .PHONY: checks-lane-clock-insertion checks-node-clock-insertion $(CHECK_FLAT)
 checks: $(CHECK_STEPS)
 checks-manufacturability: checks-lane-manufacturability checks-node-manufacturability
 checks-tm2-spacing: checks-lane-tm2-spacing checks-node-tm2-spacing
+checks-antennas: checks-lane-antennas checks-node-antennas
 checks-clock-insertion: checks-lane-clock-insertion checks-node-clock-insertion
 checks-flat-timing: $(CHECK_FLAT)
 
@@ -59,6 +62,16 @@ checks-lane-tm2-spacing:
 
 checks-node-tm2-spacing:
 	$(call check,$(PYTHON_EXE) scripts/tm2_spacing.py $(CHECK_NODE).gds --top node,node_tm2_spacing)
+
+# antenna ratios on the GDS, with the metal and gates inside the SRAMs and the lanes, each diode counted from the
+# layer that joins it (scripts/antenna_gds.py); the top takes over half an hour
+checks-lane-antennas:
+	$(call check,$(PYTHON_EXE) scripts/antenna_gds.py $(CHECK_LANE).gds --top lane --out $(CHECKS_DIR)/lane_antennas \
+	  --threads $(ROUTE_THREADS),lane_antennas)
+
+checks-node-antennas:
+	$(call check,$(PYTHON_EXE) scripts/antenna_gds.py $(CHECK_NODE).gds --top node --out $(CHECKS_DIR)/node_antennas \
+	  --threads $(ROUTE_THREADS),node_antennas)
 
 # insertion delay at the slow corner, the node flat through its partitions
 checks-lane-clock-insertion:

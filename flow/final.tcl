@@ -1,5 +1,6 @@
 source $::env(FLOW_DIR)/common.tcl
 source $::env(FLOW_DIR)/corners.tcl
+source $::env(FLOW_DIR)/antennas.tcl
 
 read_db $result_dir/$::env(ROUTED_STAGE).odb
 read_corners
@@ -33,5 +34,17 @@ report_corners $report $report_dir/6_final_paths.rpt
 tee -file $report -append -quiet {report_clock_skew -setup -digits 3}
 tee -file $report -append -quiet {report_check_types -max_slew -max_capacitance -max_fanout -violators}
 tee -file $report -append -quiet {check_antennas -report_file $report_dir/6_final_antenna.rpt}
+
+# each gate across a block edge with no diode of its own net within 40 um of where its diode was put
+# (flow/antennas.tcl): a diode that legalization moved further, or a gate that a repair after the diode stage added
+set unprotected [antenna_unprotected [expr {[info exists ::env(PARTITION_MASTER)] ? $::env(PARTITION_MASTER) : {}}] 40.0]
+set handle [open $report_dir/6_final_edge_diodes.rpt w]
+foreach item $unprotected {
+  puts $handle $item
+}
+close $handle
+set handle [open $report a]
+puts $handle "edge_gates_without_diode [llength $unprotected]"
+close $handle
 tee -file $report -append -quiet {report_design_area}
 

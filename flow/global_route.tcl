@@ -1,6 +1,7 @@
 source $::env(FLOW_DIR)/common.tcl
 source $::env(FLOW_DIR)/corners.tcl
 source $::env(FLOW_DIR)/doors.tcl
+source $::env(FLOW_DIR)/antennas.tcl
 
 read_db $result_dir/5_cts.odb
 read_corners
@@ -39,6 +40,16 @@ global_route -end_incremental -allow_congestion -congestion_report_file $report_
 
 # The repair's buffers and moves leave nets with pins on both sides of a bank; they get repeaters in the corridor.
 split_bank_crossings door_gr
+
+# diodes at the SRAMs' pins and beside the gates of the lane's inputs, on the repaired netlist (flow/antennas.tcl)
+set diodes [add_block_diodes {}]
+puts "antenna diodes: $diodes"
+set handle [open $report_dir/6_1_antennas.rpt w]
+dict for {kind count} $diodes {
+  puts $handle "antenna_diodes_$kind $count"
+}
+close $handle
+global_connect
 detailed_placement
 check_placement -verbose
 

@@ -128,10 +128,10 @@ LANE_PDN_STAMP := $(call stamp,$(LANE_DIR)/3_pdn.stamp,flow/common.tcl flow/rc.t
 LANE_PLACE_STAMP := $(call stamp,$(LANE_DIR)/4_place.stamp,flow/common.tcl flow/rc.tcl flow/place_global.tcl flow/node_chains.py flow/stitch.py flow/corridor.py flow/place_repair.tcl flow/reset_tree.tcl flow/doors.tcl flow/place_detail.tcl flow/route_estimate.tcl flow/image.tcl $(wildcard flow/constraints/lane*.sdc),$(LANE_PLACE_SETTINGS))
 
 LANE_CTS_STAMP := $(call stamp,$(LANE_DIR)/5_cts.stamp,flow/common.tcl flow/rc.tcl flow/corners.tcl flow/cts.tcl $(wildcard flow/constraints/lane*.sdc),$(LANE_CTS_SETTINGS))
-LANE_GLOBAL_ROUTE_STAMP := $(call stamp,$(LANE_DIR)/6_1_global_route.stamp,flow/common.tcl flow/rc.tcl flow/corners.tcl flow/doors.tcl flow/global_route.tcl,$(LANE_ROUTE_SETTINGS))
+LANE_GLOBAL_ROUTE_STAMP := $(call stamp,$(LANE_DIR)/6_1_global_route.stamp,flow/common.tcl flow/rc.tcl flow/corners.tcl flow/doors.tcl flow/antennas.tcl flow/global_route.tcl,$(LANE_ROUTE_SETTINGS))
 LANE_DETAIL_ROUTE_STAMP := $(call stamp,$(LANE_DIR)/6_2_detail_route.stamp,flow/common.tcl flow/rc.tcl flow/route_trunks.tcl flow/route_trunks_again.tcl flow/clock_trunks.tcl flow/detail_route.tcl,$(LANE_ROUTE_SETTINGS))
 LANE_ECO_STAMP := $(call stamp,$(LANE_DIR)/6_3_eco.stamp,flow/common.tcl flow/rc.tcl flow/corners.tcl flow/doors.tcl flow/eco_extract.tcl flow/eco.tcl,$(LANE_ROUTE_SETTINGS) $(LANE_ECO_SETTINGS))
-LANE_FINAL_STAMP := $(call stamp,$(LANE_DIR)/6_final.stamp,flow/common.tcl flow/rc.tcl flow/corners.tcl flow/final.tcl flow/stream.py,$(LANE_ROUTE_SETTINGS))
+LANE_FINAL_STAMP := $(call stamp,$(LANE_DIR)/6_final.stamp,flow/common.tcl flow/rc.tcl flow/corners.tcl flow/antennas.tcl flow/final.tcl flow/stream.py,$(LANE_ROUTE_SETTINGS))
 
 .PHONY: lane lane-synth lane-floorplan lane-pdn lane-place lane-cts lane-route lane-eco lane-final lane-clean
 lane: lane-final
@@ -179,7 +179,7 @@ $(LANE_DIR)/5_cts.odb: $(LANE_DIR)/5_cts.stamp $(LANE_DIR)/4_place.odb
 
 $(LANE_DIR)/6_1_global_route.odb: $(LANE_DIR)/6_1_global_route.stamp $(LANE_DIR)/5_cts.odb
 	$(call run,env $(LANE_ENV) $(LANE_ROUTE_SETTINGS) $(OPENROAD) flow/global_route.tcl,$(LANE_DIR)/6_1_global_route.log)
-	cat $(LANE_DIR)/6_1_global_route.rpt
+	cat $(LANE_DIR)/6_1_antennas.rpt $(LANE_DIR)/6_1_global_route.rpt
 
 $(LANE_DIR)/6_2_detail_route.odb: $(LANE_DIR)/6_2_detail_route.stamp $(LANE_DIR)/6_1_global_route.odb
 	$(call run,env $(LANE_ENV) $(LANE_ROUTE_SETTINGS) $(OPENROAD_ROUTE) flow/route_trunks.tcl,$(LANE_DIR)/6_2_trunks.log)

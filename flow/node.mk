@@ -36,6 +36,8 @@ NODE_MACRO_LEFS := $(MACRO_LEFS) $(CURDIR)/$(LANE_DIR)/lane.lef
 NODE_MACRO_LIBS := $(MACRO_SLOW_LIBS) $(CURDIR)/$(LANE_DIR)/lane_slow.lib
 NODE_MACRO_FAST_LIBS := $(MACRO_FAST_LIBS) $(CURDIR)/$(LANE_DIR)/lane_fast.lib
 LANE_MASTER := lane
+# the keep-out around each macro, which the diodes at the SRAMs' pins stand outside of (flow/antennas.tcl)
+NODE_MACRO_HALO := 10
 ALIGN_MASTER := RM_IHPSG13_1P_256x64_c2_bm_bist
 
 # synthesis
@@ -57,7 +59,7 @@ NODE_FLOORPLAN_SETTINGS := \
   LANE_EDGE_MARGIN=82.8 \
   CORE_MARGIN_X=4.8 \
   CORE_MARGIN_ROWS=1 \
-  MACRO_HALO=10 \
+  MACRO_HALO=$(NODE_MACRO_HALO) \
   LANE_MASTER=$(LANE_MASTER) \
   LANE_CHANNEL=38.4 \
   PORT_ROWS=3 \
@@ -140,6 +142,7 @@ NODE_ROUTE_SETTINGS := \
   CLOCK_PIN=clk_core \
   TRUNK_PASSES=$(TRUNK_PASSES) \
   PARTITION_MASTER=$(LANE_MASTER) \
+  MACRO_HALO=$(NODE_MACRO_HALO) \
   FILL_CELLS="sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1"
 
 # repair rounds on the routed database
@@ -169,12 +172,12 @@ NODE_SYNTH_STAMP := $(call stamp,$(NODE_DIR)/1_synth.stamp,flow/synth.tcl flow/a
 NODE_FLOORPLAN_STAMP := $(call stamp,$(NODE_DIR)/2_floorplan.stamp,flow/common.tcl flow/rc.tcl flow/node_floorplan.tcl flow/tracks.tcl flow/macros.py flow/pins.py flow/scan.py flow/pins/node.pins,$(NODE_FLOORPLAN_SETTINGS))
 NODE_PDN_STAMP := $(call stamp,$(NODE_DIR)/3_pdn.stamp,flow/common.tcl flow/rc.tcl flow/node_pdn.tcl flow/node_pdn_lanes.py flow/pdn_clip.py flow/node_tm2_spacing.py flow/pdn_check.tcl,$(NODE_PDN_SETTINGS))
 NODE_PLACE_STAMP := $(call stamp,$(NODE_DIR)/4_place.stamp,flow/common.tcl flow/rc.tcl flow/node_place_global.tcl flow/node_chains.py flow/stitch.py flow/place_detail.tcl flow/reset_tree.tcl flow/node_route_estimate.tcl flow/node_image.tcl $(NODE_SDC_FILES),$(NODE_PLACE_SETTINGS))
-NODE_CTS_STAMP := $(call stamp,$(NODE_DIR)/5_cts.stamp,flow/common.tcl flow/rc.tcl flow/corners.tcl flow/node_cts.tcl flow/node_antennas.tcl $(NODE_SDC_FILES),$(NODE_CTS_SETTINGS))
-NODE_ROUTE_STAMP := $(call stamp,$(NODE_DIR)/6_route.stamp,flow/common.tcl flow/rc.tcl flow/corners.tcl flow/node_route.tcl flow/route_trunks.tcl flow/route_trunks_again.tcl flow/clock_trunks.tcl flow/detail_route.tcl,$(NODE_ROUTE_SETTINGS))
+NODE_CTS_STAMP := $(call stamp,$(NODE_DIR)/5_cts.stamp,flow/common.tcl flow/rc.tcl flow/corners.tcl flow/node_cts.tcl $(NODE_SDC_FILES),$(NODE_CTS_SETTINGS))
+NODE_ROUTE_STAMP := $(call stamp,$(NODE_DIR)/6_route.stamp,flow/common.tcl flow/rc.tcl flow/corners.tcl flow/antennas.tcl flow/node_route.tcl flow/route_trunks.tcl flow/route_trunks_again.tcl flow/clock_trunks.tcl flow/detail_route.tcl,$(NODE_ROUTE_SETTINGS))
 NODE_ECO_STAMP := $(call stamp,$(NODE_DIR)/6_3_eco.stamp,flow/common.tcl flow/rc.tcl flow/corners.tcl flow/doors.tcl flow/eco_extract.tcl flow/eco.tcl,$(NODE_ROUTE_SETTINGS) $(NODE_ECO_SETTINGS))
 NODE_DETOUR_STAMP := $(call stamp,$(NODE_DIR)/6_4_detours.stamp,flow/common.tcl flow/rc.tcl flow/clock_trunks.tcl flow/trunk_detours.tcl,$(NODE_ROUTE_SETTINGS) $(NODE_DETOUR_SETTINGS))
 NODE_SIZING_STAMP := $(call stamp,$(NODE_DIR)/6_5_sizing.stamp,flow/common.tcl flow/rc.tcl flow/corners.tcl flow/clock_trunks.tcl flow/eco_extract.tcl flow/clock_sizing.tcl $(NODE_SDC_FILES),$(NODE_ROUTE_SETTINGS) $(NODE_SIZING_SETTINGS))
-NODE_FINAL_STAMP := $(call stamp,$(NODE_DIR)/6_final.stamp,flow/common.tcl flow/rc.tcl flow/corners.tcl flow/final.tcl flow/stream.py,$(NODE_ROUTE_SETTINGS) ROUTED_STAGE=6_5_sizing)
+NODE_FINAL_STAMP := $(call stamp,$(NODE_DIR)/6_final.stamp,flow/common.tcl flow/rc.tcl flow/corners.tcl flow/antennas.tcl flow/final.tcl flow/stream.py,$(NODE_ROUTE_SETTINGS) ROUTED_STAGE=6_5_sizing)
 
 .PHONY: lane-abstract node node-synth node-floorplan node-pdn node-place node-cts node-route node-eco node-final node-clean
 lane-abstract: $(LANE_VIEWS)
@@ -261,12 +264,11 @@ $(NODE_DIR)/4_place.odb: $(NODE_DIR)/4_place.stamp $(NODE_DIR)/3_pdn.odb
 
 $(NODE_DIR)/5_cts.odb: $(NODE_DIR)/5_cts.stamp $(NODE_DIR)/lane_views.stamp $(NODE_DIR)/4_place.odb | $(LANE_VIEWS)
 	$(call run,env $(NODE_ENV) $(NODE_CTS_SETTINGS) $(OPENROAD) flow/node_cts.tcl,$(NODE_DIR)/5_1_cts.log)
-	$(call run,env $(NODE_ENV) $(NODE_CTS_SETTINGS) $(OPENROAD) flow/node_antennas.tcl,$(NODE_DIR)/5_2_antennas.log)
 	cat $(NODE_DIR)/5_cts.rpt
 
 $(NODE_DIR)/6_2_detail_route.odb: $(NODE_DIR)/6_route.stamp $(NODE_DIR)/5_cts.odb
 	$(call run,env $(NODE_ENV) $(NODE_ROUTE_SETTINGS) $(OPENROAD) flow/node_route.tcl,$(NODE_DIR)/6_1_route.log)
-	cat $(NODE_DIR)/6_1_global_route.rpt
+	cat $(NODE_DIR)/6_1_antennas.rpt $(NODE_DIR)/6_1_global_route.rpt
 	$(call run,env $(NODE_ENV) $(NODE_ROUTE_SETTINGS) $(OPENROAD_ROUTE) flow/route_trunks.tcl,$(NODE_DIR)/6_2_trunks.log)
 	$(call trunk_passes,$(NODE_ENV) $(NODE_ROUTE_SETTINGS),$(NODE_DIR))
 	grep "trunk nets" $(NODE_DIR)/6_2_trunks.log $(NODE_DIR)/6_2_trunks_again_*.log

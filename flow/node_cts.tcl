@@ -599,7 +599,7 @@ detailed_placement
 optimize_mirroring
 check_placement -verbose
 
-write_db $result_dir/5_1_cts.odb
+write_db $result_dir/5_cts.odb
 
 # reports
 estimate_parasitics -placement

@@ -1,5 +1,6 @@
 source $::env(FLOW_DIR)/common.tcl
 source $::env(FLOW_DIR)/corners.tcl
+source $::env(FLOW_DIR)/antennas.tcl
 
 read_db $result_dir/5_cts.odb
 read_corners
@@ -28,6 +29,17 @@ repair_design
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -skip_gate_cloning -verbose
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -verbose
 global_route -start_incremental
+
+# diodes at the lanes' and SRAMs' pins, beside the gates that the lanes drive and beside the gates of the top's
+# inputs, on the repaired netlist (flow/antennas.tcl)
+set diodes [add_block_diodes $::env(LANE_MASTER)]
+puts "antenna diodes: $diodes"
+set handle [open $report_dir/6_1_antennas.rpt w]
+dict for {kind count} $diodes {
+  puts $handle "antenna_diodes_$kind $count"
+}
+close $handle
+global_connect
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/6_1_congestion.rpt
 

@@ -108,6 +108,13 @@ command = "make checks-lane-clock-insertion"
 says = "without a propagated clock"
 needs = ["build/lane/6_final.v", "build/lane/6_final_slow.spef"]
 
+[[fault]]
+name = "antenna_plate"
+build = "/opt/eda/bin/python3 tests/faults/antenna_plate.py"
+command = "make checks-lane-antennas"
+says = "antenna lane: FAIL"
+needs = ["build/lane/6_final.gds"]
+
 # the top's configuration bus is 32 bits wide, and no lane register is wider than 16
 [[allow]]
 what = "unread_input"
