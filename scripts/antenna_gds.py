@@ -63,8 +63,8 @@ strict = os.path.join(arguments.out, "antenna_strict.drc")
 with open(strict, "w") as handle:
     handle.write(deck)
 
-report = os.path.join(arguments.out, f"{arguments.top}_antenna.lyrdb")
-log = os.path.join(arguments.out, f"{arguments.top}_antenna.log")
+report = os.path.abspath(os.path.join(arguments.out, f"{arguments.top}_antenna.lyrdb"))
+log = os.path.abspath(os.path.join(arguments.out, f"{arguments.top}_antenna.log"))
 for stale in (report, log):
     if os.path.exists(stale):
         os.remove(stale)
@@ -151,8 +151,10 @@ for gate in failing[:SHOWN]:
 print(f"items of other antenna rules: {len(others)}")
 for category, place in others[:SHOWN]:
     print(f"  {category} at {place}")
-worst = max((gate["worst"] for gate in gates.values()), default=0.0)
-print(f"worst ratio {worst:.1f} against {LIMIT:.0f}")
+if gates:
+    print(f"worst ratio {max(gate['worst'] for gate in gates.values()):.1f} against {LIMIT:.0f}")
+else:
+    print(f"no gate over the ratio of {LIMIT:.0f} (the deck reports only those)")
 if failing or others:
     print(f"antenna {arguments.top}: FAIL")
     sys.exit(1)
