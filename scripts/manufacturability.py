@@ -175,7 +175,8 @@ def classify(master):
 
 
 # A net is a trunk net when its loads are buffers and inverters only, or when it reaches a partition's clock pin.
-# Any other net of the tree is a leaf net, and the tree is followed through buffers and clock gates.
+# Any other net of the tree is a leaf net, and the tree is followed through buffers and clock gates. An antenna diode
+# on a net is no load here: it would make a trunk net with a diode a leaf net, whose wire is not judged.
 def clock_nets(block, clock_pin, partitions):
     bterm = block.findBTerm(clock_pin)
     if bterm is None or bterm.getNet() is None:
@@ -189,7 +190,8 @@ def clock_nets(block, clock_pin, partitions):
         if net.getName() in seen:
             continue
         seen.add(net.getName())
-        loads = [iterm for iterm in net.getITerms() if iterm.isInputSignal()]
+        loads = [iterm for iterm in net.getITerms()
+                 if iterm.isInputSignal() and iterm.getInst().getMaster().getType() != "CORE_ANTENNACELL"]
         reaches_partition = False
         only_buffers = bool(loads)
         for iterm in loads:

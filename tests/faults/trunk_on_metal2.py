@@ -14,7 +14,22 @@ if bterm is None or bterm.getNet() is None or bterm.getNet().getWire() is None:
 net = bterm.getNet()
 box = bterm.getBBox()
 x = (box.xMin() + box.xMax()) // 2
-y = box.yMax() + 5 * units
+
+
+# the first place up from the pin whose wire stays more than 5 um from every cell on the net, so that the
+# manufacturability check cannot take it for a pin stub
+def clear(y):
+    for iterm in net.getITerms():
+        cell = iterm.getInst().getBBox()
+        if (cell.xMin() - 5 * units < x < cell.xMax() + 5 * units
+                and cell.yMin() - 5 * units < y + 20 * units and y < cell.yMax() + 5 * units):
+            return False
+    return True
+
+
+y = next((box.yMax() + step * units for step in range(5, 400, 5) if clear(box.yMax() + step * units)), None)
+if y is None:
+    raise SystemExit("error: no place for the wire within 400 um of the pin")
 
 scratch = odb.dbNet_create(block, "clk_core_metal2_fault")
 wire = odb.dbWire_create(scratch)
@@ -26,5 +41,5 @@ encoder.addPoint(x, y + 20 * units)
 encoder.end()
 net.getWire().append(wire)
 odb.dbNet_destroy(scratch)
-print(f"Metal2 wire added to {net.getName()} at x = {x / units:.2f} um")
+print(f"Metal2 wire added to {net.getName()} at x = {x / units:.2f} um, y = {y / units:.2f} um")
 odb.write_db(database, path)
