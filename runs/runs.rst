@@ -861,3 +861,15 @@ macros.
      - 0 after the sizing stage
      - 803,307 cell area in the sign-off run
      - `RTL repairs <rtl-repairs.rst>`_
+   * - L41
+     - lane
+     - L40b's flow with a diode beside each gate across a block edge (SRAM pins, gates that SRAMs or the lane's
+       inputs drive) after the repairs on the global routes; routing, two repair rounds, final views and GDS;
+       SIGNOFF PASS (31 passed); GDS antenna check passes
+     - +0.055 extracted (+0.020 on the global routes, -1.187 after detailed routing, -0.132 after the first round)
+     - 0.0
+     - +0.059 in the sign-off run
+     - 0 after the global route
+     - 0 after detailed routing
+     - 330,593 cell area in the sign-off run
+     - `Antenna diodes <antenna-diodes.rst>`_

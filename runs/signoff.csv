@@ -2,19 +2,19 @@ name,figure,value
 lane,bench_cycles,79072
 lane,bench_lane_min_mbps,7520
 lane,bench_ring_mbps,30082
-lane,cell_area_um2,327976
+lane,cell_area_um2,330593
 lane,core_area_um2,863165
 lane,die_area_um2,879077
-lane,excepted_endpoints,3640
+lane,excepted_endpoints,3644
 lane,exceptions,7
-lane,hold_slack_ns,0.058812
+lane,hold_slack_ns,0.059434
 lane,max_delays_ns,4.5
 lane,period_ns,8.51
-lane,power_mw,39.3712
-lane,setup_slack_ns,0.027626
+lane,power_mw,39.4268
+lane,setup_slack_ns,0.055229
 lane,synth_cells,17565
-lane,timed_endpoints,12345
-lane,wire_length_um,1.3653e+06
+lane,timed_endpoints,12347
+lane,wire_length_um,1.3822e+06
 lane_eco,bench_cycles,79072
 lane_eco,bench_lane_min_mbps,7520
 lane_eco,bench_ring_mbps,30082

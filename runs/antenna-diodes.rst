@@ -1,0 +1,56 @@
+Antenna diodes
+==============
+
+A rebuild of commit c3b6f77 (the flow of L40b and N23), measured outside this repository on the top's GDS with the
+kit's antenna deck made strict, so that a diode or driver counts only from the metal layer that joins it to the
+gate, had 14 nets over the ratio of 200, all inputs of ``u_lane3`` (the worst ``insert_sample[29]`` at 1526 on
+Metal5, ``cfg_wdata[6]`` at 971 on Metal5, ``cfg_wdata[9]`` at 515 on Metal4). The top put a diode beside each lane
+input on the top side, but its router joined some of them by a higher layer than the wire to the pin, and the
+lane's own gates behind its inputs had none. That measurement was not repeated here, since the build folder of this
+session started empty.
+
+Both levels now put an ``sg13g2_antennanp`` beside each gate across the edge of a hardened block, once the repairs
+on the global routes are done (the plan, Antenna diodes), and the project's GDS antenna check runs the strict copy
+of the deck on each level's GDS (``make checks-lane-antennas``, ``make checks-node-antennas``). Runs L41 and N24
+are the first build with them, from an empty build folder at commit d5b4360 (the flow) with the checks of the
+later commits.
+
+Lane, run L41
+-------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - L41
+   * - diodes, after the repairs on the global routes
+     - 182 beside SRAM input pins, 144 beside gates driven by SRAM outputs, 176 beside gates driven by the lane's
+       inputs (after the tree, ``clk_core`` drives only the root buffer); 476 tied SRAM inputs left to the tie cell
+       beside each; legalization moved cells by 18,727 um in all and 145.9 um at most
+   * - global route
+     - no overflow; setup +0.020 ns, hold +0.061 ns (L40b: -0.031 ns)
+   * - detailed route
+     - no violation
+   * - repair rounds
+     - extracted setup -1.187 ns before the first round (L40b -0.703 ns) and -0.132 ns before the second (L40b
+       -0.049 ns); the rounds added 71 diodes of their own antenna repair, and 573 diodes stand in the final netlist
+   * - final stage
+     - setup +0.055 ns, hold +0.050 ns; ``check_antennas`` finds no net; 117 gates across a block edge have no diode
+       of their own net within 40 um of the place where theirs was put: 19 SRAM inputs that the repair rounds gave
+       a hold buffer (``sg13g2_dlygate4sd3_1``) placed beside the pin, whose own drain is then the diode on the pin's
+       net, 34 SRAM inputs whose diode was legalized 40 to 70.7 um away in the crowded band under bank 0, 7 gates
+       driven by SRAMs (up to 66.2 um) and 57 gates driven by the lane's inputs (up to 145.9 um)
+   * - GDS antenna check
+     - PASS: no gate over the ratio of 200 on the lane's GDS, SRAMs included (about 7 minutes)
+   * - sign-off
+     - SIGNOFF PASS (31 passed, figures recorded): setup +0.055 ns, hold +0.059 ns at the fast corner, port skew
+       0.090 ns, IR drop 0.189% on ``VDD`` (2.27 mV) at 39.4 mW, cell area 330,593 um2 (L40b 327,976)
+
+The first sign-off run of L41 failed one fault: the planted Metal2 wire on the lane's ``clk_core`` net passed the
+manufacturability check, because the diode beside the clock root buffer made that net a leaf net, whose wire the
+check does not judge. The check now takes no antenna cell for a load (109 trunk nets, 108 before), and the fault
+puts its wire 5 um clear of every cell on the net; the second run passed all six faults, among them the new
+``antenna_plate`` (a gate under a 900 um2 Metal1 plate, Metal1 ratio 6923).
+
+The lane's own checks pass on L41: macro inputs, manufacturability, TopMetal2 spacing, clock insertion (latest sink
+2.000 ns with derate), the scan shift through its 4 chains, and the GDS antenna check.
