@@ -44,9 +44,23 @@ out as a full implementation of both levels:
   ring and carrier port registers at 4.505 to 4.744 ns, inside the plan window), flat timing in both modes at both
   corners, the scan shift through every chain at both levels, and the four-state reset simulation. Each was run on
   its own; `make signoff` as one command was not run on these builds. `make handoff` writes every hand-off view from
-  them and its manufacturability reports pass, and the pin tables written from its abstracts equal release 1.1's.
+  them and its manufacturability reports pass, and the pin tables written from its abstracts equal release 1.1's. The two GDS antenna
+  checks added since were not run on N23 or L40b.
 - The repaired RTL is not yet a release: the integration notes still describe release 1.1, and no rebuild from an
   empty build folder has been made of L40b and N23. Release 1.1 stays the release.
+
+Antennas: a rebuild of commit c3b6f77 (the flow of L40b and N23), measured outside this repository on the top's GDS
+with each diode counted only from the metal layer that joins it to the gate, had 14 inputs of `u_lane3` over the
+antenna ratio of 200, the worst at 1526 on Metal5. The sign-off command's antenna check reads the LEF views only and
+does not see them, so N23 stands with these antenna misses. The flow now puts a diode beside each gate across a block
+edge (the plan, Antenna diodes), and the project's GDS antenna check runs the kit's deck, made strict in that way, on
+each level's GDS (runs, Antenna diodes):
+
+- Lane run L41, the first with the diodes, gets SIGNOFF PASS (31 passed: setup +0.055 ns, hold +0.059 ns, port skew
+  0.090 ns, IR drop 0.189%; figures recorded), passes the GDS antenna check with no gate over the ratio, and passes
+  its other own checks.
+- The top with the diodes, run N24 on L41's views, is not complete: its global route had no overflow but setup at
+  -0.528 ns (N22: +0.037 ns), and its GDS antenna check and sign-off have not been run.
 
 The counter change was first made as an ECO on release 1.1's routed databases, with spare cells (runs, Counter
 change). Its stages (flow/change.mk, the flow/eco_* and flow/spares.py scripts, the patches in eco/ and
@@ -98,7 +112,7 @@ tree at each level, two repair rounds after detailed routing with the trunks hel
 port-register window at both levels, release 1.1 (L39b and N20) with its hand-off views, both levels of the repaired
 RTL (L40b and N23) signed off, and the project's own sign-off scripts, each seen to fail on a planted bad input.
 
-Open: signoff/pending is empty. The repaired RTL is not yet a release (above). The top's DRC has still not been run with the kit's extra rules. An SRAM access in the cycle of an assertion of
+Open: signoff/pending is empty. The repaired RTL is not yet a release (above). The top with the antenna diodes (run N24) is not complete, so the top's GDS antenna check has not passed on any top; N23 and release 1.1 stand without it (above, and the integration notes, Antennas). The top's DRC has still not been run with the kit's extra rules. An SRAM access in the cycle of an assertion of
 `rst_core_n` can store a wrong entry, because the constraints bound the assertion only by a maximum delay and do not
 order it against the SRAM input registers; the Interface specification, Resets, states this limit and asks software
 to write the slot map again after that reset.
@@ -120,7 +134,7 @@ Python 3 with pytest and NumPy, ABC (`yosys-abc`), GNU patch, the IHP SG13G2 kit
 | `make node` | the top to GDS, in build/node, after the lane and its views |
 | `make signoff` | both levels to GDS, then the sign-off command at both levels and the project's own checks; the last line gives the totals |
 | `make handoff` | the hand-off views of both levels (GDS, LEF, Liberty at three corners, netlists, SPEF, SDC, routed databases), a manifest and the manufacturability reports, in build/handoff; it fails while a manufacturability report fails |
-| `make checks` | the project's own checks: registers at SRAM inputs, manufacturability report, TopMetal2 spacing, clock insertion, flat timing |
+| `make checks` | the project's own checks: registers at SRAM inputs, manufacturability report, TopMetal2 spacing, antenna ratios on the GDS, clock insertion, flat timing |
 | `make scan-shift-lane`, `make scan-shift-node`, `make four-state` | the scan shift simulation through every chain, and the four-state reset simulation |
 | `python3 model/make_cases.py` | rewrites the model case in tests/cases/model |
 
