@@ -54,3 +54,36 @@ puts its wire 5 um clear of every cell on the net; the second run passed all six
 
 The lane's own checks pass on L41: macro inputs, manufacturability, TopMetal2 spacing, clock insertion (latest sink
 2.000 ns with derate), the scan shift through its 4 chains, and the GDS antenna check.
+
+Top, run N24 (not complete)
+---------------------------
+
+N24 is N23's flow on L41's views with the diodes of the plan, Antenna diodes, from an empty build folder. The session
+had to end before its final stage had written a GDS, so neither the GDS antenna check nor sign-off has run on it, and
+the figures below are the flow's own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - N24
+   * - diodes, after the repairs on the global routes
+     - 920 beside lane and SRAM input pins, 1,052 beside top gates driven by lane or SRAM outputs, 610 beside gates
+       driven by the top's inputs; 412 tied SRAM inputs left to their tie cells; legalization moved cells by 83.4 um
+       at most
+   * - global route
+     - no overflow; setup -0.528 ns and hold -0.018 ns, against +0.051 ns and +0.051 ns that the repairs reached
+       before the diodes went in (N22: +0.037 ns on the global routes). The worst path runs through a 391 um net of
+       an ``sg13g2_nand2_1`` (``cell_12996`` to ``cell_12997``), whose two cells were already that far apart after the
+       tree; how the diodes' legalization and the incremental route after it lost the repair's margin was not traced
+   * - detailed route
+     - no violation after the route
+   * - repair rounds
+     - extracted setup -1.201 ns before the first round (N22 -0.941 ns) and -0.042 ns before the second (N22
+       -0.426 ns), hold +0.046 ns; no router violation after the first round
+   * - detour stage
+     - no trunk net detoured (727 trunk nets)
+   * - leaf sizing
+     - setup +0.190 ns and hold +0.050 ns on the extracted wires before it; the tap of the middle port group's
+       clock gates again left at 0.244 ns of slew, already an ``sg13g2_buf_16``
+

@@ -60,7 +60,8 @@ each level's GDS (runs, Antenna diodes):
   0.090 ns, IR drop 0.189%; figures recorded), passes the GDS antenna check with no gate over the ratio, and passes
   its other own checks.
 - The top with the diodes, run N24 on L41's views, is not complete: its global route had no overflow but setup at
-  -0.528 ns (N22: +0.037 ns), and its GDS antenna check and sign-off have not been run.
+  -0.528 ns (N22: +0.037 ns), the two repair rounds and the detour stage brought it to +0.190 ns and hold to
+  +0.050 ns on the extracted wires, and its final stage, GDS antenna check and sign-off have not been run.
 
 The counter change was first made as an ECO on release 1.1's routed databases, with spare cells (runs, Counter
 change). Its stages (flow/change.mk, the flow/eco_* and flow/spares.py scripts, the patches in eco/ and
