@@ -58,9 +58,9 @@ The lane's own checks pass on L41: macro inputs, manufacturability, TopMetal2 sp
 Top, run N24 (not complete)
 ---------------------------
 
-N24 is N23's flow on L41's views with the diodes of the plan, Antenna diodes, from an empty build folder. The session
-had to end before its final stage had written a GDS, so neither the GDS antenna check nor sign-off has run on it, and
-the figures below are the flow's own.
+N24 is N23's flow on L41's views with the diodes of the plan, Antenna diodes, from an empty build folder. Its final
+stage wrote the GDS late in the session; the GDS antenna check on it had not finished when the session had to end,
+and sign-off has not run on it, so the figures below are the flow's own.
 
 .. list-table::
    :header-rows: 1
@@ -86,4 +86,10 @@ the figures below are the flow's own.
    * - leaf sizing
      - setup +0.190 ns and hold +0.050 ns on the extracted wires before it; the tap of the middle port group's
        clock gates again left at 0.244 ns of slew, already an ``sg13g2_buf_16``
+   * - final stage
+     - setup +0.211 ns, hold +0.029 ns; ``check_antennas`` finds no net; 36 gates across a block edge have no diode of
+       their own net within 40 um of the place where theirs was put: 26 gates driven by the top's inputs (up to
+       83.4 um), 7 top gates driven by lane or SRAM outputs, among them repeaters that the repair rounds added on
+       slow nets (``eco_split22443`` 640.1 um from its net's diode), one such gate and two block inputs
+       whose net has no diode
 

@@ -876,12 +876,12 @@ macros.
    * - N24
      - node
      - N23's flow on the L41 views with a diode beside each gate across a block edge after the repairs on the
-       global routes; routing, two repair rounds, the detour and leaf sizing stages; not complete (no final GDS, no
-       sign-off, no GDS antenna check)
-     - +0.190 extracted before the leaf sizing stage (-0.528 on the global routes, -1.201 after detailed routing,
-       -0.042 after the first round)
+       global routes; routing, two repair rounds, the detour and leaf sizing stages, final views and GDS; no
+       sign-off and no finished GDS antenna check
+     - +0.211 at the final stage (-0.528 on the global routes, -1.201 after detailed routing, -0.042 after the
+       first round)
      - 0.0
-     - +0.050 extracted before the leaf sizing stage
+     - +0.029 at the final stage
      - 0 after the global route
      - 0 after detailed routing and the first round
      - not measured

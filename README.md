@@ -59,9 +59,10 @@ each level's GDS (runs, Antenna diodes):
 - Lane run L41, the first with the diodes, gets SIGNOFF PASS (31 passed: setup +0.055 ns, hold +0.059 ns, port skew
   0.090 ns, IR drop 0.189%; figures recorded), passes the GDS antenna check with no gate over the ratio, and passes
   its other own checks.
-- The top with the diodes, run N24 on L41's views, is not complete: its global route had no overflow but setup at
-  -0.528 ns (N22: +0.037 ns), the two repair rounds and the detour stage brought it to +0.190 ns and hold to
-  +0.050 ns on the extracted wires, and its final stage, GDS antenna check and sign-off have not been run.
+- The top with the diodes, run N24 on L41's views, is built to GDS but not judged: its global route had no overflow
+  but setup at -0.528 ns (N22: +0.037 ns), and the two repair rounds, the detour and the leaf sizing stages brought
+  its final stage to setup +0.211 ns and hold +0.029 ns. Its GDS antenna check had not finished when the session
+  ended, and sign-off has not been run on it.
 
 The counter change was first made as an ECO on release 1.1's routed databases, with spare cells (runs, Counter
 change). Its stages (flow/change.mk, the flow/eco_* and flow/spares.py scripts, the patches in eco/ and
@@ -113,7 +114,7 @@ tree at each level, two repair rounds after detailed routing with the trunks hel
 port-register window at both levels, release 1.1 (L39b and N20) with its hand-off views, both levels of the repaired
 RTL (L40b and N23) signed off, and the project's own sign-off scripts, each seen to fail on a planted bad input.
 
-Open: signoff/pending is empty. The repaired RTL is not yet a release (above). The top with the antenna diodes (run N24) is not complete, so the top's GDS antenna check has not passed on any top; N23 and release 1.1 stand without it (above, and the integration notes, Antennas). The top's DRC has still not been run with the kit's extra rules. An SRAM access in the cycle of an assertion of
+Open: signoff/pending is empty. The repaired RTL is not yet a release (above). The top with the antenna diodes (run N24) has neither a finished GDS antenna check nor a sign-off run, so the top's GDS antenna check has not passed on any top; N23 and release 1.1 stand without it (above, and the integration notes, Antennas). The top's DRC has still not been run with the kit's extra rules. An SRAM access in the cycle of an assertion of
 `rst_core_n` can store a wrong entry, because the constraints bound the assertion only by a maximum delay and do not
 order it against the SRAM input registers; the Interface specification, Resets, states this limit and asks software
 to write the slot map again after that reset.
