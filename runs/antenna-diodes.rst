@@ -93,3 +93,11 @@ and sign-off has not run on it, so the figures below are the flow's own.
        slow nets (``eco_split22443`` 640.1 um from its net's diode), one such gate and two block inputs
        whose net has no diode
 
+.. figure:: images/lane_route_L41_small.png
+
+   The lane of run L41 after routing and the repair rounds, cells coloured by unit.
+
+.. figure:: images/node_route_N24_small.png
+
+   The top of run N24 after routing, the repair rounds, the detour and the leaf sizing stages, cells coloured by
+   unit, with the power grid hidden.
