@@ -59,8 +59,7 @@ Top, run N24 (not complete)
 ---------------------------
 
 N24 is N23's flow on L41's views with the diodes of the plan, Antenna diodes, from an empty build folder. Its final
-stage wrote the GDS late in the session; the GDS antenna check on it had not finished when the session had to end,
-and sign-off has not run on it, so the figures below are the flow's own.
+stage wrote the GDS late in the session. The GDS antenna check passed on it; sign-off has not run on it.
 
 .. list-table::
    :header-rows: 1
@@ -92,6 +91,11 @@ and sign-off has not run on it, so the figures below are the flow's own.
        83.4 um), 7 top gates driven by lane or SRAM outputs, among them repeaters that the repair rounds added on
        slow nets (``eco_split22443`` 640.1 um from its net's diode), one such gate and two block inputs
        whose net has no diode
+
+   * - GDS antenna check
+     - PASS (about 26 minutes): 2 gates over the ratio of 200, both at 200.0 from Metal4 on, at (348.845, 8.205)
+       and (348.845, 10.010) um near the south edge of the die, within the 220 that may stand; none over 220
+       (c3b6f77's rebuild: 14 nets, worst 1526)
 
 .. figure:: images/lane_route_L41_small.png
 

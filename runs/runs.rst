@@ -876,8 +876,8 @@ macros.
    * - N24
      - node
      - N23's flow on the L41 views with a diode beside each gate across a block edge after the repairs on the
-       global routes; routing, two repair rounds, the detour and leaf sizing stages, final views and GDS; no
-       sign-off and no finished GDS antenna check
+       global routes; routing, two repair rounds, the detour and leaf sizing stages, final views and GDS; GDS
+       antenna check passes (2 gates at 200.0); no sign-off run
      - +0.211 at the final stage (-0.528 on the global routes, -1.201 after detailed routing, -0.042 after the
        first round)
      - 0.0

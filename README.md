@@ -61,8 +61,9 @@ each level's GDS (runs, Antenna diodes):
   its other own checks.
 - The top with the diodes, run N24 on L41's views, is built to GDS but not judged: its global route had no overflow
   but setup at -0.528 ns (N22: +0.037 ns), and the two repair rounds, the detour and the leaf sizing stages brought
-  its final stage to setup +0.211 ns and hold +0.029 ns. Its GDS antenna check had not finished when the session
-  ended, and sign-off has not been run on it.
+  its final stage to setup +0.211 ns and hold +0.029 ns. Its GDS antenna check passes: 2 gates at a ratio of 200.0,
+  within the 220 that may stand, and none above (c3b6f77's rebuild: 14 nets, worst 1526). Sign-off has not been run
+  on it.
 
 The counter change was first made as an ECO on release 1.1's routed databases, with spare cells (runs, Counter
 change). Its stages (flow/change.mk, the flow/eco_* and flow/spares.py scripts, the patches in eco/ and
@@ -114,7 +115,7 @@ tree at each level, two repair rounds after detailed routing with the trunks hel
 port-register window at both levels, release 1.1 (L39b and N20) with its hand-off views, both levels of the repaired
 RTL (L40b and N23) signed off, and the project's own sign-off scripts, each seen to fail on a planted bad input.
 
-Open: signoff/pending is empty. The repaired RTL is not yet a release (above). The top with the antenna diodes (run N24) has neither a finished GDS antenna check nor a sign-off run, so the top's GDS antenna check has not passed on any top; N23 and release 1.1 stand without it (above, and the integration notes, Antennas). The top's DRC has still not been run with the kit's extra rules. An SRAM access in the cycle of an assertion of
+Open: signoff/pending is empty. The repaired RTL is not yet a release (above). The top with the antenna diodes (run N24) passes the GDS antenna check but has no sign-off run yet; N23 and release 1.1 stand without it (above, and the integration notes, Antennas). The top's DRC has still not been run with the kit's extra rules. An SRAM access in the cycle of an assertion of
 `rst_core_n` can store a wrong entry, because the constraints bound the assertion only by a maximum delay and do not
 order it against the SRAM input registers; the Interface specification, Resets, states this limit and asks software
 to write the slot map again after that reset.
