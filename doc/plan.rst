@@ -920,7 +920,10 @@ every cell that moved are routed again. In N23 it sized eight leaf drivers, all 
 worst was a leaf that joins five clock gates 1.5 mm apart with 3,288 um of wire, at 0.715 ns of slew at the gates,
 which had put the latest sink at 5.209 ns with derate in N22; N23's latest sink is at 4.984 ns with derate, 116 ps
 under the cap rather than the 140 ps that the table under Targets allows for, because N22's tree stage left its
-latest sink at 4.875 ns, 25 ps over the target, and routing added 109 ps.
+latest sink at 4.875 ns, 25 ps over the target, and routing added 109 ps. A register clock pin over 170 ps whose
+driver is already an ``sg13g2_buf_16`` gets an ``sg13g2_buf_4`` of its own beside it instead. In N24 the register
+port's first synchronizer stage hung 600 um from such a driver on a net of leaf drivers, at 172.56 ps of slew at the
+typical corner.
 
 SRAM clock pins
 ~~~~~~~~~~~~~~~
@@ -1054,6 +1057,21 @@ gate across a block edge, once the repairs on the global routes are done, and le
 An SRAM input driven by a tie cell has no diode of its own: ``repair_tie_fanout`` puts the tie cell beside the pin,
 and its drain is a diode joined by the same short wire. The final stage of each level lists every such gate whose
 net has no diode within 40 um of the place where its diode was put, such as a gate that a later repair added.
+
+At the top, the two repair rounds, the detour stage and the leaf sizing stage come after the diodes: a repeater that
+splits a lane output net is a new gate across the edge, a hold buffer on an input port's net is a new gate driven by
+that port, and a lane input behind a new repeater sits on a net with no diode. A stage after the leaf sizing stage
+(``flow/node_diodes.tcl``) gives each gate across an edge whose net has no diode within 40 um of the diode's place a
+diode there, legalizes the new diodes with the cells within 10 um of them free and every other cell held, clock
+cells included, and routes the nets of the diodes and of every cell that moved again. The rows along the port edges
+are over 90% full for 80 um in from the edge, where the repair rounds put the hold buffers of the input ports, so a
+diode for such a buffer may still end more than 40 um from it, and the final stage's list names it.
+
+A stage that routes trunk nets again on the routed database can leave one below the clock layers. The last stage
+before the final one (``flow/node_low_trunks.tcl``) routes each trunk net with wire below Metal4, beyond a pin stub
+of 2 um, again. Its guides reach below the clock layers only at the net's pins, and the layer of each low segment is
+closed for 1.5 um either side of it, wherever no other net's wire lies, because the router leaves its guides for a
+short jog. It runs up to three passes, a session each.
 
 The project's antenna check runs the kit's antenna deck on each level's GDS, the lanes and SRAMs included, with the
 diode counted at a layer only where the metal up to that layer joins it to the gate. It fails on a ratio over 220

@@ -81,12 +81,14 @@ foreach pin [sta::all_registers -clock_pins] {
 }
 set stronger {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_16}
 set chosen {}
+set splits {}
 set handle [open $report a]
 foreach net [clock_tree_nets $block $::env(CLOCK_PIN)] {
   set driver [$net getFirstOutput]
   if {$driver eq "NULL"} continue
   set worst 0.0
   set worst_pin ""
+  set over {}
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} continue
     set inst [$iterm getInst]
@@ -102,12 +104,20 @@ foreach net [clock_tree_nets $block $::env(CLOCK_PIN)] {
       set worst $slew
       set worst_pin $sta_name
     }
+    if {!$gate_pin && $slew > $::env(CLOCK_SLEW_TARGET)} {
+      lappend over [list $iterm $slew]
+    }
   }
   if {$worst <= $::env(CLOCK_SLEW_TARGET)} continue
   set inst [$driver getInst]
   set master [[$inst getMaster] getName]
   if {![dict exists $stronger $master]} {
     puts $handle [format "left %s %s slew %.3f ns at %s" [$inst getName] $master $worst $worst_pin]
+    foreach item $over {
+      lassign $item iterm slew
+      lappend splits [list $iterm $net]
+      puts $handle [format "split %s from %s, slew %.3f ns" [$iterm getName] [$net getName] $slew]
+    }
     continue
   }
   lappend chosen [list $inst [dict get $stronger $master]]
@@ -124,6 +134,30 @@ foreach inst [$block getInsts] {
 foreach item $chosen {
   lassign $item inst master
   $inst swapMaster [[ord::get_db] findMaster $master]
+}
+
+# A register clock pin over the target on a net whose driver is already the strongest gets a buffer of its own
+# (CLOCK_SPLIT_BUFFER) beside it, and the net loses the pin: in run N24 the register port's first synchronizer stage
+# hung 600 um from an sg13g2_buf_16 on a net of leaf drivers, at 0.212 ns of slew at the slow corner and 172.56 ps at
+# the typical corner, where sign-off allows 150 ps. The buffer is legalized with the sized drivers.
+set split_nets [dict create]
+set n 0
+foreach item $splits {
+  lassign $item iterm net
+  set register [$iterm getInst]
+  incr n
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(CLOCK_SPLIT_BUFFER)] clkbuf_split_$n]
+  set new_net [odb::dbNet_create $block clknet_split_$n]
+  $new_net setSigType CLOCK
+  $iterm disconnect
+  $iterm connect $new_net
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $new_net
+  $buffer setLocation {*}[$register getLocation]
+  $buffer setPlacementStatus PLACED
+  lappend chosen [list $buffer $::env(CLOCK_SPLIT_BUFFER)]
+  dict set split_nets [$net getName] $net
+  dict set split_nets [$new_net getName] $new_net
 }
 
 # The sized drivers are legalized with the cells within 10 um of them free and every other cell held, clock cells
@@ -200,7 +234,14 @@ dict for {name net} $changed_nets {
     odb::dbWire_destroy $wire
   }
 }
-puts $handle "cells_changed [llength $changed_cells] nets_rerouted [dict size $changed_nets]"
+dict for {name net} $split_nets {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+  dict set changed_nets $name $net
+}
+puts $handle "cells_changed [llength $changed_cells] split_pins [llength $splits] nets_rerouted [dict size $changed_nets]"
 close $handle
 
 # the trunk nets away from the change go to the router as special nets, as in the repair rounds

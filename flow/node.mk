@@ -157,11 +157,29 @@ NODE_DETOUR_SETTINGS := \
   DETOUR_SLACK_UM=100 \
   DETOUR_CORRIDOR_UM=30
 
-# leaf drivers sized on the routed database, with the tree stage's slew target (CLOCK_SLEW_TARGET)
+# leaf drivers sized on the routed database, with the tree stage's slew target (CLOCK_SLEW_TARGET), and a register
+# clock pin over it behind the strongest driver given a buffer of its own
 NODE_SIZING_SETTINGS := \
   SIZING_INPUT=6_4_detours \
   SIZING_OUTPUT=6_5_sizing \
-  SIZING_CORRIDOR_UM=30
+  SIZING_CORRIDOR_UM=30 \
+  CLOCK_SPLIT_BUFFER=sg13g2_buf_4
+
+# diodes for the gates across a block edge that the stages after the route stage added or left without one
+# (flow/node_diodes.tcl), with the final stage's reach
+NODE_DIODES_SETTINGS := \
+  DIODES_INPUT=6_5_sizing \
+  DIODES_OUTPUT=6_6_diodes \
+  DIODE_REACH_UM=40 \
+  DIODE_FREE_UM=10
+
+# trunk nets left below the clock layers, routed again in passes of a session each (flow/node_low_trunks.tcl)
+NODE_LOW_TRUNK_PASSES := 3
+NODE_LOW_TRUNK_SETTINGS := \
+  LOW_TRUNK_DB=6_7_trunks \
+  LOW_TRUNK_CLOSED=6_7_trunks_closed.txt \
+  LOW_TRUNK_CORRIDOR_UM=30 \
+  LOW_TRUNK_CLOSE_UM=1.5
 
 NODE_ENV := RESULT_DIR=$(CURDIR)/$(NODE_DIR) REPORT_DIR=$(CURDIR)/$(NODE_DIR) SCRATCH_DIR=$(CURDIR)/build/nodeflow \
   MACRO_LEFS="$(NODE_MACRO_LEFS)" MACRO_SLOW_LIBS="$(NODE_MACRO_LIBS)" MACRO_FAST_LIBS="$(NODE_MACRO_FAST_LIBS)" \
@@ -177,7 +195,9 @@ NODE_ROUTE_STAMP := $(call stamp,$(NODE_DIR)/6_route.stamp,flow/common.tcl flow/
 NODE_ECO_STAMP := $(call stamp,$(NODE_DIR)/6_3_eco.stamp,flow/common.tcl flow/rc.tcl flow/corners.tcl flow/doors.tcl flow/eco_extract.tcl flow/eco.tcl,$(NODE_ROUTE_SETTINGS) $(NODE_ECO_SETTINGS))
 NODE_DETOUR_STAMP := $(call stamp,$(NODE_DIR)/6_4_detours.stamp,flow/common.tcl flow/rc.tcl flow/clock_trunks.tcl flow/trunk_detours.tcl,$(NODE_ROUTE_SETTINGS) $(NODE_DETOUR_SETTINGS))
 NODE_SIZING_STAMP := $(call stamp,$(NODE_DIR)/6_5_sizing.stamp,flow/common.tcl flow/rc.tcl flow/corners.tcl flow/clock_trunks.tcl flow/eco_extract.tcl flow/clock_sizing.tcl $(NODE_SDC_FILES),$(NODE_ROUTE_SETTINGS) $(NODE_SIZING_SETTINGS))
-NODE_FINAL_STAMP := $(call stamp,$(NODE_DIR)/6_final.stamp,flow/common.tcl flow/rc.tcl flow/corners.tcl flow/antennas.tcl flow/final.tcl flow/stream.py,$(NODE_ROUTE_SETTINGS) ROUTED_STAGE=6_5_sizing)
+NODE_DIODES_STAMP := $(call stamp,$(NODE_DIR)/6_6_diodes.stamp,flow/common.tcl flow/rc.tcl flow/clock_trunks.tcl flow/antennas.tcl flow/node_diodes.tcl,$(NODE_ROUTE_SETTINGS) $(NODE_DIODES_SETTINGS))
+NODE_LOW_TRUNK_STAMP := $(call stamp,$(NODE_DIR)/6_7_trunks.stamp,flow/common.tcl flow/rc.tcl flow/clock_trunks.tcl flow/node_low_trunks.tcl,$(NODE_ROUTE_SETTINGS) $(NODE_LOW_TRUNK_SETTINGS) $(NODE_LOW_TRUNK_PASSES))
+NODE_FINAL_STAMP := $(call stamp,$(NODE_DIR)/6_final.stamp,flow/common.tcl flow/rc.tcl flow/corners.tcl flow/antennas.tcl flow/final.tcl flow/stream.py,$(NODE_ROUTE_SETTINGS) ROUTED_STAGE=6_7_trunks)
 
 .PHONY: lane-abstract node node-synth node-floorplan node-pdn node-place node-cts node-route node-eco node-final node-clean
 lane-abstract: $(LANE_VIEWS)
@@ -298,8 +318,23 @@ $(NODE_DIR)/6_5_sizing.odb: $(NODE_DIR)/6_5_sizing.stamp $(NODE_DIR)/6_4_detours
 	$(call run,env $(NODE_ENV) $(NODE_ROUTE_SETTINGS) $(NODE_SIZING_SETTINGS) $(OPENROAD_ROUTE) flow/clock_sizing.tcl,$(NODE_DIR)/6_5_sizing.log)
 	grep -v '^changed' $(NODE_DIR)/6_5_sizing.rpt
 
-$(NODE_DIR)/6_final.odb: $(NODE_DIR)/6_final.stamp $(NODE_DIR)/6_5_sizing.odb
-	$(call run,env $(NODE_ENV) $(NODE_ROUTE_SETTINGS) ROUTED_STAGE=6_5_sizing $(OPENROAD) flow/final.tcl,$(NODE_DIR)/6_6_final.log)
+$(NODE_DIR)/6_6_diodes.odb: $(NODE_DIR)/6_6_diodes.stamp $(NODE_DIR)/6_5_sizing.odb
+	$(call run,env $(NODE_ENV) $(NODE_ROUTE_SETTINGS) $(NODE_DIODES_SETTINGS) $(OPENROAD_ROUTE) flow/node_diodes.tcl,$(NODE_DIR)/6_6_diodes.log)
+	grep -v '^added' $(NODE_DIR)/6_6_diodes.rpt
+
+$(NODE_DIR)/6_7_trunks.odb: $(NODE_DIR)/6_7_trunks.stamp $(NODE_DIR)/6_6_diodes.odb
+	rm -f $(NODE_DIR)/6_7_trunks.rpt $(NODE_DIR)/6_7_trunks_work.rpt $(NODE_DIR)/6_7_trunks_closed.txt \
+	  $(NODE_DIR)/6_7_trunks_*.log $@
+	cp $(NODE_DIR)/6_6_diodes.odb $(NODE_DIR)/6_7_trunks_work.odb
+	for pass in $$(seq 1 $(NODE_LOW_TRUNK_PASSES)); do \
+	  $(call run,env $(NODE_ENV) $(NODE_ROUTE_SETTINGS) $(NODE_LOW_TRUNK_SETTINGS) LOW_TRUNK_DB=6_7_trunks_work \
+	    LOW_TRUNK_PASS=$$pass $(OPENROAD_ROUTE) flow/node_low_trunks.tcl,$(NODE_DIR)/6_7_trunks_$$pass.log); done
+	mv $(NODE_DIR)/6_7_trunks_work.rpt $(NODE_DIR)/6_7_trunks.rpt
+	mv $(NODE_DIR)/6_7_trunks_work.odb $@
+	cat $(NODE_DIR)/6_7_trunks.rpt
+
+$(NODE_DIR)/6_final.odb: $(NODE_DIR)/6_final.stamp $(NODE_DIR)/6_7_trunks.odb
+	$(call run,env $(NODE_ENV) $(NODE_ROUTE_SETTINGS) ROUTED_STAGE=6_7_trunks $(OPENROAD) flow/final.tcl,$(NODE_DIR)/6_6_final.log)
 	cat $(NODE_DIR)/6_final.rpt
 
 # the node's GDS holds the routed lane under its own cell name
