@@ -13,7 +13,7 @@ Both levels now put an ``sg13g2_antennanp`` beside each gate across the edge of 
 on the global routes are done (the plan, Antenna diodes), and the project's GDS antenna check runs the strict copy
 of the deck on each level's GDS (``make checks-lane-antennas``, ``make checks-node-antennas``). Runs L41 and N24
 are the first build with them, from an empty build folder at commit d5b4360 (the flow) with the checks of the
-later commits.
+later commits. N25 is N24 with the stages that the top gained after it, rerun from the leaf sizing stage.
 
 Lane, run L41
 -------------
@@ -55,11 +55,12 @@ puts its wire 5 um clear of every cell on the net; the second run passed all six
 The lane's own checks pass on L41: macro inputs, manufacturability, TopMetal2 spacing, clock insertion (latest sink
 2.000 ns with derate), the scan shift through its 4 chains, and the GDS antenna check.
 
-Top, run N24 (not complete)
----------------------------
+Top, run N24
+------------
 
-N24 is N23's flow on L41's views with the diodes of the plan, Antenna diodes, from an empty build folder. Its final
-stage wrote the GDS late in the session. The GDS antenna check passed on it; sign-off has not run on it.
+N24 is N23's flow on L41's views with the diodes of the plan, Antenna diodes, from an empty build folder. It passes
+the GDS antenna check but fails sign-off on one register clock pin, and the project's manufacturability check on two
+trunk segments.
 
 .. list-table::
    :header-rows: 1
@@ -96,12 +97,72 @@ stage wrote the GDS late in the session. The GDS antenna check passed on it; sig
      - PASS (about 26 minutes): 2 gates over the ratio of 200, both at 200.0 from Metal4 on, at (348.845, 8.205)
        and (348.845, 10.010) um near the south edge of the die, within the 220 that may stand; none over 220
        (c3b6f77's rebuild: 14 nets, worst 1526)
+   * - sign-off
+     - SIGNOFF FAIL, 30 passed, failed clocks: the clock pin of ``u_register_port.u_request_sync.first_stage`` at
+       172.56 ps of slew at the typical corner in both modes, against 150 ps; setup +0.211 ns, hold +0.022 ns, cell
+       area 797,840 um2
+   * - own checks
+     - macro inputs, TopMetal2 spacing and clock insertion pass; manufacturability fails on two trunk segments on
+       Metal3 (``clknet_3_2_1_clk_top_tap_net``, 2.40 um at (1169.2, 503.1) um, and
+       ``clknet_3_5_1_clk_top_tap_net``, 3.36 um at (3068.1, 470.7) um), which the leaf sizing stage left when it
+       routed those nets again (its report gives one segment below Metal4 for each); flat timing, scan shift and
+       the four-state simulation were not run on N24
+
+The register sits 600 um from its driver, an ``sg13g2_buf_16`` on a net of leaf drivers, at 0.212 ns of slew at
+the slow corner on the extracted wires. The leaf sizing stage listed it as left, because its driver was already the
+strongest buffer.
+
+Top, run N25
+------------
+
+N25 continues N24's database from the detour stage, with three changes to the flow (commit 65db5dc). The leaf
+sizing stage gives a register clock pin over the slow-corner target an ``sg13g2_buf_4`` of its own when the leaf's
+driver is already the strongest. A stage after it puts a diode beside each gate across a block edge that has none
+within 40 um, and a last stage routes again each trunk net with wire below Metal4.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - N25
+   * - leaf sizing
+     - as in N24, 10 leaf drivers sized up; the register port's first synchronizer stage (0.212 ns of slew at the
+       slow corner) moved to a buffer of its own; 126 nets routed again, two trunk nets again with one segment
+       below Metal4 each
+   * - late diodes
+     - 36 diodes: 8 beside repeaters that the repair rounds put on lane output nets, 2 beside lane inputs behind
+       such repeaters (nets with no diode before), 26 beside hold buffers on the top's input port nets; 44 cells
+       moved and 39 nets routed again, none left unrouted. The rows along the port edges are over 90% full for
+       80 um in from the edge, so 23 of the hold buffers' diodes ended 43 to 98.5 um from their buffers. With
+       every other cell held (first try), they ended 46 to 99 um away
+   * - trunk nets below Metal4
+     - one pass: the two nets routed again with Metal3 closed beside their low segments (32 rectangles), no router
+       violation, no trunk net below Metal4 after it; the second and third passes found none
+   * - final stage
+     - setup +0.210 ns, hold +0.024 ns; ``check_antennas`` finds no net; 25 gates across a block edge have no diode
+       of their own net within 40 um, all of them hold buffers on input port nets, 40.5 to 98.5 um (above)
+   * - GDS antenna check
+     - PASS: 2 gates at 200.0 from Metal4 on, the same two as in N24 at (348.845, 8.205) and (348.845, 10.010) um,
+       within the 220 that may stand; none over 220
+   * - sign-off
+     - SIGNOFF PASS (31 passed, figures recorded): setup +0.210 ns, hold +0.011 ns, worst register clock pin at
+       78.81 ps of slew at the typical corner (N24 172.56 ps), port skew 0.266 ns, IR drop 0.383% on ``VDD``
+       (4.60 mV) at 191.4 mW, cell area 798,028 um2
+   * - own checks
+     - all pass: macro inputs, manufacturability (top trunks on Metal4 for 28,156 um, Metal5 for 66,482 um and
+       TopMetal1 for 343 um, nothing below Metal4 but pin stubs), TopMetal2 spacing, clock insertion (latest sink
+       4.967 ns with derate, ring and carrier port registers at 4.492 to 4.731 ns without derate), flat timing in
+       both modes at both corners (setup +0.055 ns in functional mode at the slow corner, hold +0.024 ns at the
+       fast corner), the scan shift through all 28 chains and the four-state simulation
+
+With lane run L41, whose own checks passed, the project's 17 own checks pass on this build. ``make handoff`` and
+``signoff run --release`` were not run on it.
 
 .. figure:: images/lane_route_L41_small.png
 
    The lane of run L41 after routing and the repair rounds, cells coloured by unit.
 
-.. figure:: images/node_route_N24_small.png
+.. figure:: images/node_route_N25_small.png
 
-   The top of run N24 after routing, the repair rounds, the detour and the leaf sizing stages, cells coloured by
-   unit, with the power grid hidden.
+   The top of run N25 after routing, the repair rounds, the detour, leaf sizing, late diode and trunk stages,
+   cells coloured by unit, with the power grid hidden.

@@ -877,12 +877,25 @@ macros.
      - node
      - N23's flow on the L41 views with a diode beside each gate across a block edge after the repairs on the
        global routes; routing, two repair rounds, the detour and leaf sizing stages, final views and GDS; GDS
-       antenna check passes (2 gates at 200.0); no sign-off run
-     - +0.211 at the final stage (-0.528 on the global routes, -1.201 after detailed routing, -0.042 after the
-       first round)
+       antenna check passes (2 gates at 200.0); SIGNOFF FAIL (30 passed, clocks: one register clock pin at
+       172.56 ps of slew at the typical corner); own manufacturability check fails (two trunk segments on Metal3)
+     - +0.211 at the final stage and in the sign-off run (-0.528 on the global routes, -1.201 after detailed
+       routing, -0.042 after the first round)
      - 0.0
-     - +0.029 at the final stage
+     - +0.022 in the sign-off run
      - 0 after the global route
      - 0 after detailed routing and the first round
-     - not measured
+     - 797,840 cell area in the sign-off run
+     - `Antenna diodes <antenna-diodes.rst>`_
+   * - N25
+     - node
+     - N24's database from the detour stage on, with a buffer for a register clock pin that the leaf sizing
+       stage cannot fix by sizing, diodes for the gates across a block edge that the later stages left without one,
+       and trunk nets below Metal4 routed again; SIGNOFF PASS (31 passed); GDS antenna check and all own checks pass
+     - +0.210 at the final stage and in the sign-off run
+     - 0.0
+     - +0.011 in the sign-off run
+     - 0 after the global route (N24's)
+     - 0 after the trunk stage
+     - 798,028 cell area in the sign-off run
      - `Antenna diodes <antenna-diodes.rst>`_

@@ -34,19 +34,19 @@ lane_eco,wire_length_um,1.40049e+06
 node,bench_cycles,79072
 node,bench_lane_min_mbps,7520
 node,bench_ring_mbps,30082
-node,cell_area_um2,803307
+node,cell_area_um2,798028
 node,core_area_um2,6.29941e+06
 node,die_area_um2,6.34627e+06
-node,excepted_endpoints,11928
+node,excepted_endpoints,11942
 node,exceptions,11
-node,hold_slack_ns,0.043603
+node,hold_slack_ns,0.010994
 node,max_delays_ns,8.51
 node,period_ns,8.51
-node,power_mw,192.241
-node,setup_slack_ns,0.097231
+node,power_mw,191.415
+node,setup_slack_ns,0.210027
 node,synth_cells,38073
-node,timed_endpoints,37780
-node,wire_length_um,4.54935e+06
+node,timed_endpoints,37787
+node,wire_length_um,4.42921e+06
 node_eco,bench_cycles,79072
 node_eco,bench_lane_min_mbps,7520
 node_eco,bench_ring_mbps,30082

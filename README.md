@@ -8,9 +8,9 @@ times, and a top level (`node`) with the crossbars, the uplink alignment buffer,
 configuration registers. It uses 14 SRAMs: per lane one 256x16 slot map and two 512x64 delay-line banks, and two
 256x64 alignment-buffer banks in the top.
 
-![node of the repaired RTL after routing, the repair rounds, the detour stage and the leaf sizing stage, run N23, with the power grid hidden](runs/images/node_route_N23_small.png)
+![node of the repaired RTL with the antenna diodes after routing and the stages on the routed database, run N25, with the power grid hidden](runs/images/node_route_N25_small.png)
 
-![lane of the repaired RTL after routing, run L40b](runs/images/lane_route_L40b_small.png)
+![lane of the repaired RTL with the antenna diodes after routing, run L41](runs/images/lane_route_L41_small.png)
 
 The power grid of run N18, the top of release 1.0, is drawn alone in runs/images/node_grid_N18.png.
 
@@ -59,11 +59,17 @@ each level's GDS (runs, Antenna diodes):
 - Lane run L41, the first with the diodes, gets SIGNOFF PASS (31 passed: setup +0.055 ns, hold +0.059 ns, port skew
   0.090 ns, IR drop 0.189%; figures recorded), passes the GDS antenna check with no gate over the ratio, and passes
   its other own checks.
-- The top with the diodes, run N24 on L41's views, is built to GDS but not judged: its global route had no overflow
-  but setup at -0.528 ns (N22: +0.037 ns), and the two repair rounds, the detour and the leaf sizing stages brought
-  its final stage to setup +0.211 ns and hold +0.029 ns. Its GDS antenna check passes: 2 gates at a ratio of 200.0,
-  within the 220 that may stand, and none above (c3b6f77's rebuild: 14 nets, worst 1526). Sign-off has not been run
-  on it.
+- The top with the diodes, run N24 on L41's views, passes the GDS antenna check but fails sign-off on one register
+  clock pin (172.56 ps of slew at the typical corner, against 150 ps), and its manufacturability check on two
+  trunk segments on Metal3. Its final stage also listed 36 gates across a block edge with no diode within 40 um,
+  most of them repeaters and hold buffers that the repair rounds added after the diodes went in.
+- Run N25 continues N24 from the detour stage with three more stages in the flow: the leaf sizing stage gives such
+  a register clock pin a buffer of its own, a stage gives a diode to each gate across an edge that the later stages
+  left without one, and a stage routes again each trunk net left below Metal4. N25 gets SIGNOFF PASS (31 passed:
+  setup +0.210 ns, hold +0.011 ns, port skew 0.266 ns, IR drop 0.383%; figures recorded). Its GDS antenna check
+  passes with 2 gates at a ratio of 200.0, within the 220 that may stand, and none above (c3b6f77's rebuild: 14
+  nets, worst 1526). All 17 own checks pass on L41 and N25. Still, 25 hold buffers on the top's input port nets
+  have their diode 40.5 to 98.5 um away, because the rows along the port edges are over 90% full.
 
 The counter change was first made as an ECO on release 1.1's routed databases, with spare cells (runs, Counter
 change). Its stages (flow/change.mk, the flow/eco_* and flow/spares.py scripts, the patches in eco/ and
@@ -75,29 +81,30 @@ Release 1.0 was commit 3474dff (lane L37, top N18, release rebuild R2). Its ring
 ## Targets and results
 
 Figures come from the runs named (runs/runs.rst), at the commit that records them. The lane's figures are those of
-L40b and the top's those of N23 (on N22's placement, tree and routes), both on the repaired RTL. Timing is at the slow corner
+L41 and the top's those of N25 (on N24's placement, tree and routes), both on the repaired RTL with the antenna
+diodes. Timing is at the slow corner
 (1.08 V, 125 C) with 5% derate and 250 ps setup uncertainty. Figures after the clock tree rest on propagated clocks and
 estimated parasitics unless they say extracted; at the top they rest on the lane's timing view and are estimates.
 
 | target | required | measured | run |
 |---|---|---|---|
-| core clock, lane | 8.51 ns | -0.031 ns on the global routes, -0.703 ns extracted before the first repair round, -0.049 ns before the second and +0.028 ns after it; in the sign-off run setup +0.028 ns and hold +0.059 ns | L40b |
-| core clock, top, lanes timed through their Liberty view | as above | WNS +0.175 ns after the tree and +0.037 ns on the global routes (N22), -0.941 ns extracted before the first repair round, -0.426 ns before the second, +0.091 ns after the detour stage (N22) and +0.097 ns after the leaf sizing stage; in the sign-off run setup +0.097 ns and hold +0.044 ns | N22, N23 |
+| core clock, lane | 8.51 ns | +0.020 ns on the global routes, -1.187 ns extracted before the first repair round, -0.132 ns before the second and +0.055 ns after it; in the sign-off run setup +0.055 ns and hold +0.059 ns | L41 |
+| core clock, top, lanes timed through their Liberty view | as above | WNS +0.214 ns after the tree and -0.528 ns on the global routes, -1.201 ns extracted before the first repair round, -0.042 ns before the second, +0.190 ns after the detour stage (N24) and +0.210 ns at the final stage; in the sign-off run setup +0.210 ns and hold +0.011 ns | N24, N25 |
 | ring throughput | 30,000 Mb/s in all, 7,520 Mb/s on the slowest lane | 30,082 and 7,520 Mb/s | bench run workload |
 | lane-in to lane-out latency at D = 0 | 10 cycles or fewer | 8 cycles | bench run delay |
-| cells per lane at synthesis | about 17,000, GAIN_WIDTH 8 to 16 | 17,565 with GAIN_WIDTH 12 | L40b |
+| cells per lane at synthesis | about 17,000, GAIN_WIDTH 8 to 16 | 17,565 with GAIN_WIDTH 12 | L40b, L41 |
 | top's own cells at synthesis | about 14,000 | 37,272 (about 28,700 without buffers and ties) | N2 |
-| SRAM macros | 14 | 14 | L40b, N23 |
+| SRAM macros | 14 | 14 | L41, N25 |
 | partition starting utilization | 52% | 51.7% at the floorplan | L22 |
 | outline | 3:1 rectangle, partitions in a row along the north edge | 4,360.8 x 1,455.3 um (2.997:1 on the row grid), lanes 1,020.0 x 861.84 um | N6 |
 | plain channels between partitions | 40 um at most | 38.4 um | N6 |
 | scan chains | 600 flops at most | lane 4 chains of 493 to 494; top 12 chains of up to 523, and the lanes' 16 | L22, N6 |
 | setup and hold uncertainty | 250 ps and 50 ps, hold also at the fast corner | in the SDC of both levels; hold repaired at both corners after the tree | L22, N6 |
-| global routing | no overflow before detailed routing | lane none after the global route with Metal3 reduced by 0.35 (330 tracks with 0.5 in L40a); top none | L40b, N22 |
-| detailed routing | no violation | lane none after detailed routing; top none after the repair rounds, the detour stage and the leaf sizing stage; none in the sign-off runs' router check on the final databases | L40b, N23 |
-| clock insertion delay | 5.1 ns at most; ring and carrier port registers at 4.4 to 4.85 ns (the plan, Clock tree) | 4.984 ns with derate (4.747 ns without) at the latest sink, flat through the L40b lanes with extracted parasitics; ring and carrier port registers at 4.505 to 4.744 ns without derate, inside the window | N23 |
-| static IR drop | 3% per rail (2.0% lane, 1.0% top) | lane 0.187% on VDD (2.24 mV) at 39.4 mW of workload power; top 0.339% on VDD (4.07 mV) at 192.2 mW | L40b, N23 |
-| manufacturability report | trunks on Metal4 and above, no shape on reserved Metal4 tracks | lane (L40b): passes, no shape on reserved tracks, every trunk on Metal4 (5,833 um) and Metal5 (12,840 um) with only pin stubs below; node (N23): passes, no shape on reserved tracks, every top trunk on Metal4 (30,146 um), Metal5 (65,821 um) and TopMetal1 (671 um) with only pin stubs below, the lanes clean | L40b, N23 |
+| global routing | no overflow before detailed routing | lane none after the global route with Metal3 reduced by 0.35 (330 tracks with 0.5 in L40a); top none | L41, N24 |
+| detailed routing | no violation | lane none after detailed routing; top none after the repair rounds and each stage after them; none in the sign-off runs' router check on the final databases | L41, N25 |
+| clock insertion delay | 5.1 ns at most; ring and carrier port registers at 4.4 to 4.85 ns (the plan, Clock tree) | 4.967 ns with derate (4.731 ns without) at the latest sink, flat through the L41 lanes with extracted parasitics; ring and carrier port registers at 4.492 to 4.731 ns without derate, inside the window | N25 |
+| static IR drop | 3% per rail (2.0% lane, 1.0% top) | lane 0.189% on VDD (2.27 mV) at 39.4 mW of workload power; top 0.383% on VDD (4.60 mV) at 191.4 mW | L41, N25 |
+| manufacturability report | trunks on Metal4 and above, no shape on reserved Metal4 tracks | lane (L41): passes, no shape on reserved tracks, every trunk on Metal4 (5,894 um) and Metal5 (12,808 um) with only pin stubs below; node (N25): passes, no shape on reserved tracks, every top trunk on Metal4 (28,156 um), Metal5 (66,482 um) and TopMetal1 (343 um) with only pin stubs below, the lanes clean | L41, N25 |
 
 The top came out at about twice its planned size, so the node is about 107,500 cells at synthesis rather than the
 planned 82,000 (the plan, Plan estimates).
@@ -113,9 +120,9 @@ own bench; coverage 99.2% of lines and 99.1% of branches at the node, 99.7% and 
 both modes at both levels, the flow of both levels from synthesis to GDS with the clock trunks routed first, a reset
 tree at each level, two repair rounds after detailed routing with the trunks held, the clock tree built to the plan's
 port-register window at both levels, release 1.1 (L39b and N20) with its hand-off views, both levels of the repaired
-RTL (L40b and N23) signed off, and the project's own sign-off scripts, each seen to fail on a planted bad input.
+RTL (L40b and N23) signed off, the same with a diode beside each gate across a block edge (L41 and N25) signed off, and the project's own sign-off scripts, each seen to fail on a planted bad input.
 
-Open: signoff/pending is empty. The repaired RTL is not yet a release (above). The top with the antenna diodes (run N24) passes the GDS antenna check but has no sign-off run yet; N23 and release 1.1 stand without it (above, and the integration notes, Antennas). The top's DRC has still not been run with the kit's extra rules. An SRAM access in the cycle of an assertion of
+Open: signoff/pending is empty. The repaired RTL is not yet a release (above), and L41 and N25, the build with the antenna diodes, were not made by one `make` from an empty build folder (N25 reran the top from its leaf sizing stage on N24's database); N23 and release 1.1 stand without the diodes (above, and the integration notes, Antennas). The top's DRC has still not been run with the kit's extra rules. An SRAM access in the cycle of an assertion of
 `rst_core_n` can store a wrong entry, because the constraints bound the assertion only by a maximum delay and do not
 order it against the SRAM input registers; the Interface specification, Resets, states this limit and asks software
 to write the slot map again after that reset.
